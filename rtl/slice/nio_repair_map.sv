@@ -43,10 +43,7 @@ module nio_repair_map #(
 
   always_ff @(posedge clk) begin
     if (moving) begin
-      for (int i = 0; i < ENTRIES - 1; i++) begin
-        column[i] <= column[i + 1];
-      end
-      column[ENTRIES-1] <= scanning ? column[0] : shift_column;
+      column <= {scanning ? column[0] : shift_column, column[ENTRIES-1:1]};
     end
   end
 
@@ -61,19 +58,19 @@ module nio_repair_map #(
     end
   end
 
-  logic [ENTRIES-1:0] hit [8];
+  // bytes that each entry marks bad in the word at lookup_addr; constant
+  // entry indices, so that every simulator elaborates the packed store
+  logic [7:0] entry_hit [ENTRIES];
 
-  always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      for (int j = 0; j < 8; j++) begin
-        hit[j][i] = valid[i] && column[i][14:3] == lookup_addr && column[i][2:0] == 3'(j);
-      end
-    end
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    assign entry_hit[i] = valid[i] && column[i][14:3] == lookup_addr
+                        ? 8'b1 << column[i][2:0] : 8'b0;
   end
 
   always_comb begin
-    for (int j = 0; j < 8; j++) begin
-      word_mask[j] = |hit[j];
+    word_mask = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      word_mask = word_mask | entry_hit[i];
     end
   end
 

@@ -48,6 +48,8 @@ module nio_skip_write (
   logic        stream_run;
   logic [11:0] word_addr;
   logic [7:0]  range;
+  // the top byte is always in range: only the lower seven are stored
+  logic [6:0]  range_low;
   logic [2:0]  offset;
   logic [9:0]  words_left;
   logic        single;
@@ -77,9 +79,11 @@ module nio_skip_write (
   logic [7:0]  c_good;
   logic [7:0]  c_bad;
   logic [7:0]  c_range;
+  logic [6:0]  c_range_low;
   logic [3:0]  c_count;
   logic [11:0] c_addr;
 
+  assign range = {1'b1, range_low};
   assign good = range & ~lookup_bad;
 
   always_comb begin
@@ -92,7 +96,7 @@ module nio_skip_write (
   always_ff @(posedge clk) begin
     c_good <= good;
     c_bad <= range & lookup_bad;
-    c_range <= range;
+    c_range_low <= range_low;
     c_count <= good_count;
     c_addr <= word_addr;
   end
@@ -117,6 +121,8 @@ module nio_skip_write (
       count = count + 3'(c_good[j]);
     end
   end
+
+  assign c_range = {1'b1, c_range_low};
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin
@@ -165,7 +171,7 @@ module nio_skip_write (
 
   always_ff @(posedge clk) begin
     if (starting) begin
-      range <= 8'hFF << cursor_byte;
+      range_low <= 7'h7F << cursor_byte;
       offset <= '0;
       words_left <= segment_words;
       single <= segment_words == 10'd1;
@@ -175,7 +181,7 @@ module nio_skip_write (
       request_index <= '0;
     end else begin
       if (state == PRIME1) begin
-        range <= 8'hFF;
+        range_low <= 7'h7F;
       end
       if (running) begin
         offset <= offset_sum[2:0];

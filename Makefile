@@ -1,7 +1,8 @@
 LEVEL ?= nio_slice
 STAGE ?= 3_place
 FLOW_HOME ?= /opt/orfs/flow
-override NUM_CORES = 4
+# thread counts are pinned, so that runs repeat: the top routes on eight
+override NUM_CORES = $(if $(filter nio_top,$(LEVEL)),8,4)
 export TMPDIR = /tmp
 
 # DFFHQx4 has no scan twin. The platform assigns DONT_USE_CELLS outright, so
@@ -47,6 +48,14 @@ clean:
 ABSTRACT_SOURCE ?= 6_final
 ABSTRACT = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
   ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) VIEW_SDC_FILE=$(CURDIR)/constraints/$(LEVEL)/views.sdc
+
+# A partition's pin table from a finished layout of it, which later
+# placements of the partition read as FOOTPRINT_TCL (see scripts/write_pins.tcl).
+PIN_DB ?= $(RESULTS)/6_final.odb
+.PHONY: pin-table
+pin-table:
+	PIN_DB=$(PIN_DB) PIN_FILE=$(CURDIR)/flow/$(LEVEL)/pin_table.tcl \
+	  $(OPENROAD) scripts/write_pins.tcl
 
 .PHONY: abstract abstracts
 abstract:

@@ -16,7 +16,15 @@ export CORE_AREA = 1.08 1.08 122.904 40.23
 export MAX_ROUTING_LAYER = M6
 
 export MACRO_PLACEMENT_TCL = $(NIO_ROOT)/flow/nio_io/macros.tcl
+# Pins stand where the top's layout expects them: the table is written from
+# a finished layout of the partition (make pin-table), and the flow's own
+# pin placement then finds every pin fixed. Without a table the pins are
+# placed in the edge regions of pins.tcl.
+ifneq ($(wildcard $(NIO_ROOT)/flow/nio_io/pin_table.tcl),)
+export FOOTPRINT_TCL = $(NIO_ROOT)/flow/nio_io/pin_table.tcl
+else
 export IO_CONSTRAINTS = $(NIO_ROOT)/flow/nio_io/pins.tcl
+endif
 export PDN_TCL = $(NIO_ROOT)/flow/scripts/pdn_partition.tcl
 
 export PLACE_DENSITY = 0.60

@@ -43,4 +43,12 @@ if {$sdc_mode in {shift capture}} {
   # register file, on a virtual clock
   # 40% each way leaves 800 ps to the capture word select, which passes from port to port
   port_budget {-clock ahb_clk} [expr {0.40 * $register_period}] {cfg_* stat_* evt_*}
+  if {$sdc_mode eq "flow"} {
+    # Shift and capture time these ports from the tester clock's mean
+    # arrival, where the strobe registers that take them sit later on their
+    # trees: the flow repairs that hold from the core clock's mean arrival.
+    set outside [at_mean_arrival core_clk]
+    set_input_delay {*}$outside -min -add_delay 0.0 [get_ports -filter "direction == input" cfg_*]
+    set_output_delay {*}$outside -min -add_delay 0.0 [get_ports -filter "direction == output" {cfg_* stat_* evt_*}]
+  }
 }

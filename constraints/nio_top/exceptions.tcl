@@ -57,8 +57,12 @@ if {$sdc_mode ni {shift capture}} {
 # scan ports
 if {$sdc_mode in {func mbist}} {
   # The partitions' timing views keep their scan arcs for the test modes, and
-  # scan_en cannot disable them from here, so the chains' ends are cut.
-  set_false_path -from [get_ports scan_in*]
+  # scan_en cannot disable them from here. The tester holds the chains'
+  # inputs still outside scan test, so they are bounded by the tester period;
+  # where a chain starts in a strobe domain of u_io that bound is a crossing
+  # from the port's core clock, with no hold check. The chains' ends are cut.
+  set_max_delay $test_period -ignore_clock_latency -from [get_ports scan_in*]
+  set_false_path -hold -from [get_ports scan_in*] -to [get_clocks {wstb_clk rden_clk}]
   set_false_path -to [get_ports scan_out*]
 } elseif {$sdc_mode eq "flow"} {
   # The chains reach the partitions' strobe clocks, so the flow bounds them at

@@ -828,3 +828,11 @@ The test plan also holds these cases.
      - Paths such as bypass register on the write clock to first read
        register on the core clock meet setup and hold in ``capture`` at
        both corners.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``ca8ee11``, which drops the two unreset constant
+bits of the skip unit and lets Icarus elaborate the repair map. From this
+commit on, a change under ``rtl/`` needs a reason from a report, a review
+finding or a failing test, and its commit message gives that reason.

@@ -16,6 +16,9 @@ module fakeregfile_64x64 (
   always @(posedge wclk) begin
     if (wen_in) begin
       mem[waddr_in] <= (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in);
+      if (nio_macro_fault_pkg::write_aliased($sformatf("%m"), int'(waddr_in))) begin
+        mem[nio_macro_fault_pkg::alias_to] <= (wdata_in & wmask_in) | (mem[nio_macro_fault_pkg::alias_to] & ~wmask_in);
+      end
     end
   end
 

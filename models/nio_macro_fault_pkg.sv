@@ -5,23 +5,28 @@ package nio_macro_fault_pkg;
   string stuck_instance = "";
   int stuck_bit = 0;
 
-  // Each dotted part of stuck_instance must appear in the path, in order. A
+  // set by the testbench: in a macro whose hierarchical name contains
+  // alias_instance, a write to word alias_from also writes word alias_to, as
+  // a write decoder with two word lines shorted does
+  string alias_instance = "";
+  int alias_from = 0;
+  int alias_to = 0;
+
+  // Each dotted part of pattern must appear in the path, in order. A
   // netlist names the macro by an escaped identifier, which a simulator may
   // also rename (u_slice2.\u_bank1.u_ram  can become u_slice2.u_u_bank1.u_ram),
   // so the parts are searched for and not compared as one string.
-  function automatic logic [63:0] stuck_mask(input string path);
-    logic [63:0] mask;
+  function automatic bit path_matches(input string pattern, input string path);
     string part;
     int from;
     int found;
-    mask = '0;
-    if (stuck_instance.len() == 0) begin
-      return mask;
+    if (pattern.len() == 0) begin
+      return 1'b0;
     end
     from = 0;
     part = "";
-    for (int i = 0; i <= stuck_instance.len(); i++) begin
-      if (i == stuck_instance.len() || stuck_instance[i] == ".") begin
+    for (int i = 0; i <= pattern.len(); i++) begin
+      if (i == pattern.len() || pattern[i] == ".") begin
         found = -1;
         for (int start = from; start + part.len() <= path.len(); start++) begin
           if (found < 0 && path.substr(start, start + part.len() - 1) == part) begin
@@ -29,16 +34,28 @@ package nio_macro_fault_pkg;
           end
         end
         if (found < 0) begin
-          return mask;
+          return 1'b0;
         end
         from = found + part.len();
         part = "";
       end else begin
-        part = {part, stuck_instance[i]};
+        part = {part, pattern[i]};
       end
     end
-    mask[stuck_bit] = 1'b1;
+    return 1'b1;
+  endfunction
+
+  function automatic logic [63:0] stuck_mask(input string path);
+    logic [63:0] mask;
+    mask = '0;
+    if (path_matches(stuck_instance, path)) begin
+      mask[stuck_bit] = 1'b1;
+    end
     return mask;
+  endfunction
+
+  function automatic bit write_aliased(input string path, input int address);
+    return alias_instance.len() != 0 && address == alias_from && path_matches(alias_instance, path);
   endfunction
 
 endpackage

@@ -69,8 +69,9 @@ module nio_tb;
     forever #2.0 ahb_clk = ~ahb_clk;
   end
 
-  // Reset pins change only in this process, because the design does not see
-  // a pin written from class code until something else wakes its logic.
+  // Reset and test pins change only in these processes, because the design
+  // does not see a pin written from class code until something else wakes
+  // its logic.
   always @(reset_change) begin
     core_rst_n = reset_levels[0];
     wstb_rst_n = reset_levels[1];
@@ -78,8 +79,15 @@ module nio_tb;
     ahb_rst_n = reset_levels[3];
   end
 
-  // ports
   logic test_mode = 1'b0;
+  bit test_level = 1'b0;
+  event test_change;
+
+  always @(test_change) begin
+    test_mode = test_level;
+  end
+
+  // ports
   logic scan_en = 1'b0;
   logic [DIE_SCAN_CHAINS-1:0] scan_in = '0;
   logic [DIE_SCAN_CHAINS-1:0] scan_out;
@@ -312,6 +320,11 @@ module nio_tb;
     task automatic set_reset(int which, bit level);
       reset_levels[which] = level;
       -> reset_change;
+    endtask
+
+    task automatic set_test_mode(bit level);
+      test_level = level;
+      -> test_change;
     endtask
 
     function automatic void set_checking(bit value);
@@ -1418,25 +1431,29 @@ module nio_tb;
       return 1'b1;
     endfunction
 
-    // March C- over AHB; with a stuck bit only that macro may fail
-    task automatic mbist(logic [19:0] wanted_fail, string what);
+    task automatic wait_mbist_done(real limit_ns, string what);
       logic [31:0] value;
       realtime start;
-      all_idle(1'b1);
-      reg_write(REG_MBIST_CTRL, 32'h1);
-      expect_reg(REG_MBIST_CTRL, 32'h1, what);
       start = $realtime;
       forever begin
         reg_read(REG_MBIST_STATUS, value);
         if (value[0]) begin
           break;
         end
-        if ($realtime - start > 60000.0) begin
+        if ($realtime - start > limit_ns) begin
           fail($sformatf("%s: MBIST not done", what));
           break;
         end
         repeat (20) @(negedge ahb_clk);
       end
+    endtask
+
+    // March C- over AHB; with a stuck bit only that macro may fail
+    task automatic mbist(logic [19:0] wanted_fail, string what);
+      all_idle(1'b1);
+      reg_write(REG_MBIST_CTRL, 32'h1);
+      expect_reg(REG_MBIST_CTRL, 32'h1, what);
+      wait_mbist_done(60000.0, what);
       expect_reg(REG_MBIST_STATUS, {30'd0, wanted_fail != '0, 1'b1}, what);
       expect_reg(REG_MBIST_FAIL, {12'd0, wanted_fail}, what);
       reg_write(REG_MBIST_CTRL, 32'h0);
@@ -1472,6 +1489,14 @@ module nio_tb;
         nio_macro_fault_pkg::stuck_bit = 44;
         mbist(20'h40000, "MBIST with a stuck bit in a read FIFO bank");
         nio_macro_fault_pkg::stuck_instance = "";
+
+        // a decoder fault with the aggressor above the victim, which only the
+        // descending elements find
+        nio_macro_fault_pkg::alias_instance = "u_io.u_wr_bank1";
+        nio_macro_fault_pkg::alias_from = 12;
+        nio_macro_fault_pkg::alias_to = 4;
+        mbist(20'h20000, "MBIST with a write decoder fault in a write FIFO bank");
+        nio_macro_fault_pkg::alias_instance = "";
         mbist(20'h00000, "MBIST after the fault is gone");
       end else begin
         mbist(20'h00000, "MBIST");
@@ -1490,6 +1515,28 @@ module nio_tb;
       write_transfer(2, 100, 600, 0, "write after MBIST");
       read_check(2, 100, 600, "read after MBIST");
       read_check(1, 0, 64, "read of a plane written before MBIST");
+
+      // In test mode every compare reads a scan bypass register, so the fail
+      // bits mean nothing, but the clock-switch handshake and the run must end.
+      if (!inject) begin
+        set_test_mode(1'b1);
+        repeat (8) @(negedge core_clk);
+        all_idle(1'b1);
+        reg_write(REG_MBIST_CTRL, 32'h1);
+        wait_mbist_done(20000.0, "MBIST in test mode");
+        reg_write(REG_MBIST_CTRL, 32'h0);
+        repeat (8) @(negedge ahb_clk);
+        reg_read(REG_MBIST_STATUS, value);
+        if (value[0]) begin
+          fail("MBIST in test mode: done still set after the run");
+        end
+        repeat (40) @(negedge wstb_clk);
+        set_test_mode(1'b0);
+        repeat (8) @(negedge wstb_clk);
+        update("update after MBIST in test mode");
+        read_check(3, 200, 300, "read after MBIST in test mode");
+        write_transfer(3, 700, 300, 0, "write after MBIST in test mode");
+      end
       check_errors(4'b0000, "MBIST");
     endtask
 

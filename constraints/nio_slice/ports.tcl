@@ -23,6 +23,13 @@ if {$sdc_mode in {shift capture}} {
   # page buffer
   set outside [at_mean_arrival core_clk]
   port_budget $outside [expr {0.50 * $core_period}] {pb_*}
+  if {$sdc_mode eq "flow"} {
+    # At the top the page-buffer pins pass straight from the die edge, with
+    # no room for a buffer, and are timed from the top's mean arrival, which
+    # leads this partition's registers (36 ps of hold at the fast corner in
+    # the top's global route). The partition repairs that hold itself.
+    set_input_delay {*}$outside -min -50.0 [get_ports -filter "direction == input" pb_*]
+  }
 
   # spine
   port_budget $outside [expr {0.55 * $core_period}] {sp_*}

@@ -196,6 +196,7 @@ reason = "capture words and MBIST fail bits are static when read, each qualified
 
 [[crossing]]
 scheme = "other"
-from = ["u_io.scan_out", "u_slice*.scan_out"]
-to = ["scan_out"]
-reason = "chain outputs carry data only in shift, where one tester clock drives every partition"
+from = ["scan_in"]
+to = ["u_io.scan_in", "u_slice*.scan_in"]
+modes = ["func", "mbist"]
+reason = "chain inputs carry data only in shift, where one tester clock drives every partition; outside scan test the tester holds them still"

@@ -38,12 +38,11 @@ export MACRO_PLACEMENT_TCL = $(NIO_ROOT)/flow/nio_top/macros.tcl
 # pin regions follow the placed partitions
 export POST_MACRO_PLACE_TCL = $(NIO_ROOT)/flow/nio_top/pins.tcl
 # West pins sat two M4 tracks apart, and their M3 vias broke cut spacing at
-# the die edge.
-export PLACE_PINS_ARGS = -min_distance 0.3
+# the die edge. Five tracks apart, the 196 west pins fit below slice 0.
+export PLACE_PINS_ARGS = -min_distance 0.24
 export PDN_TCL = $(NIO_ROOT)/flow/nio_top/pdn.tcl
 
 export PLACE_DENSITY = 0.50
-export PRE_GLOBAL_PLACE_TCL = $(NIO_ROOT)/flow/nio_top/ports.tcl
 
 # the partitions' clock pins are delayed to their neighbours' registers
 # before the shared post-tree repair

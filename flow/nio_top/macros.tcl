@@ -14,9 +14,15 @@ set slice_height [ord::dbu_to_microns [$slice_master getHeight]]
 set io_master [[ord::get_db] findMaster nio_io]
 set io_width [ord::dbu_to_microns [$io_master getWidth]]
 
+# The slices stand 3.24 um (12 rows) below the core's north edge and u_io
+# 4.32 um above its south edge, which leaves rows for the port buffers of the
+# pass-through buses beyond the 2 um row halo. u_io's offset keeps it on the
+# top's M4 tracks.
+set north_gap 3.24
+set south_gap 4.32
 foreach slice {0 1 2 3} {
   place_macro -macro_name u_slice$slice \
-    -location [list [expr {$core_left + $slice * $slice_width}] [expr {$core_top - $slice_height}]] \
+    -location [list [expr {$core_left + $slice * $slice_width}] [expr {$core_top - $north_gap - $slice_height}]] \
     -orientation R0
 }
 
@@ -24,5 +30,5 @@ foreach slice {0 1 2 3} {
 # origin goes on that pitch, and in x on 0.432, which is whole sites too.
 # Exactly centred, it would sit half a pitch off the top's tracks.
 set io_x [expr {round(($core_left + $core_right - $io_width) / 2.0 / 0.432) * 0.432}]
-set io_y [expr {ceil(round($core_bottom * 1000) / 48.0) * 0.048}]
+set io_y [expr {ceil(round(($core_bottom + $south_gap) * 1000) / 48.0) * 0.048}]
 place_macro -macro_name u_io -location [list $io_x $io_y] -orientation R0

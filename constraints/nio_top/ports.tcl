@@ -41,17 +41,6 @@ if {$sdc_mode in {shift capture}} {
   set outside [at_mean_arrival rden_clk]
   port_budget $outside [expr {0.35 * $strobe_period}] {phy_rd_*}
 
-  if {$sdc_mode eq "flow"} {
-    # The top has no strobe-clock register, so the PHY ports count from the
-    # strobe clocks' edges here, while shift and capture time them from the
-    # tester clock's mean arrival at the top's registers. The flow also takes
-    # their hold from the core clock's mean arrival, which covers the test
-    # modes (u_io's registers on phy_wr_dly missed output hold there by 61 ps).
-    set outside [at_mean_arrival core_clk]
-    set_input_delay {*}$outside -min -add_delay 0.0 [get_ports -filter "direction == input" phy_*]
-    set_output_delay {*}$outside -min -add_delay 0.0 [get_ports -filter "direction == output" phy_*]
-  }
-
   # ahb
   set outside [at_mean_arrival ahb_clk]
   port_budget $outside [expr {0.50 * $register_period}] {ahb_h*}

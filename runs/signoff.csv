@@ -2,32 +2,32 @@ name,figure,value
 nio_io,bench_read_latency_cycles,3
 nio_io,bench_read_throughput_pct,100
 nio_io,bench_write_throughput_pct,100
-nio_io,cell_area_um2,1800.16
+nio_io,cell_area_um2,1814.03
 nio_io,core_area_um2,4769.41
 nio_io,die_area_um2,5121.78
 nio_io,excepted_endpoints,2888
 nio_io,exceptions,18
-nio_io,hold_slack_ns,-0.076155
+nio_io,hold_slack_ns,-0.008815
 nio_io,max_delays_ns,7.111
 nio_io,period_ns,0.8888
-nio_io,power_mw,27.6177
-nio_io,setup_slack_ns,0.01868
+nio_io,power_mw,27.7883
+nio_io,setup_slack_ns,0.016841
 nio_io,synth_cells,9456
 nio_io,timed_endpoints,20386
-nio_io,wire_length_um,85286.1
+nio_io,wire_length_um,85082.2
 nio_slice,bench_read_latency_cycles,3
 nio_slice,bench_read_throughput_pct,100
 nio_slice,bench_write_throughput_pct,100
-nio_slice,cell_area_um2,2753.68
+nio_slice,cell_area_um2,2769.12
 nio_slice,core_area_um2,10176.4
 nio_slice,die_area_um2,10644.6
 nio_slice,excepted_endpoints,12
 nio_slice,exceptions,8
-nio_slice,hold_slack_ns,0.003837
+nio_slice,hold_slack_ns,0.005812
 nio_slice,max_delays_ns,0.8888
 nio_slice,period_ns,0.8888
-nio_slice,power_mw,31.3068
-nio_slice,setup_slack_ns,0.043271
-nio_slice,synth_cells,16697
+nio_slice,power_mw,31.3942
+nio_slice,setup_slack_ns,0.032212
+nio_slice,synth_cells,16720
 nio_slice,timed_endpoints,28430
-nio_slice,wire_length_um,123244
+nio_slice,wire_length_um,126455

@@ -662,7 +662,10 @@ west of the crossbar (170 for stations 0 and 1, 91 for the shared write data,
 command and tag buses, 50 scan and MBIST nets of slices 2 and 3, 39 between
 the register file and the sequencer, and 4 straps and resets). They need
 13.7 um of the 24 um strip, and the trial global route of the top has no
-overflow. The remaining third serves the local wiring of the spine stations. The band
+overflow. The final top moves the slices 3.24 um down from the north edge
+and ``u_io`` 4.32 um up from the south edge, for rows of port buffers on
+the pass-through buses, which leaves a strip of 16.5 um, still more than the
+13.7 um its nets need (run ``top-d`` routes with no overflow). The remaining third serves the local wiring of the spine stations. The band
 beside ``u_io`` (two blocks of about 218 x 48 um, a quarter of the die) holds
 only the top's sparse logic. That is the cost of a row of four 2:1 slices over
 one 3:1 I/O partition, and the die area goal is set from this floorplan at RTL
@@ -836,3 +839,21 @@ The RTL is frozen at commit ``ca8ee11``, which drops the two unreset constant
 bits of the skip unit and lets Icarus elaborate the repair map. From this
 commit on, a change under ``rtl/`` needs a reason from a report, a review
 finding or a failing test, and its commit message gives that reason.
+
+The outlines and utilizations measured on the final layouts at RTL freeze
+(runs ``route-3`` and ``top-d``, ``make check-floorplan-die``) are:
+
+============== ===================== =========== ==================================
+Level          Outline (um)          Utilization Outline at 56%
+============== ===================== =========== ==================================
+``nio_slice``  146.016 x 72.9        55.2%       unchanged (within the band)
+``nio_io``     123.984 x 41.31       58.2%       127.44 x 41.31
+``nio_top``    586.656 x 140.4       60.7%       unchanged
+============== ===================== =========== ==================================
+
+The I/O partition's outline at 56% keeps its cell area (1,814 um2 in
+sign-off) over a free area of 3,239 um2 in place of 3,117, which is 3.1 um
+more width at its core height, rounded up to the 0.432 um grid that keeps
+its pins on the top's tracks. It still fits under the middle of the slice
+row, so the die outline that 56% in both partitions gives with this
+floorplan is the present one, 586.656 x 140.4 um (82,366 um2).

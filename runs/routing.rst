@@ -186,3 +186,136 @@ clock slew at a read register 86.0 ps             70.8 ps
 The test-mode hold left comes from ``cfg_update`` and the other register-file
 inputs, whose clock is virtual in the flow and has no hold check there. The
 clock slew at ``u_rd_bank0.read_data[4]`` is not traced yet.
+
+Third routed partitions
+-----------------------
+
+Runs ``route-3`` of both partitions were built from synthesis at the
+frozen RTL (commit ``ca8ee11``), with the flow of commit ``a670817``; the
+slice was taken again from its clock tree on with the page-buffer allowance
+of commit ``2d8f256``. The changes:
+
+- Each partition reads its pins from a pin table written from its
+  ``route-2`` layout (``make pin-table``), so that its abstract has the same
+  footprint as the one the top was placed on. All 358 slice pins and 696
+  I/O pins came back where they were.
+- Each macro clock pin has a leaf buffer of its own, a copy of the leaf
+  buffer of the nearest register, on the same input net. This cured the
+  70.8 ps of clock slew at ``u_rd_bank0.read_data[4]``.
+- The I/O flow takes the register-file ports' hold from the core clock's
+  mean arrival, as shift and capture do, in place of the virtual register
+  clock, and the slice flow gives the page-buffer inputs a -50 ps minimum
+  delay for the top (below).
+
+``signoff run`` results:
+
+============================= ======================= =======================
+Check or figure               ``nio_slice`` route-3   ``nio_io`` route-3
+============================= ======================= =======================
+``slack``                     90 of 90                92 of 96 (open)
+setup in ``func`` (slow)      +32.2 ps                +16.8 ps
+worst hold                    +5.8 ps                 -8.8 ps (shift, fast)
+``clocks``                    pass                    pass
+``ir``                        pass                    pass
+``electrical``                fail: 38 pins over      pass
+                              320 ps slew (fast)
+``rtl``, ``equiv``            pass                    pass
+``drc``, ``lvs``              pass                    pass
+``gatesim``                   18 of 18                18 of 18
+``mutants``                   pass                    28 of 30 caught
+power                         31.4 mW                 27.8 mW
+wire                          126,450 um              85,082 um
+============================= ======================= =======================
+
+The slice's slew misses sit on two 87-load nets driven by ``BUFx10``
+(``place2229`` and ``place2126``), at 336.8 ps at the fast corner, which
+the repair after global routing had kept under its 10% margin on estimated
+wires. SLVT drivers of the same footprint, swapped on the routed database,
+took 2 ps off and were not kept. A trial layout with a 20% slew margin in
+the flow (run ``slew-trial``, ``make finish SLEW_MARGIN=20``) still left 12
+pins at 325.9 ps, so these nets need a fanout bound or splitting before
+routing. The I/O partition's two misses are at the
+fast corner in shift and capture only (-7.5 ps of removal at
+``u_rden_reset_sync.stage1``, -8.8 ps of hold from ``phy_rd_en``): the flow
+times those strobe-clock ports from the strobe clocks' mean arrival, while
+the test modes use the tester clock's mean over all registers. Both stand in
+``signoff/pending``. The I/O partition's utilization is 58.2%, just over the
+floorplan check's 54 to 58% band, after the new hold repair.
+
+A timing ECO on a routed layout (the flow's repair on extracted parasitics,
+then incremental global and detailed routing of the touched nets) was tried
+on the I/O partition's ``route-1``. The repair added 527 cells, but the
+detailed router's first pass reported about 158,000 violations, and the run
+was stopped. No ECO stage is part of the flow.
+
+Routed top
+----------
+
+Run ``top-c`` took the top to GDS on the second slice view and the second
+I/O view, while the third partition layouts were being routed (8 threads,
+42 minutes of detailed routing, no markers). A partial ``signoff run``
+found four faults, each of which the next run addresses:
+
+========================================== =============================================
+Finding in ``top-c``                       Change for ``top-d``
+========================================== =============================================
+841 ports meet logic with no buffer        slices 3.24 um below the north edge, ``u_io``
+(``electrical``); the pass-through nets    4.32 um above the south edge, and the flow's
+were kept free of buffers                  port buffers in the rows this leaves (443 input
+                                           and 593 output buffers)
+page-buffer input hold -26.5 ps (``func``) the slice repairs it with a -50 ps allowance
+and -53.8 ps (shift, fast)                 (slice ``route-3``)
+5 spine nets over the slew limit after     slew repair with the hold repair after global
+routing (385 ps)                           routing
+crossings: ``scan_in`` cut by a false      a tester-period bound, listed as a crossing
+path in ``func`` and ``mbist``
+========================================== =============================================
+
+Two further tries for ``top-d`` were dropped at the clock tree. Taking the
+PHY ports' hold from the core clock's mean arrival asked for about 200 ps on
+each PHY output (u_io's strobe registers sit far ahead of the top's core
+registers, which carry the slices' latency), and a delay chain on the
+register file's clock, meant to close ahb-to-core hold in the test modes,
+only moved the misses to the strobe-to-register-file paths. Both stopped the
+tree step's hold repair at its limit of 2,000 buffers (``RSZ-0060``). Without
+them the tree step repaired hold with 1,497 buffers, and the top routed with
+no markers.
+
+``signoff run`` on ``top-d``, with the ``route-3`` partition views:
+
+============== ==========================================================
+Check          Result
+============== ==========================================================
+``slack``      setup met in every mode; hold misses in shift and capture
+               only: PHY output hold at ``phy_wr_dly`` (-30.3 ps slow,
+               -49.5 ps fast) and ``scan_in[0]`` into ``u_slice0``
+               (-16.8 ps fast)
+``electrical`` 12 pins over 320 ps at the slow corner (409.4 ps)
+``clocks``     88.1 ps of clock slew at 13 pins of the spine stations
+``ir``         1.68% on VDD and 1.61% on VSS (limit 2%), at the 15 x 4
+               bump array
+``drc``        clean, 0 markers (the deck took an hour at the top)
+others         pass: ``lvs``, ``equiv``, ``rtl``, ``crossings``,
+               ``constrained``, ``sdc``, ``gatesim`` 18 of 18, ``mutants``,
+               ``coverage``, ``power``, ``routing``, ``grid``
+============== ==========================================================
+
+Flat timing in sta over the final netlists and SPEFs of all six instances
+(``make flat-sta``) read:
+
+============ ================ ================
+Mode, corner setup WNS        hold WNS
+============ ================ ================
+func, slow   -118.7 ps        +26.7 ps
+func, fast   +218.1 ps        -0.4 ps
+shift, slow  +837.1 ps        -131.3 ps
+shift, fast  +1,220.5 ps      -121.8 ps
+============ ================ ================
+
+The setup misses are the die-level reset path to the far slices' and
+``u_io``'s synchronizers, timed against each partition's own one-cycle
+bound, which the script applies at the instance. The test-mode hold misses
+lie inside ``u_io``, between its strobe and core domains: on the one tester
+clock its core clock pin arrives about 260 ps after its strobe clock pins,
+which come straight from the die edge. Sign-off at the top reads ``u_io``
+through its timing view and cannot see these paths.

@@ -163,10 +163,66 @@ and the DRC deck's markers.
      - 0
      - 0 router markers
      - not judged
+   * - ``top-c``
+     - ``nio_top``
+     - GDS, partial ``signoff run``
+     - 0 (flow's +13.1)
+     - 0
+     - PHY output hold in test modes (-64.6), page-buffer inputs (-53.8)
+     - 0
+     - 0 router markers
+     - not judged
+   * - ``route-3``
+     - ``nio_slice``
+     - GDS, ``signoff run``
+     - 0 (worst +32.2)
+     - 0
+     - 0 (worst +5.8)
+     - 0
+     - 0
+     - 2,769 (55.2%), 18,704 cells
+   * - ``route-3``
+     - ``nio_io``
+     - GDS, ``signoff run``
+     - 0 (worst +16.8)
+     - 0
+     - 18 in test modes (-8.8), removal 2 (-7.5)
+     - 0
+     - 0
+     - 1,814 (58.2%), 12,975 cells
+   * - ``eco-trial``
+     - ``nio_io``
+     - timing ECO on ``route-1``, stopped in detailed routing
+     - not judged
+     - not judged
+     - 527 cells added
+     - not judged
+     - about 158,000 in the first pass
+     - not judged
+   * - ``slew-trial``
+     - ``nio_slice``
+     - GDS, ``signoff run`` of ``slack`` and ``electrical``
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - not judged
+   * - ``top-d``
+     - ``nio_top``
+     - GDS, ``signoff run``
+     - 0 (flow's +18.3)
+     - 0
+     - PHY output hold in test modes (-49.5), one scan input (-16.8)
+     - 0
+     - 0
+     - 8,583 logic cells, 96,374 on the die
 
 Records: `Placement of the three levels <placement.rst>`_, `Testbench and
 mutants <bench.rst>`_ and `Scan, clock trees and routing of the partitions
 <routing.rst>`_. The ``route`` runs give sign-off's figures (setup at the slow
 corner in ``func``, hold over every mode and corner); ``top-trial`` and
 ``top-a`` give the flow's own. Layout pictures of each level at placement are
-``nio_slice_place.png``, ``nio_io_place.png`` and ``nio_top_place.png``.
+``nio_slice_place.png``, ``nio_io_place.png`` and ``nio_top_place.png``, and of
+the final layouts ``nio_slice_route.png``, ``nio_io_route.png`` and
+``nio_top_route.png`` (``make picture STAGE=6_final``).

@@ -31,3 +31,19 @@ nio_slice,setup_slack_ns,0.032212
 nio_slice,synth_cells,16720
 nio_slice,timed_endpoints,28430
 nio_slice,wire_length_um,126455
+nio_top,bench_read_latency_cycles,3
+nio_top,bench_read_throughput_pct,100
+nio_top,bench_write_throughput_pct,100
+nio_top,cell_area_um2,1215.53
+nio_top,core_area_um2,80741
+nio_top,die_area_um2,82366.5
+nio_top,excepted_endpoints,1586
+nio_top,exceptions,18
+nio_top,hold_slack_ns,-0.049548
+nio_top,max_delays_ns,18.8886
+nio_top,period_ns,0.8888
+nio_top,power_mw,32.479
+nio_top,setup_slack_ns,0.018295
+nio_top,synth_cells,5517
+nio_top,timed_endpoints,18944
+nio_top,wire_length_um,169987

@@ -42,7 +42,7 @@ nio_top,exceptions,18
 nio_top,hold_slack_ns,-0.049548
 nio_top,max_delays_ns,18.8886
 nio_top,period_ns,0.8888
-nio_top,power_mw,32.479
+nio_top,power_mw,158.056
 nio_top,setup_slack_ns,0.018295
 nio_top,synth_cells,5517
 nio_top,timed_endpoints,18944

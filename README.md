@@ -7,82 +7,76 @@ cycle, 3.6 GB/s). The die holds four plane slices (`nio_slice`, one layout
 placed four times, each with four 256x64 cache banks and the bad-column skip
 unit), the I/O partition (`nio_io`, gearboxes, DBI, training and two two-clock
 FIFOs of two 64x64 banks each) and the top (`nio_top`, sequencer, crossbar,
-spine stations, AHB-Lite register file and MBIST manager): about 97,000 placed
-cells and 20 macros.
+spine stations, AHB-Lite register file and MBIST manager): 96,374 placed
+cells and 20 macros in the final layouts.
 
-![nio_slice routed: four cache banks (blue), scan flops (red), logic (green) and buffers (yellow)](runs/nio_slice_route.png)
+![nio_top routed: four slices along the north edge, u_io on the south edge (blue), the top's logic in the strip between them, port buffers along both edges](runs/nio_top_route.png)
 
-The design is **not signed off**. The slice is routed to GDS and passes every
-check of `signoff run` but one, which needs an RTL change (below). The I/O
-partition is routed to GDS in its first layout, which misses test-mode hold,
-IR drop and one clock slew. Its second layout carries the fixes for most of
-these and is routed, but has had only a partial sign-off run. The top is
-placed, has its clock tree and routes globally with no overflow, but its
-detailed routing and its sign-off have not been run.
+The design is **not signed off**. Every level is routed to GDS from the
+committed scripts and has had a full `signoff run` in every mode, and each
+reads SIGNOFF OPEN: the slice with one open check (`electrical`), the I/O
+partition with one (`slack`), and the top with three of its own (`slack`,
+`clocks`, `electrical`) besides `levels`, which is open while the
+partitions are. Every miss is listed below and in
+[signoff/pending](signoff/pending). The RTL is frozen at commit `ca8ee11`.
 
 ## Targets and measured results
 
-Sign-off figures come from `signoff run` at commit `563c754` on the slice's
-second layout (run `route-2`, built at commit `85ffed4`) and the I/O
-partition's first layout (run `route-1`, built at commit `072ea7b`). A clean
-rebuild at this commit gives the I/O partition's second layout instead. The
-runs are listed in [runs/runs.rst](runs/runs.rst), and sign-off's figures of
-those two runs are in [runs/signoff.csv](runs/signoff.csv).
+Figures come from `signoff run` on the layouts of runs `route-3` (slice and
+I/O partition, run at commit `a9a54e0`) and `top-d` (the top, run at commit
+`dbb0b9e`; only records and pending rows changed in between), which the
+scripts of commit `a2822db` build. Sign-off's figures are recorded in
+[runs/signoff.csv](runs/signoff.csv). The runs are described in
+[runs/runs.rst](runs/runs.rst) and [runs/routing.rst](runs/routing.rst).
 
 | Target | Required | Measured | Where from |
 |---|---|---|---|
-| core clock | 1.125 GHz (888.8 ps) at SS, 0.63 V, 100 C | slice: setup +43.3 ps, hold +3.8 ps in every mode and corner; I/O: setup +26.8 ps, hold -14.7 ps on one path in `func` and down to -76.2 ps in the test modes; top: -25.8 ps setup, -20.3 ps hold (global route, flow's estimate) | `signoff run` (slice `route-2`, I/O `route-1`); top from the flow (`top-b`) |
-| strobe clocks | 450 MHz | setup met at both strobe clocks in the I/O partition's `func` mode | `signoff run` |
+| core clock | 1.125 GHz (888.8 ps) at SS, 0.63 V, 100 C | setup met in every mode at every level: slice +32.2 ps, I/O +16.8 ps, top +18.3 ps (`func`, slow); hold met in every mode and corner in the slice; I/O -8.8 ps (shift and capture, fast); top -49.5 ps (PHY output hold in shift and capture) | `signoff run` |
+| strobe clocks | 450 MHz | setup met at both strobe clocks | `signoff run` (I/O and top) |
 | sustained read and write | one word per strobe cycle, no bubble across planes | 100% read, 100% write | bench run `workload` |
 | first read word | at most 5 read-clock cycles after the first read enable | 3 cycles | bench run `workload` |
 | bank read to FIFO write port | at most 7 core cycles | 5 cycles to the port (6 to the macro write), over 7,695 words | `make sim-latency` (RTL) |
-| SLVT share | at most 25% of cells | 10.0% (slice), 5.9% (I/O) | `make check-floorplan STAGE=6_final` |
-| utilization | 56% in both partitions | 55.0% (slice), 58.0% (I/O) | `make check-floorplan STAGE=6_final` |
-| channels | at most 10 um | 0 um between slices and between banks | floorplan check |
-| MBIST | all 20 macros pass March C- at the core clock | 20 pass, and a stuck bit fails only its macro | bench runs `mbist`, `mbist_fault` on RTL and on each partition's netlists (`gatesim`); `make sim-mbist-gate` on the partitions' final netlists with the top's synthesized one |
-| static IR drop | 1% in each partition, 2% in the top | slice 0.25%; I/O 1.87% (first layout), 0.59% (second layout, partial run); top not run | `signoff run` |
-| scan chains | at most 350 flops, within 10% | slice 10 x 331 to 332, I/O 7 x 303 to 304, top 5 x 300 to 301: 9.6% across the die | `make check-floorplan`, `make sim-scan` on the partitions' final databases; the top's from its scan insertion |
-| DRC, LVS | clean | slice and I/O clean (0 markers); top not run | `signoff run` |
+| SLVT share | at most 25% of cells | slice 11.5%, I/O 5.9%, top 7.0%, die 10.4% of 96,374 cells | `make check-floorplan-die STAGE=6_final` |
+| utilization | 56% in both partitions | slice 55.2%, I/O 58.2% (band 54 to 58%: missed) | `make check-floorplan-die STAGE=6_final` |
+| channels | at most 10 um | 0 um between slices and between banks | `make check-floorplan-die` |
+| MBIST | all 20 macros pass March C- at the core clock | 20 pass, and a stuck bit or a write-decoder fault fails only its macro | bench runs `mbist`, `mbist_fault` on RTL and gate level (`gatesim`, 18 of 18 at each level); `make sim-mbist-gate` on the final netlists of all levels: 20 of 20, and each forced bit fails only its macro |
+| static IR drop | 1% in each partition, 2% in the top | slice 0.41%, I/O 0.59%, top 1.68% (15 x 4 bump array) | `signoff run` |
+| scan chains | at most 350 flops, within 10% | slice 10 x 331 to 332, I/O 7 x 303 to 304, top 5 x 300 to 301: 52 chains, 9.6% spread | `make check-floorplan-die`; `make sim-scan LEVEL=nio_top` shifts all 52 chains through the final netlists |
+| DRC, LVS | clean | clean at every level (0 markers) | `signoff run` |
 
 ## What is closed and what is open
 
 Closed: the specification ([doc/plan.rst](doc/plan.rst)), the port and register
 manual ([doc/interface.rst](doc/interface.rst)), the integration notes and the
-design review table; the RTL of all three levels; the testbench and its
-reference model (nine runs, all passing at every level, line and branch
-coverage above 90%); constraints for the `func`, `shift`, `capture` and
-`mbist` modes; scan insertion by the project's own script with lockup latches
-and chains that end in the core clock domain; the clock-tree hooks; the
-slice's layout to GDS; the project's own checks (`make checks`), each seen to
-fail on a bad input in `tests/cases`.
+design review table; the RTL of all three levels, frozen at `ca8ee11`; the
+testbench and its reference model (nine runs, all passing at every level,
+line and branch coverage above 90%, mutants caught above the bar at every
+level); constraints for the `func`, `shift`, `capture` and `mbist` modes;
+scan insertion by the project's own script; the clock-tree hooks; partition
+pins fixed by committed pin tables; all three layouts to GDS with clean DRC
+and LVS; the project's own checks (`make checks`), each seen to fail on a
+bad input in `tests/cases`, which pass on the final layouts but for flat
+timing and the I/O partition's utilization.
 
-Open, each with its figure in [signoff/pending](signoff/pending) where
-sign-off measures it:
+Open, each with its figure in [signoff/pending](signoff/pending):
 
-- `nio_slice` `rtl`: 8 registers of the skip unit read as differing from the
-  RTL, because two unreset bits that are only ever loaded with 1 became
-  constants in synthesis. The RTL change that drops them needs a new layout.
-- `nio_io` mutants: 25 of 30 against a bar of 26.
-- `nio_io` `slack`, `ir` and `clocks` on the first layout: test-mode hold
-  and removal, 1.87% of IR drop, and 86 ps of clock slew at one read register
-  of a FIFO bank. The second layout closes removal, `func` hold and IR drop
-  (0.59%) and leaves -60.5 ps of test-mode hold from `cfg_update` and 70.8 ps
-  of slew at the same register.
-- At the top, the PHY inputs reach `u_io` with the I/O partition's tree
-  latency unaccounted for (-142 ps of hold in a trial on placed views).
-- With the I/O partition's second view, whose scan inputs lie in its strobe
-  domains, `signoff run --early` on the top finds the `func` and `mbist`
-  paths to `u_io/scan_in` without a bound: the top cuts its scan ports there
-  by a false path, which is no bound between clocks.
-- `nio_top`: detailed routing, GDS and `signoff run` of the layout. The
-  function checks (design, bench, coverage, mutants, size) pass. At global
-  route the page-buffer inputs of the slices miss hold by up to 39.6 ps
-  (estimate), because those pins pass straight from the die edge and the
-  slices' registers are clocked later than the top's mean arrival.
-- Flat timing across the levels and the die-level scan shift need the top's
-  final netlist and have not been run on a layout.
-- The partitions' pins are placed by the flow from regions, so they move when
-  a partition is placed again, and the top must then be placed again too.
+- `nio_slice` `electrical`: 38 pins over the 320 ps slew limit at the fast
+  corner (worst 336.8 ps) on two 87-load nets, which need splitting before
+  routing.
+- `nio_io` `slack`: -7.5 ps of removal and -8.8 ps of hold at the fast corner
+  in shift and capture, on strobe-clock ports that the flow times from the
+  strobe clocks' mean arrival. Its utilization (58.2%) is just over the
+  floorplan band, and a wider outline is the fix.
+- `nio_top` `slack`: output hold at the PHY ports in shift and capture (down
+  to -49.5 ps) and -16.8 ps of hold on one scan input; `electrical`: 12 pins
+  over the slew limit (409.4 ps) on long spine nets; `clocks`: 88.1 ps of
+  clock slew at 13 clock pins of the spine stations.
+- Flat timing across the levels (`make flat-sta`) fails: the partitions'
+  own one-cycle reset bound on the die-level reset path (-118.7 ps) and, in
+  the test modes, hold inside `u_io` where its core clock pin arrives about
+  260 ps after its strobe clock pins (-131.3 ps). Sign-off at the top reads
+  `u_io` through its timing view and does not see these paths. The second
+  needs a test clock select for the strobe clocks, which is an RTL change.
 
 ## Tools
 
@@ -98,6 +92,7 @@ installed.
 | `bash .ci/run` | the landing checks: lock, design, bench, mutants and coverage at every level, the slice through global placement with its checks, early constraint checks at every level |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` with `LEVEL=nio_slice`, `nio_io` or `nio_top` | a flow stage, results in `build/LEVEL/` |
 | `make abstracts` | partition LEF and Liberty views for the top, one corner per session |
+| `make pin-table LEVEL=...` | a partition's pin table from its finished layout, which its later placements keep |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` at each level and `make checks` |
 | `make checks` | the project's own checks on the final databases and netlists |
 | `make check-cases` | each own check on its bad inputs, which it must fail |

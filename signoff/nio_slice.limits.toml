@@ -20,6 +20,6 @@ uncertainty_ns = [0.010, 0.0267]
 
 [[timing.clock]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]

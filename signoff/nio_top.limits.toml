@@ -29,7 +29,7 @@ uncertainty_ns = [0.010, 0.120]
 
 [[timing.clock]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
 
@@ -62,3 +62,7 @@ min = 100
 [[goal]]
 figure = "bench_read_latency_cycles"
 max = 5
+
+[[goal]]
+figure = "die_area_um2"
+max = 82400

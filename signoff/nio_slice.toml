@@ -25,12 +25,6 @@ sdc = ["constraints/nio_slice/capture.sdc"]
 name = "mbist"
 sdc = ["constraints/nio_slice/mbist.sdc"]
 
-[[timing.clock]]
-name = ["*"]
-modes = ["capture"]
-period_ns = 10.0
-uncertainty_ns = [0.010, 0.300]
-
 [[timing.port]]
 name = ["pb_*"]
 modes = ["func", "mbist"]

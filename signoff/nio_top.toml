@@ -99,12 +99,6 @@ sdc = ["constraints/nio_top/capture.sdc"]
 name = "mbist"
 sdc = ["constraints/nio_top/mbist.sdc"]
 
-[[timing.clock]]
-name = ["*"]
-modes = ["capture"]
-period_ns = 10.0
-uncertainty_ns = [0.010, 0.300]
-
 [[timing.port]]
 name = ["scan_*", "test_mode"]
 modes = ["func", "mbist"]

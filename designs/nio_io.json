@@ -70,8 +70,10 @@
       "rtl/top/nio_mbist_manager.sv",
       "rtl/top/nio_sequencer.sv",
       "rtl/top/nio_spine_station.sv",
+      "rtl/top/nio_test_clock_select.sv",
       "rtl/top/nio_top.sv",
       "models/nio_macro_fault_pkg.sv",
+      "models/nio_select_cells.v",
       "tb/nio_tb_pkg.sv",
       "tb/nio_model_pkg.sv",
       "tb/nio_tb_page_buffer.sv",

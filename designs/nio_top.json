@@ -31,6 +31,7 @@
     "rtl/top/nio_mbist_manager.sv",
     "rtl/top/nio_sequencer.sv",
     "rtl/top/nio_spine_station.sv",
+    "rtl/top/nio_test_clock_select.sv",
     "rtl/top/nio_top.sv"
   ],
   "inc": [],

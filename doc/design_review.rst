@@ -5,7 +5,10 @@ The plan was reviewed against the requirements by working concrete cases
 through it: ordinary operation, limits and mode changes, and the budgets.
 Each row below is a fault shown with a failing case, the fix taken into the
 specification, and the test or run that covers it. Rows R1 to R8 come from the
-first review of the plan, and C1 to C6 from a second review of the plan.
+first review of the plan, C1 to C6 from a second review of the plan, and T1
+to T7 from a review of the test clock select, a change of the clock structure
+after RTL freeze whose reason is the flat timing report of the die (hold down
+to -131.3 ps inside ``u_io`` in ``shift`` and ``capture``).
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +140,62 @@ first review of the plan, and C1 to C6 from a second review of the plan.
        tester clock) is added and closed at both corners.
      - Capture-mode constraints are written for every level. Their timing
        is judged once scan is inserted and the clock trees are built.
+   * - T1
+     - high
+     - Nothing said when ``test_mode`` may change. With the select, a change
+       while the clocks run switches the strobe pins of ``u_io`` between two
+       unrelated clocks, which gives a runt pulse or an edge at an arbitrary
+       time, and the clock switches pass it to the FIFO banks. The bench's
+       MBIST section changed ``test_mode`` with every clock running.
+     - ``test_mode`` changes only while all four resets are asserted, and
+       the die is brought up again after test (Modes).
+     - Bench run ``mbist`` with an assertion that ``test_mode`` changes only
+       under reset.
+   * - T2
+     - high
+     - The tap of the test leg was not defined against the top's tree step,
+       which delays the partition clock pins. Tapped at the leaf, the strobe
+       pins come early by that delay; tapped after it, late by the select and
+       a wire of up to 150 um. ``u_io`` closed its test-mode hold with all
+       three pins clocked together.
+     - The tree step taps each test leg above the ``core_clk`` pin of
+       ``u_io`` after its delay is set, adds a repeater and delay buffers, and
+       balances the strobe pins to within 10 ps at the slow corner
+       (Clocking).
+     - The tree step's arrival report and flat timing in ``shift`` and
+       ``capture`` at both corners.
+   * - T3
+     - high
+     - The layout flow holds the test legs off, so its hold repair no longer
+       sees what the test modes see at the strobe pins of ``u_io``: the
+       settings from the AHB registers, the chains into ``u_io`` and the PHY
+       inputs.
+     - Once the tree is built the layout constraints add a clock of their
+       own at the selects' outputs at the test legs' arrival, with hold
+       checks only, so that repair pads those paths.
+     - Top sign-off slack in ``shift`` and ``capture`` at the fast corner,
+       and flat timing.
+   * - T4
+     - low
+     - A case on B2 alone leaves an inferred gating check at the select
+       between asynchronous clocks, and the flattened cell names must match.
+     - The layout constraints find the cells by name, hold B2 at 0 and
+       disable inferred gating checks on them, with the rule of T1 as the
+       reason.
+     - The flow through placement in CI (no unmatched constraint).
+   * - T5
+     - low
+     - The select adds its delay to the strobe clocks in ``func`` and
+       ``mbist``.
+     - None beyond repair, which sees the functional leg.
+     - Top sign-off and flat timing in ``func`` and ``mbist``.
+   * - T6
+     - low
+     - Scan and MBIST do not test the functional leg of the select.
+     - Listed as covered by the functional PHY test (Clocking).
+     - Bench run ``training`` on the netlist.
+   * - T7
+     - low
+     - The documents described the old clocking in the test modes.
+     - Clocking and Modes describe the select.
+     - This document and the specification.

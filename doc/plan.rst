@@ -373,6 +373,19 @@ The four functional clocks are mutually asynchronous. Hold uncertainty is
 10 ps. No clock is divided or generated inside the design, and each level
 receives the clocks it uses on ports of the same names.
 
+Test clock select. In ``test_mode`` the strobe clock pins of ``u_io`` are
+driven from the core tree by a static select at the top
+(``nio_test_clock_select``, an AO22 and an inverter), so that in ``shift`` and
+``capture`` every clock pin of the die hangs on one balanced tree and the PHY
+strobe clocks feed no register. Outside test mode the select passes the PHY
+strobe clocks. The clock-tree step of the top taps the test leg of each
+select from the tree above the ``core_clk`` pin of ``u_io`` and balances the
+arrival at the strobe pins to that of the ``core_clk`` pin within 10 ps at
+the slow corner, because ``u_io`` closed its own test-mode timing with all
+three pins clocked together. Faults on the functional leg (the inverter, the
+A inputs and B2 stuck at one) are not testable by scan, and are covered by
+the functional PHY test (training).
+
 PHY clock contract. The host's DQS and RE toggle only during a burst, so the
 PHY retimes them and supplies two continuous 450 MHz clocks, each from a
 separate delay-locked loop. The word of each cycle is qualified by
@@ -468,8 +481,9 @@ Mode        Case analysis                                      Clocks
             select 0
 ``mbist``   ``test_mode`` 0, ``scan_en`` 0, MBIST clock        as ``func``, with both ports of each FIFO macro
             select 1                                           on ``core_clk``
-``shift``   ``test_mode`` 1, ``scan_en`` 1                     all clock ports from one 100 MHz tester clock
-``capture`` ``test_mode`` 1, ``scan_en`` 0                     all clock ports from one 100 MHz tester clock
+``shift``   ``test_mode`` 1, ``scan_en`` 1                     all clock ports from one 100 MHz tester clock, the
+                                                               strobe pins of ``u_io`` on the core tree
+``capture`` ``test_mode`` 1, ``scan_en`` 0                     as ``shift``
 =========== ================================================== ================================================
 
 In ``mbist`` the strobe-side clock pin of each FIFO bank and its first read
@@ -479,6 +493,13 @@ legs of the switches and holds the flop head's load off, and only then opens
 the core legs. The switch therefore completes whether the PHY clocks run or
 not, and MBIST exit reverses the order. Strobe and core trees meet at these
 macro pins, and hold must close across both at the fast corner.
+
+``test_mode`` is static in ``func`` and ``mbist``. It changes only while all
+four resets are asserted, and they stay asserted for at least two cycles of
+every running clock before and after the change. When ``test_mode`` falls,
+the die is brought up again in the reset order of the integration notes,
+because scan leaves shift data in every register and the test clock select
+can give a runt pulse on the strobe clock pins of ``u_io`` when it changes.
 
 In ``test_mode`` the clock switches are forced to their functional leg and
 the macros are bypassed. The ``capture`` mode is needed because capture paths

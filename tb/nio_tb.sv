@@ -87,6 +87,76 @@ module nio_tb;
     test_mode = test_level;
   end
 
+  // test_mode may change only while all four resets are asserted, and they
+  // stay asserted for two cycles of every running clock before and after.
+  wire all_resets = !core_rst_n && !wstb_rst_n && !rden_rst_n && !ahb_rst_n;
+  string clock_names [4] = '{"core_clk", "wstb_clk", "rden_clk", "ahb_clk"};
+  int reset_edges [4] = '{0, 0, 0, 0};
+  int mode_edges [4] = '{1000, 1000, 1000, 1000};
+  logic mode_seen = 1'b0;
+
+  function automatic void count_edge(int clock);
+    reset_edges[clock] = all_resets ? reset_edges[clock] + 1 : 0;
+    mode_edges[clock] = mode_edges[clock] < 1000 ? mode_edges[clock] + 1 : 1000;
+  endfunction
+
+  function automatic bit clock_running(int clock);
+    return clock == 1 ? wstb_running : clock == 2 ? rden_running : 1'b1;
+  endfunction
+
+  always @(posedge core_clk) count_edge(0);
+  always @(posedge wstb_clk) count_edge(1);
+  always @(posedge rden_clk) count_edge(2);
+  always @(posedge ahb_clk) count_edge(3);
+
+  always @(test_mode) begin
+    if (test_mode !== mode_seen) begin
+      if (!all_resets) begin
+        fail($sformatf("test_mode changed to %b with resets core %b wstb %b rden %b ahb %b", test_mode,
+                       core_rst_n, wstb_rst_n, rden_rst_n, ahb_rst_n));
+      end else begin
+        for (int clock = 0; clock < 4; clock++) begin
+          if (clock_running(clock) && reset_edges[clock] < 2) begin
+            fail($sformatf("test_mode changed %0d %s cycles after all resets were asserted", reset_edges[clock],
+                           clock_names[clock]));
+          end
+        end
+      end
+      mode_seen = test_mode;
+      mode_edges = '{0, 0, 0, 0};
+    end
+  end
+
+  always @(posedge core_rst_n or posedge wstb_rst_n or posedge rden_rst_n or posedge ahb_rst_n) begin
+    for (int clock = 0; clock < 4; clock++) begin
+      if (clock_running(clock) && mode_edges[clock] < 2) begin
+        fail($sformatf("reset released %0d %s cycles after test_mode changed", mode_edges[clock],
+                       clock_names[clock]));
+      end
+    end
+  end
+
+  // Core reset per level for the reset skew check, whose wrapper forces the
+  // core reset of each level from these (0 slices, 1 u_io, 2 the top's own
+  // synchronizers). While forced, a set bit holds that level in reset and a
+  // clear bit holds it released, whatever the die pin does.
+  logic [2:0] levels_held = 3'b000;
+  bit levels_forced = 1'b0;
+  bit levels_wrapped = 1'b0;
+  event levels_change;
+
+  // no page-buffer port moves while the slices are held in reset
+  int slices_reset_cycles = 0;
+
+  always @(negedge core_clk) begin
+    slices_reset_cycles = (core_rst_n && !levels_held[0]) ? 0 : slices_reset_cycles + 1;
+    for (int plane = 0; plane < 4; plane++) begin
+      if (u_page0.checking && slices_reset_cycles >= 2 && (pb_rd_en[plane] || pb_wr_en[plane])) begin
+        fail($sformatf("plane %0d: page-buffer port driven while the slices are in core reset", plane));
+      end
+    end
+  end
+
   // ports
   logic scan_en = 1'b0;
   logic [DIE_SCAN_CHAINS-1:0] scan_in = '0;
@@ -1422,6 +1492,256 @@ module nio_tb;
       check_errors(4'b0000, "resets");
     endtask
 
+    // Core reset in mid-traffic, released to the slices, u_io and the top on
+    // different core cycles. Release offsets of 0 to 2 steps cover every
+    // order of the three levels at spreads of one and two steps, and a step
+    // is one core cycle unless +release_step says otherwise.
+    task automatic run_reset_skew();
+      int counts [4];
+      int step;
+      int release_step;
+      if (!levels_wrapped) begin
+        fail("reset_skew runs only with the level reset forces of the reset skew check");
+        return;
+      end
+      if (!$value$plusargs("release_step=%d", release_step)) begin
+        release_step = 1;
+      end
+      setup(1'b1, 1'b1);
+      counts = '{12, 9, 21, 5};
+      setup_maps(counts);
+      step = 0;
+      for (int code = 0; code < 27; code++) begin
+        int offsets [3];
+        offsets[0] = release_step * (code % 3);
+        offsets[1] = release_step * ((code / 3) % 3);
+        offsets[2] = release_step * (code / 9);
+        if (offsets[0] != 0 && offsets[1] != 0 && offsets[2] != 0) begin
+          continue;
+        end
+        if (offsets[0] == 0 && offsets[1] == 0 && offsets[2] == 0) begin
+          continue;
+        end
+        skewed_reset(offsets, step);
+        step++;
+      end
+      check_errors(4'b0000, "reset skew");
+    endtask
+
+    task automatic hold_levels(bit forced, logic [2:0] held);
+      levels_forced = forced;
+      levels_held = held;
+      -> levels_change;
+    endtask
+
+    // first stream word that the page holds ahead of the fresh words, or -1
+    function automatic int kept_from(int plane, int start, word_t stream[$], word_t fresh[$]);
+      page_model trial;
+      trial = new();
+      for (int first = 0; first <= stream.size(); first++) begin
+        word_t kept[$];
+        kept = fresh;
+        for (int index = stream.size() - 1; index >= first; index--) begin
+          kept.push_front(stream[index]);
+        end
+        trial.copy_from(expected[plane]);
+        trial.write_words(start, kept);
+        if (page_matches(plane, trial, 0, PHYS_WORDS - 1)) begin
+          return first;
+        end
+      end
+      return -1;
+    endfunction
+
+    task automatic skewed_reset(int offsets [3], int step);
+      string what;
+      int plane;
+      int other;
+      int start;
+      int last;
+      int cut_at;
+      int io_sent;
+      int stream_base;
+      int first_kept;
+      word_t words[$];
+      word_t stream[$];
+      word_t fresh[$];
+      word_t wanted[$];
+      word_t actual[$];
+      bit pattern[$];
+      int latency;
+      logic [31:0] value;
+      bit error;
+
+      what = $sformatf("release to slices +%0d, u_io +%0d, top +%0d cycles", offsets[0], offsets[1], offsets[2]);
+      plane = step % 4;
+      other = (step + 1) % 4;
+      start = 40 * step;
+      last = offsets[0];
+      for (int level = 1; level < 3; level++) begin
+        if (offsets[level] > last) begin
+          last = offsets[level];
+        end
+      end
+      cut_at = 450 + 7 * step;
+
+      // core reset in the middle of a write burst, or of a read burst
+      if (step % 2 == 0) begin
+        page_model page_before;
+        word_t seen[];
+        int sent_base;
+        int sent;
+        int committed;
+        page_before = new();
+        page_before.copy_from(expected[plane]);
+        random_words(700, words);
+        command(OP_WRITE, plane, 1'b0, 100, 700);
+        wait_taken();
+        sent_base = u_phy.wr_sent;
+        fork
+          phy_send(words, solid);
+          begin
+            repeat (cut_at) @(negedge wstb_clk);
+            #0.6;
+            set_reset(0, 1'b0);
+            hold_levels(1'b1, 3'b111);
+            sent = u_phy.wr_sent - sent_base;
+          end
+        join
+
+        // a prefix of the words sent before the reset, and none after it
+        repeat (8) @(negedge core_clk);
+        seen = new[PHYS_WORDS];
+        for (int address = 0; address < PHYS_WORDS; address++) begin
+          seen[address] = page_word(plane, address);
+        end
+        committed = page_before.committed_prefix(100, words, 0, sent, seen);
+        $display("%s: write cut after %0d words sent, %0d committed", what, sent, committed);
+        if (committed < 0) begin
+          expected[plane].write_words(100, words[0:sent - 1]);
+          void'(compare_page(plane, $sformatf("%s: write cut after %0d words, no committed prefix", what, sent)));
+          load_page(plane);
+        end else if (committed > 0) begin
+          expected[plane].write_words(100, words[0:committed - 1]);
+        end
+      end else begin
+        int good;
+        expected[plane].read_words(0, 700, wanted);
+        command(OP_READ, plane, 1'b0, 0, 700);
+        wait_read_ready();
+        enable_pattern(700, 0, pattern);
+        fork
+          phy_receive(pattern, actual, latency);
+          begin
+            repeat (cut_at) @(negedge rden_clk);
+            #0.51;
+            set_reset(0, 1'b0);
+            hold_levels(1'b1, 3'b111);
+          end
+        join
+        good = good_then_zero(actual, wanted);
+        $display("%s: read cut after %0d enables, %0d correct words then zeros", what, cut_at, good);
+        if (good < cut_at - 4) begin
+          fail($sformatf("%s: read cut after %0d enables gave %0d correct words before stale or missing ones", what, cut_at, good));
+        end
+      end
+      for (int index = 0; index < 4; index++) begin
+        expected[index].map.clear();
+      end
+
+      // Words arrive all through the release. The write FIFO drops them until
+      // u_io has left reset and keeps every later one in order.
+      random_words(48, stream);
+      stream_base = u_phy.wr_sent;
+      io_sent = -1;
+      fork
+        phy_send(stream, solid);
+        begin
+          repeat (12) @(negedge wstb_clk);
+          @(negedge core_clk);
+          #0.1;
+          set_reset(0, 1'b1);
+          for (int cycle = 0; cycle <= last; cycle++) begin
+            logic [2:0] held;
+            held = levels_held;
+            for (int level = 0; level < 3; level++) begin
+              if (offsets[level] == cycle) begin
+                held[level] = 1'b0;
+              end
+            end
+            hold_levels(1'b1, held);
+            if (offsets[1] == cycle) begin
+              io_sent = u_phy.wr_sent - stream_base;
+            end
+            if (cycle < last) begin
+              @(negedge core_clk);
+              #0.1;
+            end
+          end
+          @(negedge core_clk);
+          #0.1;
+          hold_levels(1'b0, 3'b000);
+
+          // first access after the last release, ERROR allowed while STATUS still shows reset
+          set_expect_idle(other, 1'b0);
+          @(posedge ahb_clk);
+          #0.3;
+          ahb_access(1'b1, REG_CMD, 3'd2, command_word(OP_WRITE, other, 1'b0, start, 200), value, error);
+          if (error) begin
+            wait_status(STATUS_CORE_RESET, 1'b0, 1000.0, what);
+            reg_write(REG_CMD, command_word(OP_WRITE, other, 1'b0, start, 200));
+          end
+        end
+      join
+      wait_taken();
+      random_words(32, fresh);
+      phy_send(fresh, solid);
+      after_burst_margin();
+      command(OP_END, other, 1'b0, 0, 1);
+      begin
+        realtime begun;
+        begun = $realtime;
+        while (kept_from(other, start, stream, fresh) < 0 && $realtime - begun < 20000.0) begin
+          repeat (64) @(negedge core_clk);
+        end
+      end
+      wait_quiet(64, 20000.0, what);
+      first_kept = kept_from(other, start, stream, fresh);
+      $display("%s: %0d stream words sent before u_io left reset, first kept word %0d", what, io_sent, first_kept);
+      if (first_kept < 0) begin
+        fail($sformatf("%s: page %0d is not a suffix of the stream and the fresh words (lost, repeated or reordered word)", what, other));
+        expected[other].write_words(start, {stream, fresh});
+        load_page(other);
+      end else begin
+        word_t kept[$];
+        if (first_kept < io_sent) begin
+          fail($sformatf("%s: stream word %0d kept, sent while u_io was in reset", what, first_kept));
+        end
+        // the bench's allowance for the flush that the reset leaves behind
+        if (first_kept > io_sent + 16) begin
+          fail($sformatf("%s: stream words dropped up to %0d, 16 write-strobe cycles after u_io left reset", what, first_kept));
+        end
+        kept = fresh;
+        for (int index = stream.size() - 1; index >= first_kept; index--) begin
+          kept.push_front(stream[index]);
+        end
+        expected[other].write_words(start, kept);
+      end
+      for (int index = 0; index < 4; index++) begin
+        void'(compare_page(index, what));
+      end
+      all_idle(1'b1);
+      clear_errors();
+
+      // traffic resumes
+      write_transfer(plane, 1200, 64, 0, {what, ", write after release"});
+      read_check(plane, 1190, 80, {what, ", read after release"});
+      read_check(other, start, 48, {what, ", read of the words kept over release"});
+      wait_quiet(64, 20000.0, what);
+      all_idle(1'b1);
+      check_errors(4'b0000, what);
+    endtask
+
     function automatic bit page_matches(int plane, page_model model, int first, int last);
       for (int address = first; address <= last; address++) begin
         if (page_word(plane, address) !== model.physical_word(address)) begin
@@ -1461,6 +1781,40 @@ module nio_tb;
       expect_reg(REG_MBIST_STATUS, {30'd0, wanted_fail != '0, 1'b0}, {what, " after the run"});
       expect_reg(REG_MBIST_FAIL, {12'd0, wanted_fail}, {what, " after the run"});
       repeat (40) @(negedge wstb_clk);
+    endtask
+
+    // test_mode changes with all four resets asserted, three edges of the
+    // slowest clock on each side
+    task automatic change_test_mode(bit level);
+      for (int which = 0; which < 4; which++) begin
+        set_reset(which, 1'b0);
+      end
+      repeat (3) @(posedge ahb_clk);
+      #0.4;
+      set_test_mode(level);
+      repeat (3) @(posedge ahb_clk);
+      #0.7;
+      for (int plane = 0; plane < 4; plane++) begin
+        expected[plane].map.clear();
+      end
+    endtask
+
+    // bring-up after a test mode change, AHB and core first
+    task automatic release_registers(string what);
+      set_reset(3, 1'b1);
+      #1.3;
+      set_reset(0, 1'b1);
+      wait_status(STATUS_CORE_RESET, 1'b0, 1000.0, what);
+      expect_reg(REG_STATUS, 32'h0000_0000, {what, ": STATUS after reset"});
+    endtask
+
+    // strobe domains last, 16 strobe cycles before the first word
+    task automatic release_strobes();
+      set_reset(1, 1'b1);
+      #0.9;
+      set_reset(2, 1'b1);
+      repeat (16) @(negedge wstb_clk);
+      repeat (16) @(negedge rden_clk);
     endtask
 
     task automatic run_mbist(bit inject);
@@ -1518,9 +1872,12 @@ module nio_tb;
 
       // In test mode every compare reads a scan bypass register, so the fail
       // bits mean nothing, but the clock-switch handshake and the run must end.
+      // MBIST runs with the PHY still down, as in the bring-up order.
       if (!inject) begin
-        set_test_mode(1'b1);
-        repeat (8) @(negedge core_clk);
+        settings_t kept;
+        kept = programmed;
+        change_test_mode(1'b1);
+        release_registers("MBIST in test mode");
         all_idle(1'b1);
         reg_write(REG_MBIST_CTRL, 32'h1);
         wait_mbist_done(20000.0, "MBIST in test mode");
@@ -1531,8 +1888,10 @@ module nio_tb;
           fail("MBIST in test mode: done still set after the run");
         end
         repeat (40) @(negedge wstb_clk);
-        set_test_mode(1'b0);
-        repeat (8) @(negedge wstb_clk);
+        change_test_mode(1'b0);
+        release_registers("leaving test mode");
+        release_strobes();
+        program_settings(kept);
         update("update after MBIST in test mode");
         read_check(3, 200, 300, "read after MBIST in test mode");
         write_transfer(3, 700, 300, 0, "write after MBIST in test mode");
@@ -2064,7 +2423,7 @@ module nio_tb;
     limit_us = 400.0;
     #(limit_us * 1000.0);
     $display("BENCH FAIL watchdog: %s still running after %0.0f us", test_name, limit_us);
-    $finish;
+    $fatal(1);
   end
 
   initial begin
@@ -2078,6 +2437,7 @@ module nio_tb;
       "random": bench.run_random();
       "ends": bench.run_ends();
       "resets": bench.run_resets();
+      "reset_skew": bench.run_reset_skew();
       "mbist": bench.run_mbist(1'b0);
       "mbist_fault": bench.run_mbist(1'b1);
       "training": bench.run_training();
@@ -2091,6 +2451,7 @@ module nio_tb;
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL %s: %0d errors", test_name, errors);
+      $fatal(1);
     end
     $finish;
   end

@@ -45,7 +45,7 @@ package nio_tb_pkg;
     end
     if (errors == 20) begin
       $display("BENCH FAIL too many errors, stopping");
-      $finish;
+      $fatal(1);
     end
   endfunction
 

@@ -612,11 +612,31 @@ module nio_top
     .mbist_fail      (slice_mbist_fail[3*4 +: 4])
   );
 
+  // test clock select
+  // In test_mode the strobe clock pins of u_io hang on the core tree, so that
+  // every clock pin of the die is on one balanced tree in shift and capture.
+  logic io_wstb_clk;
+  logic io_rden_clk;
+
+  nio_test_clock_select u_wstb_test_select (
+    .functional_clk (wstb_clk),
+    .test_clk       (core_clk),
+    .test_mode      (test_mode),
+    .clk_out        (io_wstb_clk)
+  );
+
+  nio_test_clock_select u_rden_test_select (
+    .functional_clk (rden_clk),
+    .test_clk       (core_clk),
+    .test_mode      (test_mode),
+    .clk_out        (io_rden_clk)
+  );
+
   // the write FIFO is flushed only by a reset, which u_io does on its own
   nio_io u_io (
     .core_clk          (core_clk),
-    .wstb_clk          (wstb_clk),
-    .rden_clk          (rden_clk),
+    .wstb_clk          (io_wstb_clk),
+    .rden_clk          (io_rden_clk),
     .core_rst_n        (core_rst_n),
     .wstb_rst_n        (wstb_rst_n),
     .rden_rst_n        (rden_rst_n),

@@ -20,7 +20,7 @@ SIM_SCAN_LEVELS ?= $(if $(filter nio_top,$(LEVEL)),nio_top nio_slice nio_io,$(LE
 $(SIM_CELLS): scripts/sim/asap7_cells.sh
 	scripts/sim/asap7_cells.sh $(SIM_DIR)/cells
 
-.PHONY: sim-cells sim-reset sim-mbist-gate sim-scan sim-latency sim-checks sim-cases
+.PHONY: sim-cells sim-reset sim-mbist-gate sim-scan sim-latency sim-reset-skew sim-checks sim-cases
 sim-cells: $(SIM_CELLS)
 
 sim-reset: $(SIM_CELLS)
@@ -37,19 +37,25 @@ sim-reset: $(SIM_CELLS)
 sim-mbist-gate: $(SIM_CELLS)
 	python3 scripts/sim/mbist_gate.py --top $(SIM_TOP_NETLIST) --slice $(SIM_SLICE_NETLIST) --io $(SIM_IO_NETLIST)
 
-# SIM_SCAN_NETLISTS, top level first, replaces the search
+# SIM_SCAN_NETLISTS, top level first, replaces the search; the chains must
+# be those of the MBIST and scan map
+SIM_SCAN_MAP ?= doc/mbist_scan_map.rst
 sim-scan: $(SIM_CELLS)
 	@netlists="$(SIM_SCAN_NETLISTS)"; \
 	for level in $(if $(SIM_SCAN_NETLISTS),,$(SIM_SCAN_LEVELS)); do \
 	  netlist=$$(scripts/sim/scan_netlist.sh $$level $(SIM_DIR)/scan) || { echo "FAIL scan-shift $(LEVEL): no scan netlist of $$level"; exit 1; }; \
 	  netlists="$$netlists $$netlist"; \
 	done; \
-	python3 scripts/sim/scan_chains.py --design designs/$(LEVEL).json --netlist $$netlists
+	python3 scripts/sim/scan_chains.py --design designs/$(LEVEL).json --map $(SIM_SCAN_MAP) --netlist $$netlists
 
 sim-latency: $(SIM_CELLS)
 	python3 scripts/sim/latency.py
 
-sim-checks: sim-reset sim-latency sim-mbist-gate sim-scan
+# core reset released to the slices, u_io and the top on different cycles
+sim-reset-skew: $(SIM_CELLS)
+	python3 scripts/sim/reset_skew.py
+
+sim-checks: sim-reset sim-latency sim-reset-skew sim-mbist-gate sim-scan
 
 # Each check on its bad inputs, which it must fail, and the scan check on
 # the good test netlist, which it must pass.
@@ -63,13 +69,18 @@ sim-cases: $(SIM_CELLS)
 	must_pass python3 scripts/sim/scan_chains.py --top scan_demo --clocks core_clk wstb_clk --resets core_rst_n \
 	  --netlist $(SIM_CASES)/scan/scan_demo.v --work $(SIM_DIR)/cases/scan_demo; \
 	must_pass python3 scripts/sim/scan_chains.py --top scan_die --clocks core_clk wstb_clk --resets core_rst_n \
+	  --map $(SIM_CASES)/scan/scan_die_map.rst \
 	  --netlist $(SIM_CASES)/scan/scan_die.v $(SIM_CASES)/scan/scan_demo.v --work $(SIM_DIR)/cases/scan_die; \
+	must_fail python3 scripts/sim/scan_chains.py --top scan_die --clocks core_clk wstb_clk --resets core_rst_n \
+	  --map $(SIM_CASES)/scan/scan_die_bad_map.rst \
+	  --netlist $(SIM_CASES)/scan/scan_die.v $(SIM_CASES)/scan/scan_demo.v --work $(SIM_DIR)/cases/scan_die_bad_map; \
 	must_fail python3 scripts/sim/scan_chains.py --top scan_demo --clocks core_clk wstb_clk --resets core_rst_n \
 	  --netlist $(SIM_CASES)/scan/scan_broken.v --work $(SIM_DIR)/cases/scan_broken; \
 	must_fail python3 scripts/sim/scan_chains.py --top scan_demo --clocks core_clk wstb_clk --resets core_rst_n \
 	  --netlist $(SIM_CASES)/scan/scan_stuck_se.v --work $(SIM_DIR)/cases/scan_stuck_se; \
 	must_fail python3 scripts/sim/latency.py --replace $(SIM_CASES)/latency/nio_spine_station.sv \
 	  --work $(SIM_DIR)/cases/latency; \
+	must_fail python3 scripts/sim/reset_skew.py --step 10 --work $(SIM_DIR)/cases/reset_skew; \
 	must_fail python3 scripts/sim/mbist_gate.py --top $(SIM_TOP_NETLIST) --slice $(SIM_SLICE_NETLIST) \
 	  --io $(SIM_IO_NETLIST) --models $(SIM_CASES)/mbist/defect/fakeram_256x64.v models/fakeregfile_64x64.v \
 	  --work $(SIM_DIR)/cases/mbist_defect; \

@@ -37,7 +37,9 @@ PLATFORM = os.environ.get("FLOW_HOME", "/opt/orfs/flow") + "/platforms/asap7/lib
 
 def read_ports(design):
     libs = [f"{PLATFORM}/fakeram_256x64.lib", f"{PLATFORM}/fakeregfile_64x64.lib",
-            f"{PLATFORM}/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib"]
+            f"{PLATFORM}/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib",
+            f"{PLATFORM}/asap7sc7p5t_AO_RVT_TT_nldm_211120.lib.gz",
+            f"{PLATFORM}/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz"]
     script = (f"read_liberty -lib {' '.join(libs)}; read_slang {' '.join(design['files'])} "
               f"--top {design['top']}; tee -o /dev/stdout portlist {design['top']}")
     result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True,

@@ -69,7 +69,7 @@ abstracts:
 
 # every level from a clean checkout to GDS, then sign-off and the project's
 # own checks; the partitions run side by side
-.PHONY: layouts signoff views
+.PHONY: layouts signoff
 layouts:
 	$(MAKE) -j2 layout-nio_slice layout-nio_io
 	$(MAKE) abstracts
@@ -78,6 +78,13 @@ layouts:
 .PHONY: layout-nio_slice layout-nio_io
 layout-nio_slice layout-nio_io: layout-%:
 	$(MAKE) finish LEVEL=$*
+
+# Timing ECO on the routed layout (flow/scripts/eco.tcl), after which the
+# flow's fill, report and GDS steps run again from its result. Not part of
+# the layouts yet: its detailed routing does not converge (runs/closure.rst).
+.PHONY: eco
+eco:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
 
 SIGNOFF_LEVELS = nio_slice nio_io nio_top
 signoff: layouts
@@ -91,6 +98,7 @@ signoff: layouts
 # the project's own checks on the final databases and netlists
 include scripts/static.mk
 include scripts/sim/checks.mk
+include scripts/handoff.mk
 
 .PHONY: checks check-cases
 checks:
@@ -98,23 +106,12 @@ checks:
 	$(MAKE) check-floorplan-die STAGE=6_final || status=1; \
 	$(MAKE) check-collar || status=1; \
 	$(MAKE) flat-sta || status=1; \
-	$(MAKE) sim-reset sim-latency sim-mbist-gate || status=1; \
+	$(MAKE) sim-reset sim-latency sim-reset-skew sim-mbist-gate || status=1; \
 	$(MAKE) sim-scan LEVEL=nio_top || status=1; \
 	exit $$status
 
 # every check on its bad inputs
 check-cases: static-cases sim-cases
-
-# hand-off views of a level: GDS, LEF, Liberty, netlist, SPEF and SDC
-VIEWS = build/views/$(LEVEL)
-views:
-	mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(VIEWS)/
-	rm -rf $(VIEWS)/constraints
-	cp -r constraints/$(LEVEL) $(VIEWS)/constraints
-	if [ "$(LEVEL)" != nio_top ]; then \
-	  cp $(RESULTS)/$(LEVEL).lef $(RESULTS)/$(LEVEL)_slow.lib $(RESULTS)/$(LEVEL)_fast.lib $(VIEWS)/; \
-	fi
 
 # checks on a placed or later database
 FLOORPLAN_CONFIG ?= flow/$(LEVEL)/config.mk

@@ -34,6 +34,8 @@ export PRE_CTS_TCL = $(NIO_ROOT)/flow/scripts/cts_pre.tcl
 export POST_CTS_TCL = $(NIO_ROOT)/flow/scripts/cts_post.tcl
 export NIO_FLOW_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
+# hold margin of the ECO on routed parasitics, under sign-off's own constraints
+export ECO_HOLD_MARGIN = 5
 # routed slews came out up to 1% over Liberty's 320 ps limit
 export SLEW_MARGIN = 10
 

@@ -165,8 +165,11 @@ if {!$trial} {
 }
 
 # The partitions' own crossings, clock switches and gray pointers are found
-# by hierarchical names. The ports that their exceptions name are top ports
-# too, driven through buffers, and the top constrains them alike.
+# by hierarchical names. Their statements on their own ports are budgets for
+# closing the die and are skipped (sdc_flat), because get_ports names the
+# die's ports here and would override the top's bounds, such as its two core
+# cycles for the core reset.
+set ::sdc_flat 1
 foreach level {nio_slice nio_io} {
   uplevel #0 [list source [file join $root constraints $level exceptions.tcl]]
 }

@@ -33,6 +33,7 @@ $(foreach level,nio_slice nio_io nio_top,$(eval $(call flat_netlist_rule,$(level
 FLAT_RUNS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).log))
 
 $(FLAT_RUNS): $(FLAT_NETLISTS) FORCE
+	mkdir -p $(@D)
 	FLAT_MODE=$(firstword $(subst _, ,$(basename $(@F)))) \
 	FLAT_CORNER=$(lastword $(subst _, ,$(basename $(@F)))) \
 	FLAT_LIBS="$(call FLOW_LIBS,$(if $(filter %_slow.log,$@),SLOW,FAST))" \

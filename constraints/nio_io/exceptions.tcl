@@ -1,23 +1,28 @@
+# Flat timing of the die (sdc_flat set) holds the ports to the die's own
+# constraints, so it takes only the statements on cells and clocks below.
+
 # mode straps
-if {$sdc_mode eq "shift"} {
-  # shift loads the chains, with the reset synchronizers, fifo banks and clock switches bypassed
-  set_case_analysis 1 [get_ports test_mode]
-  # every scan mux selects the chain
-  set_case_analysis 1 [get_ports scan_en]
-} elseif {$sdc_mode eq "capture"} {
-  # capture takes one functional cycle from the tester, with the same bypasses as shift
-  set_case_analysis 1 [get_ports test_mode]
-  # every scan mux selects the functional input
-  set_case_analysis 0 [get_ports scan_en]
-} elseif {$sdc_mode in {func mbist}} {
-  # no scan test, so the reset synchronizers, fifo banks and clock switches are in use
-  set_case_analysis 0 [get_ports test_mode]
-  # the chains are idle outside scan test
-  set_case_analysis 0 [get_ports scan_en]
-} else {
-  # the layout flow sees every mode; the straps change only between tester
-  # cycles, so they are bounded by the tester period and not the core period
-  set_max_delay $test_period -ignore_clock_latency -from [get_ports {test_mode scan_en}]
+if {![info exists sdc_flat]} {
+  if {$sdc_mode eq "shift"} {
+    # shift loads the chains, with the reset synchronizers, fifo banks and clock switches bypassed
+    set_case_analysis 1 [get_ports test_mode]
+    # every scan mux selects the chain
+    set_case_analysis 1 [get_ports scan_en]
+  } elseif {$sdc_mode eq "capture"} {
+    # capture takes one functional cycle from the tester, with the same bypasses as shift
+    set_case_analysis 1 [get_ports test_mode]
+    # every scan mux selects the functional input
+    set_case_analysis 0 [get_ports scan_en]
+  } elseif {$sdc_mode in {func mbist}} {
+    # no scan test, so the reset synchronizers, fifo banks and clock switches are in use
+    set_case_analysis 0 [get_ports test_mode]
+    # the chains are idle outside scan test
+    set_case_analysis 0 [get_ports scan_en]
+  } else {
+    # the layout flow sees every mode; the straps change only between tester
+    # cycles, so they are bounded by the tester period and not the core period
+    set_max_delay $test_period -ignore_clock_latency -from [get_ports {test_mode scan_en}]
+  }
 }
 
 # fifo bank clock switches
@@ -32,14 +37,16 @@ if {$sdc_mode eq "func"} {
 }
 
 # resets
-if {$sdc_mode ni {shift capture}} {
-  # the reset pins are asynchronous and released through each domain's reset synchronizer
-  set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
-  set_max_delay $strobe_period -ignore_clock_latency -from [get_ports {wstb_rst_n rden_rst_n}]
-  # The flow keeps removal at the reset synchronizers, because the test
-  # modes time the reset pins from the tester, and hold repair then covers it.
-  if {$sdc_mode ne "flow"} {
-    set_false_path -hold -from [get_ports {core_rst_n wstb_rst_n rden_rst_n}]
+if {![info exists sdc_flat]} {
+  if {$sdc_mode ni {shift capture}} {
+    # the reset pins are asynchronous and released through each domain's reset synchronizer
+    set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
+    set_max_delay $strobe_period -ignore_clock_latency -from [get_ports {wstb_rst_n rden_rst_n}]
+    # The flow keeps removal at the reset synchronizers, because the test
+    # modes time the reset pins from the tester, and hold repair then covers it.
+    if {$sdc_mode ne "flow"} {
+      set_false_path -hold -from [get_ports {core_rst_n wstb_rst_n rden_rst_n}]
+    }
   }
 }
 

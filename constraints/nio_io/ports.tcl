@@ -50,5 +50,10 @@ if {$sdc_mode in {shift capture}} {
     set outside [at_mean_arrival core_clk]
     set_input_delay {*}$outside -min -add_delay 0.0 [get_ports -filter "direction == input" cfg_*]
     set_output_delay {*}$outside -min -add_delay 0.0 [get_ports -filter "direction == output" {cfg_* stat_* evt_*}]
+    # The same holds for the PHY inputs and the strobe resets, whose
+    # registers hang on the strobe trees: at the fast corner the flow's hold
+    # margin did not cover the difference (run route-3, -8.8 ps hold from
+    # phy_rd_en and -7.5 ps removal from rden_rst_n in shift and capture).
+    set_input_delay {*}$outside -min -add_delay 0.0 [get_ports -filter "direction == input" {phy_* wstb_rst_n rden_rst_n}]
   }
 }

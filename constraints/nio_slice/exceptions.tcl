@@ -1,3 +1,9 @@
+# Every statement here names a port. Flat timing of the die (sdc_flat set)
+# holds the ports to the die's own constraints, so it takes none of them.
+if {[info exists sdc_flat]} {
+  return
+}
+
 # mode straps
 if {$sdc_mode eq "shift"} {
   # shift loads the chains, with the reset synchronizer and the cache banks bypassed

@@ -20,6 +20,23 @@ if {$sdc_mode eq "shift"} {
   set_max_delay $test_period -ignore_clock_latency -from [get_ports {test_mode scan_en}]
   # straps and reset pins reach outputs only through the scan bypass, which capture times
   set_false_path -from [get_ports {test_mode scan_en *_rst_n}] -to [all_outputs]
+  # u_io's strobe pins carry the PHY strobe clocks in the layout, and the
+  # clock-tree step balances the test legs of the selects by hand
+  set test_selects [get_cells {u_wstb_test_select.u_mux u_rden_test_select.u_mux}]
+  set_case_analysis 0 [get_pins -of_objects $test_selects -filter "lib_pin_name == B2"]
+  # test_mode is static and changes only under reset, so the selects need no gating check
+  set_disable_inferred_clock_gating $test_selects
+  # Once the tree is built, the AHB registers sit at the core registers' mean
+  # arrival and u_io's strobe pins at its core pin in the test modes, so the
+  # layout's hold checks between the AHB clock and the PHY strobe clocks no
+  # longer stand for any mode: func and mbist have none, and the test modes
+  # clock both sides from the core tree. A clock of the layout's own on the
+  # test legs was tried (run top-f) and stopped the PHY strobe clocks at the
+  # selects, which left the PHY inputs' hold unrepaired (-203 ps).
+  if {[info exists ::clock_tree_built]} {
+    set_false_path -hold -from [get_clocks ahb_clk] -to [get_clocks {wstb_clk rden_clk}]
+    set_false_path -hold -from [get_clocks {wstb_clk rden_clk}] -to [get_clocks ahb_clk]
+  }
 }
 
 # resets

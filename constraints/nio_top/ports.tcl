@@ -29,6 +29,11 @@ if {$sdc_mode in {shift capture}} {
   # crosses the die to the west edge (550 ps at placement).
   if {$sdc_mode eq "flow"} {
     port_budget $outside [expr {0.50 * $test_period}] {scan_in* scan_out*}
+    # Shift times scan_in from the tester clock's mean over every register,
+    # which the short AHB tree pulls ahead of the core tree's (hold -16.8 ps
+    # at the fast corner into u_slice0 in run top-d), so hold repair takes
+    # the AHB clock's mean as well.
+    set_input_delay {*}[at_mean_arrival ahb_clk] -min -add_delay 0.0 [get_ports scan_in*]
   } else {
     port_budget $outside [expr {0.50 * $core_period}] {scan_in* scan_out*}
   }

@@ -11,8 +11,8 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 
 # Outline 3:1. The width is a whole number of both sites and M5 tracks.
-export DIE_AREA = 0 0 123.984 41.31
-export CORE_AREA = 1.08 1.08 122.904 40.23
+export DIE_AREA = 0 0 127.44 41.31
+export CORE_AREA = 1.08 1.08 126.36 40.23
 export MAX_ROUTING_LAYER = M6
 
 export MACRO_PLACEMENT_TCL = $(NIO_ROOT)/flow/nio_io/macros.tcl

@@ -44,8 +44,14 @@ export PDN_TCL = $(NIO_ROOT)/flow/nio_top/pdn.tcl
 
 export PLACE_DENSITY = 0.50
 
+# spine stations and crossbar in regions along the spine during global
+# placement only
+export PRE_GLOBAL_PLACE_TCL = $(NIO_ROOT)/flow/nio_top/place_regions.tcl
+export POST_GLOBAL_PLACE_TCL = $(NIO_ROOT)/flow/nio_top/place_post.tcl
+
 # the partitions' clock pins are delayed to their neighbours' registers
 # before the shared post-tree repair
+export PRE_CTS_TCL = $(NIO_ROOT)/flow/nio_top/cts_pre.tcl
 export POST_CTS_TCL = $(NIO_ROOT)/flow/nio_top/cts_post.tcl
 
 # The placer's congestion estimate counts the partitions' pin edges as

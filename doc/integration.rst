@@ -222,8 +222,10 @@ Power
 -----
 
 The die has one supply pair. The top's grid runs on M8 and M9 and is fed at
-points that stand for the die's power bumps. It reaches the partitions' M6
-supply pins through M7. Static IR drop stays within 3% per rail (1% in the
+points that stand for the die's power bumps: a regular array of 15 x 4 bumps,
+39.110 x 35.1 um apart and half a pitch in from every edge, with VDD and VSS
+alternating in both directions (signoff/nio_top.toml gives every point). It
+reaches the partitions' M6 supply pins through M7. Static IR drop stays within 3% per rail (1% in the
 partitions, 2% in the top) with all 20 macros at their MBIST power, which is
 2 mW for each ``fakeram_256x64`` and 1.5 mW for each ``fakeregfile_64x64``,
 38 mW in all.
@@ -256,8 +258,7 @@ Scan
 
 Each partition instance has scan ports of its own, and the top brings all
 chains to its west edge, with ``scan_en`` and ``test_mode`` common to all. The
-widths come from package ``nio_pkg``. The present values below are the plan's
-estimate and are set again from trial synthesis.
+widths come from package ``nio_pkg``.
 
 =============== ======================== =========================================
 Instance        Chains                   Top bits of ``scan_in`` and ``scan_out``
@@ -269,51 +270,166 @@ top logic       ``TOP_SCAN_CHAINS`` (5)  ``[51:47]``
 =============== ======================== =========================================
 
 In ``shift`` and ``capture`` all clock ports are driven from one 100 MHz
-tester clock and ``test_mode`` is high. Each chain holds at most 350 flops
-(299 to 331 at trial synthesis), so a load takes at most 350 shift cycles.
-The MBIST and scan map gives each chain's ports, clock domains and length.
-``scan_out`` is driven low until the chains are stitched in the layout flow.
+tester clock and ``test_mode`` is high. The strobe clock pins of ``u_io`` then
+take the core clock from the top's tree through the test clock select, so
+the PHY's strobe clocks reach no register in test. The 52 chains hold 300 to
+332 flops each in the final netlists, so a load takes 332 shift cycles. The
+MBIST and scan map gives each chain's ports, clock domains, lockup latches
+and length.
+
+Scan test is entered and left as follows, because ``test_mode`` must change
+only while all four resets are asserted:
+
+1. Assert all four resets and keep them asserted for at least two cycles of
+   every running clock.
+2. Set ``test_mode`` and wait at least two cycles of every running clock.
+3. Shift and capture with ``scan_en``. The reset pins are held asserted or
+   controlled by the pattern, as the tester requires.
+4. To leave, assert all four resets, clear ``test_mode``, wait two cycles of
+   every running clock and bring the die up from step 1 of the reset order
+   above. Scan leaves shift data in every register.
 
 Hand-off views
 --------------
 
-The views below are what the hand-off will hold. None is built yet: the Makefile
-has the flow stages and the partition abstracts (``make abstracts``), and a
-target for the full set of views comes with the routed databases.
+``make handoff`` writes the views of all three levels from their final
+databases into ``build/handoff/``, one folder a level, and lists every file
+with its size, SHA-256 and source database in ``build/handoff/manifest.tsv``.
+The results folders are ``HANDOFF_SLICE``, ``HANDOFF_IO`` and ``HANDOFF_TOP``,
+which default to the ``base`` variant of each level (``HANDOFF_VARIANT``). A
+missing input, a partition abstract older than its layout, a netlist without
+scan flops, or an SDC that does not read back cleanly stops the target.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 22 50
+   :widths: 26 74
 
-   * - View
-     - Levels
+   * - File in ``build/handoff/<level>/``
      - Content
-   * - GDS
-     - all three
-     - final layout
-   * - LEF
-     - all three
-     - abstract with pins and blockages, supply pins on M6 for the
-       partitions
-   * - Liberty
-     - all three
-     - timing model of each level, one file per corner
-   * - netlist
-     - all three
-     - final Verilog netlist with the scan chains stitched
-   * - SPEF
-     - all three
-     - extracted parasitics, one file per corner
-   * - SDC
-     - all three
-     - constraints per mode (``func``, ``mbist``, ``shift``, ``capture``)
-   * - PHY view
-     - ``nio_top``
-     - the PHY as a black box with the ports and timing of the PHY contract
-   * - MBIST and scan map
-     - ``nio_top``
-     - each macro with its engine and fail bit, each chain with its ports,
-       clock domains and length
+   * - ``<level>.gds``
+     - Final layout. The top's GDS holds the partitions' layouts.
+   * - ``<level>.v``
+     - Final netlist with the scan chains stitched.
+   * - ``<level>.lef``
+     - Abstract with pins and blockages. The partitions' supply pins are on
+       M6, the top's on M9.
+   * - ``<level>_slow.lib``, ``<level>_fast.lib``
+     - Timing model at the slow and the fast corner, each written in an
+       openroad session of its own with the clocks propagated from a source
+       latency of zero. The top's views are written from its own layout with
+       the partitions by their views.
+   * - ``<level>.spef``
+     - Parasitics of the final layout. The kit's extraction rules hold one RC
+       corner, so this file serves both timing corners, and sign-off extracts
+       the same values for SS, FF and TT.
+   * - ``<level>_<mode>.sdc``
+     - Constraints of ``func``, ``shift``, ``capture`` and ``mbist``, read as
+       sign-off reads them on the final layout (clocks propagated, both
+       corners loaded) and written back in full. Each port budget appears
+       with the register clock pin it counts from (``-reference_pin``), so
+       the file needs no script of the project. Every file is read back on
+       the level's Verilog netlist in sta without a warning.
 
-None of these targets exists yet. So far the repository holds RTL, the macro
-models and the documents.
+The top's timing views let the die be placed as a block. The partitions'
+views are those of ``make abstract``, copied unchanged.
+
+PHY view
+^^^^^^^^
+
+The PHY is delivered as a black box in ``views/phy/`` and copied to
+``build/handoff/nio_phy/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - File
+     - Content
+   * - ``nio_phy.v``
+     - Module ``nio_phy`` with the PHY's side of every ``phy_`` port, the two
+       strobe clocks and the two strobe resets.
+   * - ``nio_phy_late.lib``, ``nio_phy_early.lib``
+     - The PHY contract as timing arcs, read with ``-max`` and ``-min``.
+   * - ``nio_phy.lef``
+     - Abstract of 118.4 x 20 um placed R0 directly south of the die, with
+       every pin on M5 on the track of the die pin it meets.
+
+The strobe clocks leave the PHY at 450 MHz (2,222.2 ps). Every other pin is
+timed against the clock of its side at the PHY's own clock pin, with the 35%
+budget of the strobe period (777.8 ps) on the PHY's side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 16 40
+
+   * - PHY pins
+     - Clock
+     - Timing at the PHY
+   * - ``phy_wr_data``, ``phy_wr_dbi``, ``phy_wr_valid``
+     - ``wstb_clk``
+     - output 0 to 777.8 ps after the edge
+   * - ``phy_rd_en``
+     - ``rden_clk``
+     - output 0 to 777.8 ps after the edge
+   * - ``phy_rd_data``, ``phy_rd_dbi``, ``phy_rd_valid``, ``phy_rd_dly``
+     - ``rden_clk``
+     - setup 777.8 ps, hold 0
+   * - ``phy_wr_dly``
+     - ``wstb_clk``
+     - setup 777.8 ps, hold 0
+   * - ``wstb_rst_n``, ``rden_rst_n``
+     - none
+     - asynchronous
+
+Outputs switch in 20 ps and each input loads 10 fF, as in the top's port
+constraints.
+
+``make phy-timing`` times the top's final netlist and parasitics, with the
+partitions by their views, against the PHY view in ``func`` at both corners.
+The strobe clocks are created at the PHY's clock pins. On the layouts of runs
+``route-4`` and ``top-f`` every PHY pin but the resets is timed, and the top
+misses the PHY's hold into the die, on the same PHY inputs whose hold the
+top's own sign-off misses (see Open items):
+
+======== ============= ============ ============= ============
+Corner   Into the die  Into the die Into the PHY  Into the PHY
+         setup (ps)    hold (ps)    setup (ps)    hold (ps)
+======== ============= ============ ============= ============
+slow     +1,043.7      -196.7       +823.2        +385.8
+fast     +1,169.0      -136.3       +1,064.7      +212.0
+======== ============= ============ ============= ============
+
+The PHY abstract is generated with ``make phy-lef`` from the top's final
+database. ``make handoff`` writes it again and stops if the committed view
+no longer matches the die's pins.
+
+MBIST and scan map
+^^^^^^^^^^^^^^^^^^
+
+The MBIST and scan map is written by ``make map`` from the final netlists and
+layouts and kept with the documents. It gives each macro with its wrapper,
+engine, fail bit in ``MBIST_FAIL`` and place on the die, and each of the 52
+chains with its partition chain, length, lockup latches and clock domains in
+shift order. The scan shift simulation (``make sim-scan``) reads the chains
+from the map and fails where the netlists disagree with it, and
+``make handoff`` stops if the map no longer matches the final databases. A
+copy goes to ``build/handoff/nio_top/``.
+
+Open items
+----------
+
+The design is not signed off. The items below are open in the final layouts
+(runs ``route-4`` and ``top-f``), each with its figure in the project's
+pending list and its cause in the run records.
+
+- Hold at the fast corner in the partitions: -0.8 ps at two cache-bank
+  inputs of the slice, and -17.0 ps of hold and -8.2 ps of removal in the
+  I/O partition in the test modes. The ECO stage that repairs them does not
+  yet route its changes.
+- At the top, hold at the PHY inputs in ``func`` and ``mbist`` (-203.4 ps)
+  and from ``u_io``'s event outputs into the AHB synchronizers in the test
+  modes (-14.7 ps), and 4 pins over the slew limit (373.5 ps).
+- Flat timing of the die: -17.7 ps of hold in the test modes and -22.3 ps of
+  setup in ``func`` from a page-buffer input into slice 2.
+- The PHY view is met but for the same PHY input hold.
+- The views are built from these layouts, and no release is made.

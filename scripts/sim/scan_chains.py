@@ -19,7 +19,7 @@ EXTRA_CYCLES = 48
 SCAN_FLOP = re.compile(r"^SDF[HL]x\w*_ASAP7_")
 LATCH = re.compile(r"^D[HL]Lx\w*_ASAP7_")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_")
-INVERTER = re.compile(r"^INV\w*_ASAP7_")
+INVERTER = re.compile(r"^(CK)?INV\w*_ASAP7_")
 PLAIN_FLOP = re.compile(r"^DFF\w*_ASAP7_")
 
 
@@ -49,6 +49,7 @@ class Tracer:
         self.chains = {}
         self.drivers = {}
         self.inputs = {}
+        self.domains = {}
 
     def module_drivers(self, name):
         if name in self.drivers:
@@ -76,8 +77,69 @@ class Tracer:
             return {}
         return {port: info["direction"] for port, info in module["ports"].items()}
 
+    def domain(self, name, bit):
+        """The clock port behind a clock pin, through buffers and inverters. A
+        clock switch is named by the clock ports that meet in it, core_clk last."""
+        key = (name, bit)
+        if key in self.domains:
+            return self.domains[key]
+        module = self.modules[name]
+        drivers, inputs = self.module_drivers(name)
+        start = bit
+        label = None
+        for _ in range(64):
+            if isinstance(bit, str):
+                label = f"tied {bit}"
+            elif bit in inputs:
+                label = inputs[bit][0]
+            elif bit not in drivers:
+                label = "undriven"
+            else:
+                cell_name, pin, _ = drivers[bit]
+                cell = module["cells"][cell_name]
+                if BUFFER.match(cell["type"]) or INVERTER.match(cell["type"]):
+                    bit = cell["connections"]["A"][0]
+                    continue
+                label = self.switch(name, cell_name)
+            break
+        if label is None:
+            raise CheckFailed(f"{name}: clock net {start} not traced to its root")
+        self.domains[key] = label
+        return label
+
+    def switch(self, name, root):
+        module = self.modules[name]
+        drivers, inputs = self.module_drivers(name)
+        ports = set()
+        seen = set()
+        cells = [root]
+        while cells:
+            cell_name = cells.pop()
+            if cell_name in seen or len(seen) > 200:
+                continue
+            seen.add(cell_name)
+            cell = module["cells"][cell_name]
+            if SCAN_FLOP.match(cell["type"]) or PLAIN_FLOP.match(cell["type"]):
+                continue
+            directions = cell.get("port_directions") or self.port_directions(cell["type"])
+            for pin, bits in cell["connections"].items():
+                if directions.get(pin) != "input":
+                    continue
+                for bit in bits:
+                    if bit in inputs:
+                        ports.add(inputs[bit][0])
+                    elif bit in drivers:
+                        cells.append(drivers[bit][0])
+        clocks = sorted((port for port in ports if port.endswith("_clk")), key=lambda port: (port == "core_clk", port))
+        if not clocks:
+            raise CheckFailed(f"{name}: clock root {root} reaches no clock port")
+        return "|".join(clocks)
+
     def chain(self, name, index):
-        """Flops, inverting stages and lockup latches from scan_in[k] to scan_out[index] of a module."""
+        """Flops, inverting stages and lockup latches from scan_in[k] to scan_out[index] of a module.
+
+        stages lists each flop and latch with its clock domain, and segments the
+        instances passed, both in shift order from scan_in."""
         key = (name, index)
         if key in self.chains:
             return self.chains[key]
@@ -86,8 +148,9 @@ class Tracer:
         bit = module["ports"]["scan_out"]["bits"][index]
         flops = 0
         inversions = 0
-        latches = 0
-        clocks = []
+        latches = []
+        stages = []
+        segments = []
         where = f"{name}.scan_out[{index}]"
         seen = set()
         while True:
@@ -100,8 +163,8 @@ class Tracer:
                 port, start = inputs[bit]
                 if port != "scan_in":
                     raise CheckFailed(f"{where} reaches input {port}[{start}] after {flops} flops")
-                result = {"start": start, "flops": flops, "inversions": inversions, "latches": latches,
-                          "clocks": clocks}
+                result = {"start": start, "flops": flops, "inversions": inversions, "latches": latches[::-1],
+                          "stages": stages[::-1], "segments": segments[::-1]}
                 self.chains[key] = result
                 return result
             if bit not in drivers:
@@ -113,10 +176,15 @@ class Tracer:
             if SCAN_FLOP.match(kind):
                 flops += 1
                 inversions += pin == "QN"
-                clocks.append(pins["CLK"][0])
+                stages.append(("flop", self.domain(name, pins["CLK"][0])))
+                if segments and segments[-1]["instance"] is None:
+                    segments[-1]["flops"] += 1
+                else:
+                    segments.append({"instance": None, "level": name, "flops": 1})
                 bit = pins["SI"][0]
             elif LATCH.match(kind):
-                latches += 1
+                latches.append(cell_name)
+                stages.append(("latch", self.domain(name, pins["CLK"][0])))
                 bit = pins["D"][0]
             elif BUFFER.match(kind):
                 bit = pins["A"][0]
@@ -127,10 +195,87 @@ class Tracer:
                 inner = self.chain(kind, pin_index)
                 flops += inner["flops"]
                 inversions += inner["inversions"]
-                latches += inner["latches"]
+                latches += [f"{cell_name}/{latch}" for latch in inner["latches"][::-1]]
+                stages += inner["stages"][::-1]
+                segments.append({"instance": cell_name, "level": kind, "in": inner["start"], "out": pin_index,
+                                 "flops": inner["flops"]})
                 bit = pins["scan_in"][inner["start"]]
             else:
                 raise CheckFailed(f"{where} reaches {kind} {cell_name} pin {pin} after {flops} flops")
+
+
+def domain_order(stages):
+    """The clock domains of a chain in shift order, each run of one domain once."""
+    order = []
+    for _, domain in stages:
+        if not order or order[-1] != domain:
+            order.append(domain)
+    return order
+
+
+def read_map(path):
+    """The rows of the scan chain table of the MBIST and scan map."""
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    try:
+        start = next(number for number, line in enumerate(lines)
+                     if line.strip() == "Scan chains" and number + 1 < len(lines) and lines[number + 1].startswith("---"))
+        rule = next(number for number in range(start, len(lines)) if lines[number].startswith("="))
+    except StopIteration:
+        raise CheckFailed(f"{path} has no scan chain table")
+    spans = [match.span() for match in re.finditer(r"=+", lines[rule])]
+
+    def cells(line):
+        return [line[begin:(spans[index + 1][0] if index + 1 < len(spans) else len(line))].strip()
+                for index, (begin, _) in enumerate(spans)]
+
+    header = cells(lines[rule + 1])
+    if lines[rule + 2] != lines[rule]:
+        raise CheckFailed(f"{path}: scan chain table has no header rule")
+    rows = []
+    for line in lines[rule + 3:]:
+        if line == lines[rule]:
+            break
+        if not line.strip():
+            raise CheckFailed(f"{path}: scan chain table ends without its closing rule")
+        rows.append(dict(zip(header, cells(line))))
+    else:
+        raise CheckFailed(f"{path}: scan chain table ends without its closing rule")
+    needed = ["Chain", "Level", "Instance", "Partition chain", "Flops", "Lockup latches", "Clock domains, scan_in first"]
+    missing = [name for name in needed if name not in header]
+    if missing:
+        raise CheckFailed(f"{path}: scan chain table has no column {', '.join(missing)}")
+    return rows
+
+
+def expected_chains(rows, top, count, path):
+    """{index: (flops, latches, domains, where)} that the map gives the chains of module top,
+    where being the instance and its chain that a chain of the die passes."""
+    def entry(row, strip=""):
+        latches = [] if row["Lockup latches"] == "none" else row["Lockup latches"].split()
+        if strip:
+            latches = [latch[len(strip):] if latch.startswith(strip) else latch for latch in latches]
+        where = None if strip else (row["Instance"], row["Partition chain"])
+        return int(row["Flops"]), latches, row["Clock domains, scan_in first"], where
+
+    own = [row for row in rows if row["Level"] == top and row["Instance"] == "top"]
+    if own:
+        # the die: every row is one of its chains
+        expected = {int(row["Chain"]): entry(row) for row in rows}
+        if len(expected) != len(rows):
+            raise CheckFailed(f"{path} lists a chain twice")
+    else:
+        expected = {}
+        for row in rows:
+            if row["Level"] != top:
+                continue
+            index = int(row["Partition chain"])
+            value = entry(row, row["Instance"] + "/")
+            if expected.setdefault(index, value) != value:
+                raise CheckFailed(f"{path}: the instances of {top} disagree on chain {index}")
+    if sorted(expected) != list(range(count)):
+        raise CheckFailed(f"{path} gives {top} {len(expected)} chains, the netlist has {count}")
+    return expected
 
 
 def count_cells(modules, top):
@@ -194,6 +339,7 @@ def main():
     parser.add_argument("--top")
     parser.add_argument("--clocks", nargs="+", default=[], help="clock ports, all driven by the tester clock")
     parser.add_argument("--resets", nargs="*", default=[], help="active-low resets, held high")
+    parser.add_argument("--map", help="MBIST and scan map whose chain table the netlist must match")
     parser.add_argument("--cells", default="build/sim/cells/asap7_cells.v")
     parser.add_argument("--work", default="build/sim/scan")
     parser.add_argument("--timeout", type=int, default=1200)
@@ -213,7 +359,7 @@ def main():
     print(f"netlists: {' '.join(args.netlist)}")
     start = time.time()
     try:
-        require_files(args.netlist + [args.cells])
+        require_files(args.netlist + [args.cells] + ([args.map] if args.map else []))
         modules, stubs = read_json(args.netlist, args.top, work, args.cells)
         top = modules.get(args.top)
         if top is None:
@@ -233,10 +379,35 @@ def main():
             if chain["start"] != index:
                 raise CheckFailed(f"scan_out[{index}] starts at scan_in[{chain['start']}]")
             chains.append(chain)
-        lengths = [chain["flops"] for chain in chains]
+        if args.map:
+            mapped = expected_chains(read_map(args.map), args.top, len(chains), args.map)
+            differ = []
+            for index, chain in enumerate(chains):
+                flops, latches, domains, where = mapped[index]
+                traced = " > ".join(domain_order(chain["stages"]))
+                passed = [(segment["instance"], str(segment["in"])) for segment in chain["segments"]
+                          if segment["instance"]] or [("top", "")]
+                if where and [where] != passed:
+                    differ.append(f"chain {index}: passes {' '.join('/'.join(item) for item in passed)}, "
+                                  f"the map gives {'/'.join(where)}")
+                if flops != chain["flops"]:
+                    differ.append(f"chain {index}: {chain['flops']} flops, the map gives {flops}")
+                if latches != chain["latches"]:
+                    differ.append(f"chain {index}: lockup latches {' '.join(chain['latches']) or 'none'}, "
+                                  f"the map gives {' '.join(latches) or 'none'}")
+                if domains != traced:
+                    differ.append(f"chain {index}: domains {traced}, the map gives {domains}")
+            for line in differ[:10]:
+                print(f"  {line}")
+            if differ:
+                raise CheckFailed(f"the netlist disagrees with {args.map} ({len(differ)} found)")
+            print(f"the {len(chains)} chains match {args.map}")
+            lengths = [mapped[index][0] for index in range(len(chains))]
+        else:
+            lengths = [chain["flops"] for chain in chains]
         on_chains = sum(lengths)
         print(f"traced {len(chains)} chains, {min(lengths)} to {max(lengths)} flops, "
-              f"{sum(chain['latches'] for chain in chains)} lockup latches; "
+              f"{sum(len(chain['latches']) for chain in chains)} lockup latches; "
               f"{on_chains} of {counts['scan']} scan flops on chains, {counts['plain']} plain flops")
         empty = [str(index) for index, length in enumerate(lengths) if length == 0]
         if empty:
@@ -279,7 +450,7 @@ def main():
         # each chain must show its own pattern, delayed by its traced length
         wrong = []
         for index, chain in enumerate(chains):
-            length = chain["flops"]
+            length = lengths[index]
             invert = chain["inversions"] % 2
             observed = [samples[cycle][index] for cycle in range(cycles)]
             expected = [str(rows[cycle - length][index] ^ invert) for cycle in range(length, cycles)]
@@ -305,7 +476,8 @@ def main():
         sys.exit(1)
 
     print(f"PASS scan-shift {args.top}: {len(chains)} chains of {min(lengths)} to {max(lengths)} flops "
-          f"shift {cycles} bits each with their traced length and contents ({seconds:.0f} s)")
+          f"shift {cycles} bits each with {'the length the map gives' if args.map else 'their traced length'} "
+          f"and contents ({seconds:.0f} s)")
 
 
 if __name__ == "__main__":

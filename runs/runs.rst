@@ -217,10 +217,73 @@ and the DRC deck's markers.
      - 0
      - 0
      - 8,583 logic cells, 96,374 on the die
+   * - ``route-4``
+     - ``nio_slice``
+     - GDS, ``signoff run``
+     - 0 (worst +15.3)
+     - 0
+     - 2 at the fast corner (-0.8)
+     - 0
+     - 0
+     - 2,809 (55.6%)
+   * - ``route-4``
+     - ``nio_io``
+     - GDS, ``signoff run``
+     - 0 (worst +8.4)
+     - 0
+     - 141 in test modes (-17.0), removal 4 (-8.2)
+     - 0
+     - 0
+     - 1,808 (56.5%)
+   * - ``eco-4``
+     - ``nio_slice``, ``nio_io``
+     - ECO on ``route-4``, stopped in detailed routing
+     - not judged
+     - not judged
+     - 5 and 175 hold buffers, all met on extracted parasitics
+     - not judged
+     - 171,724 at half of the first pass (I/O)
+     - not judged
+   * - ``gp1``, ``gp2``
+     - ``nio_top``
+     - trials with the ``route-3`` views: global routing (``gp1``), placement (``gp2``)
+     - flow's +39.6 (clock tree), not read after routing
+     - 0
+     - flow's +9.5
+     - 0
+     - not routed
+     - not judged
+   * - ``top-e``
+     - ``nio_top``
+     - global routing, stopped
+     - flow's +0.1 (clock tree)
+     - not judged
+     - flow's +10.0
+     - not cleared after 50 extra iterations
+     - not routed
+     - not judged
+   * - ``top-f``
+     - ``nio_top``
+     - GDS, ``signoff run``
+     - 0 (worst +8.7)
+     - 0
+     - 74 PHY inputs in ``func`` (-203.4), 4 in test modes (-14.7)
+     - 0
+     - 0
+     - 9,012 logic cells, 99,007 on the die
+   * - ``top-g``
+     - ``nio_top``
+     - GDS, ``signoff run`` of ``slack``, ``electrical``, ``clocks``
+     - 0
+     - 0
+     - 3 in test modes (-20.8)
+     - 0
+     - 0 router markers
+     - not judged
 
 Records: `Placement of the three levels <placement.rst>`_, `Testbench and
-mutants <bench.rst>`_ and `Scan, clock trees and routing of the partitions
-<routing.rst>`_. The ``route`` runs give sign-off's figures (setup at the slow
+mutants <bench.rst>`_, `Scan, clock trees and routing of the partitions
+<routing.rst>`_ and `Closure after RTL freeze <closure.rst>`_. The ``route`` runs give sign-off's figures (setup at the slow
 corner in ``func``, hold over every mode and corner); ``top-trial`` and
 ``top-a`` give the flow's own. Layout pictures of each level at placement are
 ``nio_slice_place.png``, ``nio_io_place.png`` and ``nio_top_place.png``, and of

@@ -1,0 +1,301 @@
+Closure after RTL freeze
+========================
+
+.. note::
+
+   The commits that this record names for the runs up to ``top-g``
+   (``a48e311``, ``7308d28``, ``025232d``, ``086d39c``, ``8082e1d`` and
+   ``884285b``) were made on a build machine that was replaced before they
+   landed. Their content landed unchanged as commits ``daf3673`` to
+   ``bb7d73e``; the layouts are rebuilt from those.
+
+Fourth partition layouts
+------------------------
+
+Runs ``route-4`` took both partitions from RTL to GDS again with the flow
+scripts of commit ``a48e311`` (4 threads each, side by side; detailed routing
+58 minutes for the slice and 73 for the I/O partition, 0 router markers).
+
+The slice's slew miss of ``route-3`` sat on two nets of 87 loads behind a
+BUFx10. The database showed what they carry: one is the MBIST owner flag
+``u_march.owns``, which selects every collar mux of the four banks, and the
+other the repair map's scan enable (``u_repair_load.map_shift`` and
+``u_map.scanning`` through one NAND2), which reaches every map entry. A flop
+that drives a wide select is what a fanout bound handles, so the layout
+constraints now bound fanout at 32 and the placement repair builds a tree
+there. The largest signal net of ``route-4`` has 32 loads.
+
+The I/O partition's outline grew to 127.44 x 41.31 um for 56%, and its
+layout constraints take the PHY inputs and the strobe resets' hold from the
+core clock's mean arrival as well, as they already did for the settings
+ports, because the test modes time them from the tester clock's mean over
+every register.
+
+=============================== =================== =================== =================== ===================
+Figure                          slice ``route-3``   slice ``route-4``   I/O ``route-3``     I/O ``route-4``
+=============================== =================== =================== =================== ===================
+utilization (floorplan check)   55.2%               55.6%               58.2%               56.5%
+largest signal fanout           87                  32                  not read            not read
+slew over 320 ps                38 pins (336.8 ps)  none                none                none
+setup, ``func`` slow            +32.2 ps            +15.3 ps            +16.8 ps            +8.4 ps
+worst hold                      +5.8 ps             -0.8 ps (2 pins)    -8.8 ps             -17.0 ps (141)
+worst removal                   met                 met                 -7.5 ps             -8.2 ps (4)
+=============================== =================== =================== =================== ===================
+
+The fanout bound cured the slew miss and the outline the utilization. Hold
+did not close. In the I/O partition it missed at the fast corner in ``shift``
+and ``capture``, now on the settings ports into their strobe shadows::
+
+   fail hold/capture/FF: -0.017043 ns (at least 0), cfg_tx_dly[44] to
+   u_tx.phy_rd_dly[44]$_SDFFE_PN0P_/D; 141 of 4683 endpoints miss
+
+The layout's hold repair met these paths with its 10 ps margin on
+global-route parasitics (-5.6 ps against the margin after the clock tree),
+and the routed wires took the rest. The slice missed by 0.8 ps at two data
+inputs of a cache bank, whose timing view is typical only and derated by
+10%. Both misses are the last-mile kind that the ECO stage below is for.
+
+ECO stage on the routed layout
+------------------------------
+
+``flow/scripts/eco.tcl`` (``make eco LEVEL=...``) reads the routed layout,
+extracts its parasitics for every corner and repairs hold under sign-off's
+own ``capture`` and then ``shift`` constraints, legalizes only the new
+cells, routes the touched nets again in global routing and then runs the
+detailed router. On ``route-4`` the repair itself did what sign-off asked::
+
+   nio_io     eco capture before repair  worst slack min -16.66
+              [INFO RSZ-0032] Inserted 175 hold buffers.  worst slack min 5.13
+              eco shift: No hold violations found.  worst slack min 7.93
+   nio_slice  [INFO RSZ-0032] Inserted 5 hold buffers.  worst slack min 6.06
+
+The detailed routing does not converge. The same was seen in the trial on
+the I/O partition's first layout, which was stopped at about 158,000
+violations. A run of its own on that trial's saved database found the
+reason only in part. The router is incremental when a layout is read with
+wires: nets that have wires are left alone in its first three iterations, and
+guides on every net do no harm. Two things make it look like a full route
+again: track assignment prints the totals of all guides, and the first
+iteration visits every tile, so it takes as long as a full pass. What goes
+wrong is the first pass itself once many nets are open:
+
+=================================================== ========= =====================
+case                                                open nets violations at 30 %
+=================================================== ========= =====================
+full route of ``route-3`` (flow log)                13,446    968
+``route-3``, one wire taken off                     1         101
+``route-3`` final layout, one buffer added          2         112
+first layout's ECO, as stopped                      998       157,986
+the same, supplies of new cells connected first     998       157,969
+``route-4`` ECO of the I/O partition                350       171,724
+=================================================== ========= =====================
+
+After the first pass of the 998-net case the router's own check found 1,815
+nets that had kept their wires with pins not connected, and 342 broken nets
+that had been complete before routing, and the run ended in a segmentation
+fault. Whether the pass damages wires that it should keep, or the wires are
+not read back whole, was not decided, and no case was run past the first
+iteration. The ECO therefore changes no layout of this record: the hold
+misses above stay open (signoff/pending), and the stage is a make target
+outside ``make layouts``.
+
+Flat timing against the die's constraints
+-----------------------------------------
+
+``make flat-sta`` sourced each partition's ``exceptions.tcl`` at the die, so
+the partitions' one-cycle bound on their own ``core_rst_n`` port was applied
+to the die's reset path (-118.7 ps). The partition files now skip their port
+statements when flat timing reads them (``sdc_flat``), and the die is held to
+the top's two core cycles. Written out with ``write_sdc``, every mode of both
+partitions gives the same constraints as before, file for file. On the
+``route-3`` and ``top-d`` databases the reset path then had +770.2 ps, and
+nothing else changed.
+
+The two-cycle bound is a multicycle inside one clock, and ``make
+sim-reset-skew`` is its proof: in mid-traffic the bench's core reset is
+released to the slices, ``u_io`` and the top on different cycles, in every
+order, 18 releases at spreads of one and two core cycles, and no word may be
+lost, repeated or accepted in reset. It passes on the RTL. With releases ten
+and twenty cycles apart it fails (``sim-cases``), the first miss being a page
+that is not a suffix of the stream when the top leaves reset twenty cycles
+after ``u_io``.
+
+Test clock select and the top's clock tree
+-----------------------------------------
+
+The flat timing report of the die showed ``u_io``'s core clock pin about
+260 ps after its strobe clock pins in ``shift`` and ``capture``, where all
+clock ports come from one tester clock (hold -131.3 ps inside ``u_io``, and
+-49.5 ps of output hold at the PHY ports of the top). The top now drives
+``u_io``'s strobe clock pins through a static select, an AO22 and an
+inverter, from the core tree while ``test_mode`` is set. The change was
+reviewed against the requirements and the plan before its RTL was written
+(doc/design_review.rst, rows T1 to T7). What the review asked for is in
+place: ``test_mode`` changes only under all four resets, with a bench
+assertion (T1); the tree step balances the test legs (T2); the layout sees
+the test legs for hold (T3); the cells are found by name and carry no
+gating check (T4).
+
+The tree step (``flow/nio_top/cts_post.tcl``) joins each test leg to the
+tree above ``u_io``'s core clock pin, at the lowest net from which the strobe
+pin is not late, and would add small delay buffers for the rest. The test
+legs are taken off before the tree is built, because the tree builder took
+them for partition pins in a first trial and stretched the partitions' tree
+to the die's south edge (``u_io``'s registers 77 ps later than the top's).
+The same step delays the AHB tree by a chain of 12 buffers at its port, to
+the mean arrival of the top's core registers, so that the AHB registers and
+the core tree also meet in the test modes. Without it, the layout's hold
+repair under the new test-leg clock needed over 2,000 buffers and stopped at
+its limit (``[ERROR RSZ-0060] Max buffer count reached``, trial ``gp1``).
+
+========================================= ============== ==============
+Clock arrival after the tree, slow corner trial ``gp1``  run ``top-f``
+========================================= ============== ==============
+top registers / ``u_io`` registers        513.9 / 512.3  516.2 / 509.5
+AHB registers / core registers            513.7 / 513.7  512.5 / 514.0
+``u_io`` strobe pins / core clock pin     246.8, 248.3   245.2, 248.5
+                                          / 251.7        / 250.9
+hold buffers of the tree step             1,134          1,208
+========================================= ============== ==============
+
+Spine placement
+---------------
+
+In ``top-d`` the top's logic sat in one cluster at ``u_io``'s north-west
+corner, and one leaf net of the core tree ran 154 um along the strip to
+station 0 (88.1 ps of clock slew). Placement regions, found from the placed
+partitions' ``sp_`` pins, now hold the crossbar over ``u_io``'s ``sp_`` pins
+and each station halfway between its slice's ``sp_`` pins and the crossbar,
+during global placement only (``flow/nio_top/place_regions.tcl``). The hops
+are measured after global placement by ``flow/nio_top/spine_hops.tcl``:
+
+================================ =========== =========== ===========
+Longest hop (mean), um           ``top-d``   ``top-e``   ``top-f``
+================================ =========== =========== ===========
+station 0 to slice 0             164 (119)   196 (115)   184 (107)
+station 3 to slice 3             264 (135)   209 (138)   206 (129)
+station 0 to the hub             230 (47)    126 (43)    217 (42)
+station 3 to the hub             185 (64)    186 (55)    237 (78)
+longest leaf of the core tree    154         not built   146 [#]_
+================================ =========== =========== ===========
+
+.. [#] One leaf net of ``top-f`` also feeds a repeater 100 um away; the next
+   longest is 61 um.
+
+The slice-side hops are bounded by the spread of a slice's ``sp_`` pins
+(127 um), which one station per slice cannot shorten below half the
+distance to the hub. ``top-e`` also put the sequencer into the crossbar's
+region, which cut the broadcast hops to the stations, but its global
+routing did not clear its overflow in 30 extra iterations nor in 20 more,
+and it was stopped after 35 minutes. ``top-f`` leaves the sequencer free.
+After global routing the slew repair runs with a 20% margin and repeaters
+on wires over 150 um, on the routes that detoured in ``top-d``.
+
+Second routed top
+-----------------
+
+Run ``top-f`` took the top from RTL to GDS with the views of ``route-4`` and
+the scripts of commit ``7308d28`` (8 threads; detailed routing 38 minutes,
+0 router markers). Against ``top-d``:
+
+========================================= ==================== ====================
+Figure                                    ``top-d``            ``top-f``
+========================================= ==================== ====================
+clock slew over 60 ps                     13 pins (88.1 ps)    none
+signal slew over 320 ps, slow corner      12 pins (409.4 ps)   4 pins (373.5 ps)
+PHY output hold, shift and capture        -49.5 ps             met
+``scan_in[0]`` hold, fast corner          -16.8 ps             met
+event outputs of ``u_io`` into the AHB    met                  -14.7 ps (4 pins)
+synchronizers, shift and capture, fast
+PHY input hold, ``func`` and ``mbist``    met                  -203.4 ps (74 pins)
+flat hold in shift and capture, fast      -131.3 ps            -17.7 ps
+flat setup in ``func``, slow              -118.7 ps [#]_       -22.3 ps
+========================================= ==================== ====================
+
+.. [#] Against the partitions' own one-cycle reset bound, which flat timing no
+   longer applies.
+
+The select and the regions cured what they were for, and two misses are new.
+The PHY input hold of ``func`` comes from the layout constraints of commit
+``025232d``: a clock of the layout's own on the selects' outputs stopped the
+PHY strobe clocks at the selects, so the layout's hold repair never saw the
+PHY inputs (the flow's final report counted 223 hold misses). Commit
+``086d39c`` drops that clock, since the AHB tree's delay already puts the
+test modes' paths between the AHB registers and ``u_io`` at their natural
+hold, and run ``top-g`` builds the top again from its clock tree. The event
+outputs miss because ``u_io``'s strobe registers sit about 80 ps ahead of its
+core registers on their shorter trees, and the AHB tree now meets the core
+registers' mean.
+
+Flat timing is judged against the die's constraints with the partitions'
+internal exceptions (``make flat-sta`` on ``top-f`` and ``route-4``). Inside
+``u_io`` the test modes now miss by at most 7.8 ps at the fast corner
+(strobe-to-core synchronizers, with the strobe pins 2 to 6 ps ahead of the
+core pin at the slow corner). The setup miss in ``func`` is a page-buffer
+input into slice 2, whose registers sit 16 ps ahead of the top's.
+
+Own checks on the final layouts
+-------------------------------
+
+``make checks`` ran on the final netlists, parasitics and databases of
+``route-4`` (both partitions) and ``top-f`` at commit ``8082e1d``; the
+simulation checks were run again there after the four-state check had
+failed to read the top's RTL at commit ``7308d28``.
+
+============================ ====== ==================================================
+Check                        Result Figure
+============================ ====== ==================================================
+floorplan and scan targets   pass   utilization 55.6% and 56.5%; 52 chains of 300 to
+                                    332 flops (9.6%); SLVT 10.0% of 99,007 cells
+collar muxes                 pass   at most one 2:1 mux on every macro input and read
+                                    data path, in both partitions
+flat timing                  fail   2 of 8 mode-corners pass; hold -17.7 ps (shift and
+                                    capture, fast), setup -22.3 ps (``func``, slow)
+four-state reset             pass   every RTL and netlist of all three levels
+bank read to FIFO write      pass   5 core cycles (bound 7) over 7,695 words
+reset release skew           pass   18 releases at spreads of 1 and 2 core cycles
+flat gate-level MBIST        pass   20 of 20 macros; forced bits in
+                                    ``u_slice2.u_bank1`` and ``u_io.u_rd_bank0`` fail
+                                    only their own macros
+scan shift                   pass   52 chains, read from the MBIST and scan map, shift
+                                    with the map's lengths and contents
+============================ ====== ==================================================
+
+``make check-cases`` then ran every check on its bad inputs, and each failed
+or passed as it must. ``make phy-timing`` failed on the PHY input hold that
+the top's sign-off also misses.
+
+Third routed top (partial sign-off)
+-----------------------------------
+
+Run ``top-g`` built the top again from ``top-f``'s placement with the layout
+constraints of commit ``086d39c``, which drop the layout's own clock on the
+test legs. Only sign-off's ``slack``, ``electrical`` and ``clocks`` were run
+on it, because a full run would not have ended within this session.
+
+============================================ ==================== ====================
+Figure                                       ``top-f``            ``top-g``
+============================================ ==================== ====================
+flow's final report: setup, hold misses      +3.8 ps, 223         +3.4 ps, 0
+PHY input hold, ``func`` and ``mbist``       -203.4 ps (74 pins)  met
+event outputs into the AHB synchronizers,    -14.7 ps (4 pins)    -20.8 ps (3 pins)
+shift and capture, fast
+signal slew over 320 ps, slow corner         4 pins (373.5 ps)    6 pins (388.4 ps)
+clock slew over 60 ps, typical corner        none                 1 pin (74.8 ps)
+============================================ ==================== ====================
+
+The PHY input hold is repaired as intended. The two slew pins that lead are
+the inputs of two repeaters: ``wire3565`` on a leaf net of the core tree that
+runs about 110 um east of its cluster, and ``wire4711`` on a signal net by
+the PHY ports. The clock slew miss is one MBIST fail flop that a leaf net
+reaches 20 um away from its cluster. ``top-f`` stays the recorded layout until ``top-g`` or
+a successor has had a full sign-off.
+
+Hand-off views
+--------------
+
+``make handoff`` built the views of all three levels and the PHY view from
+the layouts of ``route-4`` and ``top-f`` at commit ``884285b``: 35 files
+with their sizes and checksums in ``build/handoff/manifest.tsv``. The
+committed MBIST and scan map and PHY abstract matched those databases, as
+the target checks. Nothing built is committed.

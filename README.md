@@ -7,76 +7,92 @@ cycle, 3.6 GB/s). The die holds four plane slices (`nio_slice`, one layout
 placed four times, each with four 256x64 cache banks and the bad-column skip
 unit), the I/O partition (`nio_io`, gearboxes, DBI, training and two two-clock
 FIFOs of two 64x64 banks each) and the top (`nio_top`, sequencer, crossbar,
-spine stations, AHB-Lite register file and MBIST manager): 96,374 placed
-cells and 20 macros in the final layouts.
+spine stations, AHB-Lite register file, MBIST manager and the test clock
+select): 99,007 placed cells and 20 macros in the final layouts.
 
 ![nio_top routed: four slices along the north edge, u_io on the south edge (blue), the top's logic in the strip between them, port buffers along both edges](runs/nio_top_route.png)
 
 The design is **not signed off**. Every level is routed to GDS from the
-committed scripts and has had a full `signoff run` in every mode, and each
-reads SIGNOFF OPEN: the slice with one open check (`electrical`), the I/O
-partition with one (`slack`), and the top with three of its own (`slack`,
-`clocks`, `electrical`) besides `levels`, which is open while the
-partitions are. Every miss is listed below and in
-[signoff/pending](signoff/pending). The RTL is frozen at commit `ca8ee11`.
+committed scripts and has had a full `signoff run` in every mode: the slice
+and the I/O partition read SIGNOFF OPEN with hold as their only open check,
+and the top reads SIGNOFF OPEN with hold, slew and `levels` open. Every miss
+is listed below and in [signoff/pending](signoff/pending). The RTL was frozen at commit `ca8ee11`;
+the one change since, the test clock select at the top (commit `025232d`),
+has the flat timing report as its reason and was reviewed before it was
+written (doc/design_review.rst, rows T1 to T7).
 
 ## Targets and measured results
 
-Figures come from `signoff run` on the layouts of runs `route-3` (slice and
-I/O partition, run at commit `a9a54e0`) and `top-d` (the top, run at commit
-`dbb0b9e`; only records and pending rows changed in between), which the
-scripts of commit `a2822db` build. Sign-off's figures are recorded in
-[runs/signoff.csv](runs/signoff.csv). The runs are described in
-[runs/runs.rst](runs/runs.rst) and [runs/routing.rst](runs/routing.rst).
+Figures come from `signoff run` on the layouts of runs `route-4` (slice and
+I/O partition, built by the scripts of commit `a48e311`) and `top-f` (the
+top, built by the scripts of commit `7308d28`), and from the project's own
+checks on those layouts at commit `8082e1d`. Sign-off's figures are
+recorded in [runs/signoff.csv](runs/signoff.csv) (written by
+`scripts/signoff_csv.py`). The runs are described in
+[runs/runs.rst](runs/runs.rst) and [runs/closure.rst](runs/closure.rst).
+The commits named here were made on a build machine that was replaced before
+they landed; their content landed unchanged as commits `daf3673` to
+`bb7d73e`, from which the layouts are being rebuilt.
 
 | Target | Required | Measured | Where from |
 |---|---|---|---|
-| core clock | 1.125 GHz (888.8 ps) at SS, 0.63 V, 100 C | setup met in every mode at every level: slice +32.2 ps, I/O +16.8 ps, top +18.3 ps (`func`, slow); hold met in every mode and corner in the slice; I/O -8.8 ps (shift and capture, fast); top -49.5 ps (PHY output hold in shift and capture) | `signoff run` |
+| core clock | 1.125 GHz (888.8 ps) at SS, 0.63 V, 100 C | setup met in every mode at every level: slice +15.3 ps, I/O +8.4 ps, top +8.7 ps (worst over modes, slow); hold missed at the fast corner: slice -0.8 ps (2 pins), I/O -17.0 ps (shift and capture), top -203.4 ps at the PHY inputs in `func` and `mbist` and -14.7 ps in shift and capture | `signoff run` |
 | strobe clocks | 450 MHz | setup met at both strobe clocks | `signoff run` (I/O and top) |
 | sustained read and write | one word per strobe cycle, no bubble across planes | 100% read, 100% write | bench run `workload` |
 | first read word | at most 5 read-clock cycles after the first read enable | 3 cycles | bench run `workload` |
 | bank read to FIFO write port | at most 7 core cycles | 5 cycles to the port (6 to the macro write), over 7,695 words | `make sim-latency` (RTL) |
-| SLVT share | at most 25% of cells | slice 11.5%, I/O 5.9%, top 7.0%, die 10.4% of 96,374 cells | `make check-floorplan-die STAGE=6_final` |
-| utilization | 56% in both partitions | slice 55.2%, I/O 58.2% (band 54 to 58%: missed) | `make check-floorplan-die STAGE=6_final` |
+| SLVT share | at most 25% of cells | slice 11.2%, I/O 6.0%, top 5.7%, die 10.0% of 99,007 cells | `make check-floorplan-die STAGE=6_final` |
+| utilization | 56% in both partitions | slice 55.6%, I/O 56.5% (band 54 to 58%) | `make check-floorplan-die STAGE=6_final` |
+| die area | at most 82,400 um2 | 82,366 um2 (586.656 x 140.4 um) | `signoff run` (`goals`) |
 | channels | at most 10 um | 0 um between slices and between banks | `make check-floorplan-die` |
-| MBIST | all 20 macros pass March C- at the core clock | 20 pass, and a stuck bit or a write-decoder fault fails only its macro | bench runs `mbist`, `mbist_fault` on RTL and gate level (`gatesim`, 18 of 18 at each level); `make sim-mbist-gate` on the final netlists of all levels: 20 of 20, and each forced bit fails only its macro |
-| static IR drop | 1% in each partition, 2% in the top | slice 0.41%, I/O 0.59%, top 1.68% (15 x 4 bump array) | `signoff run` |
-| scan chains | at most 350 flops, within 10% | slice 10 x 331 to 332, I/O 7 x 303 to 304, top 5 x 300 to 301: 52 chains, 9.6% spread | `make check-floorplan-die`; `make sim-scan LEVEL=nio_top` shifts all 52 chains through the final netlists |
+| MBIST | all 20 macros pass March C- at the core clock | 20 pass, and a stuck bit or a write-decoder fault fails only its macro | bench runs `mbist`, `mbist_fault` on RTL and gate level (`gatesim` at each level); `make sim-mbist-gate` on the final netlists of all levels: 20 of 20, and each forced bit fails only its macro |
+| static IR drop | 1% in each partition, 2% in the top | slice 0.45%, I/O 0.59%, top 1.69% (VDD) and 1.61% (VSS) on the 15 x 4 bump array | `signoff run` |
+| scan chains | at most 350 flops, within 10% | 52 chains of 300 to 332 flops (9.6% spread), 15 lockup latches | `make check-floorplan-die`; `make sim-scan LEVEL=nio_top` shifts all 52 chains through the final netlists, read from the MBIST and scan map |
 | DRC, LVS | clean | clean at every level (0 markers) | `signoff run` |
 
 ## What is closed and what is open
 
 Closed: the specification ([doc/plan.rst](doc/plan.rst)), the port and register
 manual ([doc/interface.rst](doc/interface.rst)), the integration notes and the
-design review table; the RTL of all three levels, frozen at `ca8ee11`; the
-testbench and its reference model (nine runs, all passing at every level,
-line and branch coverage above 90%, mutants caught above the bar at every
-level); constraints for the `func`, `shift`, `capture` and `mbist` modes;
-scan insertion by the project's own script; the clock-tree hooks; partition
-pins fixed by committed pin tables; all three layouts to GDS with clean DRC
-and LVS; the project's own checks (`make checks`), each seen to fail on a
-bad input in `tests/cases`, which pass on the final layouts but for flat
-timing and the I/O partition's utilization.
+design review table; the RTL of all three levels; the testbench and its
+reference model (nine runs, all passing at every level, line and branch
+coverage above 90%, mutants caught above the bar at every level);
+constraints for the `func`, `shift`, `capture` and `mbist` modes; scan
+insertion by the project's own script; the clock-tree hooks, with the test
+clock select balanced to `u_io`'s core clock pin and the AHB tree to the core
+registers; partition pins fixed by committed pin tables; all three layouts to
+GDS with clean DRC, LVS and router; the slice's slew and the I/O partition's
+utilization (run `route-4`); the top's clock slew at the spine stations and
+its test-mode PHY output and scan input hold (run `top-f`); the project's own
+checks (`make checks`), each seen to fail on a bad input in `tests/cases`,
+which pass on the final layouts but for flat timing; the proof of the top's
+two-cycle core reset bound (`make sim-reset-skew`); the hand-off targets
+(`make handoff`, the PHY view, the MBIST and scan map).
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
-- `nio_slice` `electrical`: 38 pins over the 320 ps slew limit at the fast
-  corner (worst 336.8 ps) on two 87-load nets, which need splitting before
-  routing.
-- `nio_io` `slack`: -7.5 ps of removal and -8.8 ps of hold at the fast corner
-  in shift and capture, on strobe-clock ports that the flow times from the
-  strobe clocks' mean arrival. Its utilization (58.2%) is just over the
-  floorplan band, and a wider outline is the fix.
-- `nio_top` `slack`: output hold at the PHY ports in shift and capture (down
-  to -49.5 ps) and -16.8 ps of hold on one scan input; `electrical`: 12 pins
-  over the slew limit (409.4 ps) on long spine nets; `clocks`: 88.1 ps of
-  clock slew at 13 clock pins of the spine stations.
-- Flat timing across the levels (`make flat-sta`) fails: the partitions'
-  own one-cycle reset bound on the die-level reset path (-118.7 ps) and, in
-  the test modes, hold inside `u_io` where its core clock pin arrives about
-  260 ps after its strobe clock pins (-131.3 ps). Sign-off at the top reads
-  `u_io` through its timing view and does not see these paths. The second
-  needs a test clock select for the strobe clocks, which is an RTL change.
+- `nio_slice` `slack`: -0.8 ps of hold at the fast corner at two cache-bank
+  inputs in every mode.
+- `nio_io` `slack`: -17.0 ps of hold at the fast corner in shift and capture
+  from the settings ports into their strobe shadows, and -8.2 ps of removal.
+  Both partitions' misses are the last-mile kind that the ECO stage is for:
+  `make eco` repairs them all on extracted parasitics, but its detailed
+  routing of the touched nets does not converge yet (runs/closure.rst).
+- `nio_top` `slack`: -203.4 ps of hold at the PHY inputs in `func` and
+  `mbist`, left by a layout constraint that commit `086d39c` removes (run
+  `top-g` built the top again with it: that hold is met there, but only its
+  `slack`, `electrical` and `clocks` were judged, with 6 slew pins and one
+  clock pin over their limits), and -14.7 ps of hold from `u_io`'s
+  event outputs into the AHB synchronizers in shift and capture;
+  `electrical`: 4 pins over the slew limit at the slow corner (373.5 ps);
+  `levels`, open while the partitions are.
+- Flat timing across the levels (`make flat-sta`): -17.7 ps of hold in shift
+  and capture at the fast corner (the same event outputs, and at most 7.8 ps
+  inside `u_io`, which read -131.3 ps before the test clock select) and
+  -22.3 ps of setup in `func` from a page-buffer input into slice 2.
+- `make phy-timing`: the top meets the PHY view but for the same PHY input
+  hold.
+- Release 1.0 is not made, because closure is not finished.
 
 ## Tools
 
@@ -96,7 +112,11 @@ installed.
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` at each level and `make checks` |
 | `make checks` | the project's own checks on the final databases and netlists |
 | `make check-cases` | each own check on its bad inputs, which it must fail |
-| `make views LEVEL=...` | the hand-off views of a level under `build/views/` |
+| `make handoff` | the hand-off views of every level and the PHY view under `build/handoff/`, with a manifest |
+| `make map`, `make phy-lef` | the MBIST and scan map and the PHY abstract, written again from the final databases |
+| `make phy-timing` | the top timed against the PHY view in `func` at the slow and fast corners |
 | `make picture LEVEL=... STAGE=6_final` | layout picture beside the level's reports |
+| `make eco LEVEL=...` | the timing ECO on a routed layout (hold repair under the test modes' constraints, then routing of the touched nets); not part of `make signoff`, because its detailed routing does not converge yet |
+| `python3 scripts/signoff_csv.py` | runs/signoff.csv from each level's last `signoff run` |
 
 A trial run goes under another `VARIANT` beside the main one.

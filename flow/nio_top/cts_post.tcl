@@ -33,6 +33,12 @@ set chain_buffer BUFx24_ASAP7_75t_L
 set chain_step 35.0
 set block [ord::get_db_block]
 
+# the cell that drives a pin; insert_buffer appends a number to the name
+# that it is given, so a new buffer is found this way
+proc driver_cell {pin} {
+  return [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+}
+
 set blocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -106,8 +112,9 @@ foreach inst [$block getInsts] {
     set arrival [expr {[get_property [get_pins $name/$clock] arrival_max_rise] + $internal}]
     # a buffer that overshoots by more than the miss it cures comes out again,
     # and remove_buffers with no argument would strip every buffer
-    set cell [get_cells -quiet $buffer]
-    if {$arrival - $target > $target - $before && [llength $cell] == 1} {
+    set cell [driver_cell [get_pins $name/$clock]]
+    if {$arrival - $target > $target - $before && [llength $cell] == 1
+        && [string match ${buffer}* [get_full_name $cell]]} {
       remove_buffers $cell
       estimate_parasitics -placement
       set arrival $before
@@ -159,11 +166,16 @@ puts [format "ahb_clk: registers at %.1f ps against core registers at %.1f ps wi
 
 # test clock selects
 # In shift and capture u_io's strobe pins must see the core clock when its
-# core_clk pin does, as in the partition's own sign-off. The test leg of each
-# select, taken off before the tree was built, joins the tree above u_io's
-# core_clk pin at the lowest net from which the strobe pin is not late, and
-# small delay buffers make up the rest. The layout constraints hold the test
-# legs off, so each arrival is read with the leg turned on for the moment.
+# core_clk pin does, as in the partition's own sign-off. u_io's core_clk pin
+# is on its north edge and the strobe pins on its south edge, so each test
+# leg runs round the partition: a BUFx24 repeater at u_io's corner on the
+# select's side drives the leg along the strip under u_io (without it, a
+# repeater placed on the straight line landed inside the partition and was
+# legalized away, and the leg had 174 ps of slew). The repeater's input joins
+# the tree above u_io's core_clk pin at the lowest net from which the strobe
+# pin is not late, and small delay buffers make up the rest. The layout
+# constraints hold the test legs off, so each arrival is read with the leg
+# turned on for the moment.
 proc test_leg_arrival {select strobe_pin} {
   set_case_analysis 1 [get_pins $select.u_mux/B2]
   set_case_analysis 0 [get_pins $select.u_mux/A2]
@@ -176,6 +188,7 @@ proc test_leg_arrival {select strobe_pin} {
 set test_buffer BUFx2_ASAP7_75t_L
 set test_tolerance 7.0
 set io_inst [$block findInst u_io]
+set io_box [$io_inst getBBox]
 set io_core_arrival [get_property [get_pins u_io/core_clk] arrival_max_rise]
 foreach {select strobe_pin} {u_wstb_test_select wstb_clk u_rden_test_select rden_clk} {
   set mux [$block findInst $select.u_mux]
@@ -183,20 +196,33 @@ foreach {select strobe_pin} {u_wstb_test_select wstb_clk u_rden_test_select rden
     error "no test clock select $select.u_mux"
   }
   set test_input [$mux findITerm B1]
+  set test_pin [get_pins $select.u_mux/B1]
 
   # beside the strobe pin, under u_io
   set pin_box [[$io_inst findITerm $strobe_pin] getBBox]
   set mux_x [ord::dbu_to_microns [$pin_box xCenter]]
-  set mux_y [expr {[ord::dbu_to_microns [[$io_inst getBBox] yMin]] - 1.0}]
+  set mux_y [expr {[ord::dbu_to_microns [$io_box yMin]] - 1.0}]
   $mux setLocation [ord::microns_to_dbu $mux_x] [ord::microns_to_dbu $mux_y]
 
-  # up the tree from u_io's core_clk pin, short of the port's own net
+  # the repeater at u_io's nearer south corner, first on u_io's core_clk net
+  set west [expr {[ord::dbu_to_microns [$io_box xMin]] - 1.0}]
+  set east [expr {[ord::dbu_to_microns [$io_box xMax]] + 1.0}]
+  set corner_x [expr {$mux_x - $west <= $east - $mux_x ? $west : $east}]
   set tap [[$io_inst findITerm core_clk] getNet]
+  if {[$test_input getNet] ne "NULL"} {
+    $test_input disconnect
+  }
+  $test_input connect $tap
+  estimate_parasitics -placement
+  insert_buffer -load_pins $test_pin -buffer_cell $chain_buffer \
+    -location [list $corner_x $mux_y] -buffer_name ${select}_test_repeater
+  estimate_parasitics -placement
+  set leg_input [[[[$test_input getNet] getFirstOutput] getInst] findITerm A]
+
+  # up the tree from u_io's core_clk pin, short of the port's own net
   while {1} {
-    if {[$test_input getNet] ne "NULL"} {
-      $test_input disconnect
-    }
-    $test_input connect $tap
+    $leg_input disconnect
+    $leg_input connect $tap
     estimate_parasitics -placement
     set arrival [test_leg_arrival $select $strobe_pin]
     if {$arrival <= $io_core_arrival + $test_tolerance} {
@@ -210,17 +236,6 @@ foreach {select strobe_pin} {u_wstb_test_select wstb_clk u_rden_test_select rden
     set tap $upper
   }
 
-  set test_pin [get_pins $select.u_mux/B1]
-  if {[get_property $test_pin slew_max_rise] > 60.0} {
-    lassign [[[$tap getFirstOutput] getInst] getLocation] driver_x driver_y
-    set half_x [expr {($mux_x + [ord::dbu_to_microns $driver_x]) / 2.0}]
-    set half_y [expr {($mux_y + [ord::dbu_to_microns $driver_y]) / 2.0}]
-    insert_buffer -load_pins $test_pin -buffer_cell $chain_buffer \
-      -location [list $half_x $half_y] -buffer_name ${select}_test_repeater
-    estimate_parasitics -placement
-    set arrival [test_leg_arrival $select $strobe_pin]
-  }
-
   set added 0
   while {$io_core_arrival - $arrival > $test_tolerance && $added < 16} {
     set buffer ${select}_test_delay_$added
@@ -229,8 +244,9 @@ foreach {select strobe_pin} {u_wstb_test_select wstb_clk u_rden_test_select rden
     estimate_parasitics -placement
     set before $arrival
     set arrival [test_leg_arrival $select $strobe_pin]
-    set cell [get_cells -quiet $buffer]
-    if {$arrival - $io_core_arrival > $io_core_arrival - $before && [llength $cell] == 1} {
+    set cell [driver_cell $test_pin]
+    if {$arrival - $io_core_arrival > $io_core_arrival - $before && [llength $cell] == 1
+        && [string match ${buffer}* [get_full_name $cell]]} {
       remove_buffers $cell
       estimate_parasitics -placement
       set arrival $before
@@ -238,8 +254,8 @@ foreach {select strobe_pin} {u_wstb_test_select wstb_clk u_rden_test_select rden
     }
     incr added
   }
-  puts [format "%s: test leg on %s, u_io/%s at %.1f ps against u_io/core_clk at %.1f ps, %d delay buffers" \
-    $select [$tap getName] $strobe_pin $arrival $io_core_arrival $added]
+  puts [format "%s: test leg on %s, u_io/%s at %.1f ps against u_io/core_clk at %.1f ps, leg slew %.1f ps, %d delay buffers" \
+    $select [$tap getName] $strobe_pin $arrival $io_core_arrival [get_property $test_pin slew_max_rise] $added]
 }
 
 source [file join [file dirname [info script]] .. scripts cts_post.tcl]

@@ -79,12 +79,18 @@ layouts:
 layout-nio_slice layout-nio_io: layout-%:
 	$(MAKE) finish LEVEL=$*
 
-# Timing ECO on the routed layout (flow/scripts/eco.tcl), after which the
-# flow's fill, report and GDS steps run again from its result. Not part of
-# the layouts yet: its detailed routing does not converge (runs/closure.rst).
+# Timing ECO on the routed layout (flow/scripts/eco_extract.tcl for the
+# parasitics, then flow/scripts/eco.tcl). It starts from the routed layout as
+# the flow left it, kept once as 5_2_route_pre_eco.odb, and
+# writes 5_2_route.odb, from which make finish runs the flow's fill, report
+# and GDS steps again.
 .PHONY: eco
 eco:
+	@if [ ! -f $(RESULTS)/5_2_eco.done ] || [ $(RESULTS)/5_2_route.odb -nt $(RESULTS)/5_2_eco.done ]; then \
+	  cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_pre_eco.odb; fi
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	touch $(RESULTS)/5_2_eco.done
 
 SIGNOFF_LEVELS = nio_slice nio_io nio_top
 signoff: layouts

@@ -73,24 +73,31 @@ abstracts:
 layouts:
 	$(MAKE) -j2 layout-nio_slice layout-nio_io
 	$(MAKE) abstracts
-	$(MAKE) finish LEVEL=nio_top
+	$(MAKE) layout-nio_top
 
-.PHONY: layout-nio_slice layout-nio_io
-layout-nio_slice layout-nio_io: layout-%:
+# each level routed, then its timing ECO, then the flow's last steps
+.PHONY: layout-nio_slice layout-nio_io layout-nio_top
+layout-nio_slice layout-nio_io layout-nio_top: layout-%:
+	$(MAKE) route LEVEL=$*
+	$(MAKE) eco LEVEL=$*
 	$(MAKE) finish LEVEL=$*
 
 # Timing ECO on the routed layout (flow/scripts/eco_extract.tcl for the
 # parasitics, then flow/scripts/eco.tcl). It starts from the routed layout as
-# the flow left it, kept once as 5_2_route_pre_eco.odb, and
-# writes 5_2_route.odb, from which make finish runs the flow's fill, report
-# and GDS steps again.
+# the flow left it, kept as 5_2_route_pre_eco.odb, and writes 5_2_route.odb,
+# from which make finish runs the flow's fill, report and GDS steps again.
+# It is skipped while its stamp is younger than the routed layout; ECO_FORCE=1
+# runs it again from the kept layout.
+ECO_STAMP = $(RESULTS)/5_2_eco.done
 .PHONY: eco
 eco:
-	@if [ ! -f $(RESULTS)/5_2_eco.done ] || [ $(RESULTS)/5_2_route.odb -nt $(RESULTS)/5_2_eco.done ]; then \
-	  cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_pre_eco.odb; fi
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
-	touch $(RESULTS)/5_2_eco.done
+	@if [ -f $(ECO_STAMP) ] && [ ! $(RESULTS)/5_2_route.odb -nt $(ECO_STAMP) ] && [ -z "$(ECO_FORCE)" ]; then \
+	  echo "eco: $(LEVEL) done"; exit 0; fi; \
+	if [ ! -f $(ECO_STAMP) ] || [ $(RESULTS)/5_2_route.odb -nt $(ECO_STAMP) ]; then \
+	  cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_pre_eco.odb; fi; \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract && \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_2_eco && \
+	touch $(ECO_STAMP)
 
 SIGNOFF_LEVELS = nio_slice nio_io nio_top
 signoff: layouts

@@ -34,8 +34,10 @@ export PRE_CTS_TCL = $(NIO_ROOT)/flow/scripts/cts_pre.tcl
 export POST_CTS_TCL = $(NIO_ROOT)/flow/scripts/cts_post.tcl
 export NIO_FLOW_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
-# hold margin of the ECO on routed parasitics, under sign-off's own constraints
+# the ECO's hold repair on routed parasitics: its margin, and the constraints
+# that it reads in turn (see flow/scripts/eco.tcl); a level may set its own
 export ECO_HOLD_MARGIN = 5
+export ECO_MODES = capture shift
 # routed slews came out up to 1% over Liberty's 320 ps limit
 export SLEW_MARGIN = 10
 

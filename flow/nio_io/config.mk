@@ -35,3 +35,10 @@ FLOORPLAN_CHANNEL = 10
 FLOORPLAN_MACROS = u_wr_bank0* MY u_wr_bank1* R0 u_rd_bank0* MY u_rd_bank1* R0
 FLOORPLAN_PINS = phy_*:bottom sp_*:top cfg_*:left stat_*:left evt_*:left mbist_*:left \
   scan_*:left test_mode:left core_*:top wstb_*:bottom rden_*:bottom
+
+# The ECO repairs hold under the layout SDC, whose func clocks keep setup
+# met: under capture (10 ns) its hold buffers cost func 157 ps of setup at
+# u_rd_core.in_valid (run eco-5). The routed wires of that run took 8 ps of
+# its 5 ps margin (cfg_tx_slip[17], -2.9 ps in shift and capture), hence 10.
+export ECO_MODES = flow
+export ECO_HOLD_MARGIN = 10

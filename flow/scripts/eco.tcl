@@ -1,8 +1,7 @@
 # Timing ECO on the routed layout. Sign-off missed hold at the fast corner in
 # the test modes on paths that the layout's hold repair had met on
 # global-route parasitics (runs route-4). Hold is repaired here on extracted
-# parasitics, under each test mode's own constraints, then the touched nets
-# are routed again. Reads the routed layout as the flow left it
+# parasitics, then the touched nets are routed again. Reads the routed layout as the flow left it
 # (5_2_route_pre_eco.odb, which make eco copies once) and writes
 # 5_2_route.odb, so the flow's fill, report and GDS steps follow as usual.
 # Global routing is put in incremental mode before the first edit, so that
@@ -32,21 +31,33 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# capture first, then shift, whose constraints differ from capture's only in
-# scan_en and so replace them. func and mbist are not read on top: their
-# clocks and input delays do not replace the test modes' cleanly (reading
-# func after shift stopped the timer with ORD-2018 on an input delay's
-# reference pin). The paths that they share with the test modes are repaired
-# here; sign-off judges every mode on the result.
+# Hold is repaired under the constraints that ECO_MODES names, in order:
+# "flow" is the layout's own SDC, whose clocks are func's and whose port
+# budgets carry the test modes' hold; capture and shift are sign-off's. A
+# later mode's SDC is read on top of the earlier one, which serves only where
+# it replaces it whole: capture then shift (they differ only in scan_en).
+# Reading func after shift stopped the timer (ORD-2018 on an input delay's
+# reference pin), and capture after the layout's SDC crashed it.
+# The repair keeps setup met only under the constraints that are loaded, so
+# a partition is repaired under its layout SDC: under capture, whose tester
+# clock has a 10 ns period, the I/O partition's hold buffers cost func 157 ps
+# of setup (run eco-5). The top's misses are in the test modes alone, between
+# clocks that func and the layout SDC keep apart, so it is repaired under
+# capture and shift.
 set ::clock_tree_built 1
 set constraints [file dirname $::env(NIO_FLOW_SDC)]
-foreach mode {capture shift} {
-  read_sdc [file join $constraints $mode.sdc]
+foreach mode $::env(ECO_MODES) {
+  if {$mode eq "flow"} {
+    read_sdc $::env(NIO_FLOW_SDC)
+  } else {
+    read_sdc [file join $constraints $mode.sdc]
+  }
   set_propagated_clock [all_clocks]
   puts "eco $mode before repair"
   report_worst_slack -max
   report_worst_slack -min
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  report_worst_slack -max
   report_worst_slack -min
 }
 
@@ -106,9 +117,9 @@ if {![design_is_routed]} {
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
-# what the repair left under shift, on the parasitics estimated for the new
+# what the repair left under the last mode, on the parasitics estimated for the new
 # nets (sign-off extracts them all again)
-puts "eco after routing, shift:"
+puts "eco after routing, [lindex $::env(ECO_MODES) end]:"
 report_worst_slack -max
 report_worst_slack -min
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

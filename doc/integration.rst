@@ -387,16 +387,15 @@ constraints.
 ``make phy-timing`` times the top's final netlist and parasitics, with the
 partitions by their views, against the PHY view in ``func`` at both corners.
 The strobe clocks are created at the PHY's clock pins. On the layouts of runs
-``route-4`` and ``top-f`` every PHY pin but the resets is timed, and the top
-misses the PHY's hold into the die, on the same PHY inputs whose hold the
-top's own sign-off misses (see Open items):
+``eco-5``, ``eco-5b`` and ``top-h`` every PHY pin but the resets is timed,
+and the top meets the PHY view both ways at both corners:
 
 ======== ============= ============ ============= ============
 Corner   Into the die  Into the die Into the PHY  Into the PHY
          setup (ps)    hold (ps)    setup (ps)    hold (ps)
 ======== ============= ============ ============= ============
-slow     +1,043.7      -196.7       +823.2        +385.8
-fast     +1,169.0      -136.3       +1,064.7      +212.0
+slow     +659.4        +99.2        +822.7        +392.7
+fast     +990.0        +19.0        +1,064.3      +214.7
 ======== ============= ============ ============= ============
 
 The PHY abstract is generated with ``make phy-lef`` from the top's final
@@ -418,18 +417,19 @@ copy goes to ``build/handoff/nio_top/``.
 Open items
 ----------
 
-The design is not signed off. The items below are open in the final layouts
-(runs ``route-4`` and ``top-f``), each with its figure in the project's
-pending list and its cause in the run records.
+The design is not signed off as a whole; the slice is (SIGNOFF PASS). The
+items below are open in the final layouts (runs ``eco-5``, ``eco-5b`` and
+``top-h``), each with its figure in the project's pending list and its cause
+in the run records.
 
-- Hold at the fast corner in the partitions: -0.8 ps at two cache-bank
-  inputs of the slice, and -17.0 ps of hold and -8.2 ps of removal in the
-  I/O partition in the test modes. The ECO stage that repairs them does not
-  yet route its changes.
-- At the top, hold at the PHY inputs in ``func`` and ``mbist`` (-203.4 ps)
-  and from ``u_io``'s event outputs into the AHB synchronizers in the test
-  modes (-14.7 ps), and 4 pins over the slew limit (373.5 ps).
-- Flat timing of the die: -17.7 ps of hold in the test modes and -22.3 ps of
-  setup in ``func`` from a page-buffer input into slice 2.
-- The PHY view is met but for the same PHY input hold.
+- Hold at the fast corner in the I/O partition in the test modes: -13.1 ps
+  from the settings ports into their strobe shadows, and -8.6 ps of removal
+  at ``rden_rst_n``.
+- At the top, -4.3 ps of setup from ``pb2_rd_valid`` into slice 2 in
+  ``func`` and ``mbist``; 13 pins over the slew limit at the slow corner
+  (494.8 ps), inputs of repeaters in the strip under ``u_io``; one MBIST fail
+  flop at 69.4 ps of clock slew at the typical corner.
+- Flat timing of the die: -15.8 ps of setup in ``func`` at slice 2's
+  page-buffer registers, and -13.1 ps of hold in the test modes inside
+  ``u_io`` at its strobe-to-core synchronizers.
 - The views are built from these layouts, and no release is made.

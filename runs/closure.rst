@@ -291,6 +291,151 @@ the PHY ports. The clock slew miss is one MBIST fail flop that a leaf net
 reaches 20 um away from its cluster. ``top-f`` stays the recorded layout until ``top-g`` or
 a successor has had a full sign-off.
 
+Rebuilt layouts and the ECO's cause
+-----------------------------------
+
+The build machine was replaced, and every database with it. Runs
+``route-5`` built both partitions again from the scripts of ``route-4``
+(commit ``2a7158d``; 4 threads each, side by side): they repeat ``route-4``,
+with the same hold misses before the ECO (-16.66 ps in the I/O partition's
+``capture``, -0.80 ps at the slice's bank inputs) and detailed routing of 55
+and 71 minutes.
+
+A diagnostic run of the ECO on the slice, stopped after the router's first
+pass, found the cause of the ECO's divergence. The ECO extracted parasitics
+in the session that then ran the detailed router, and extraction rewrites
+the layout's wires in memory, so the router read damaged wires:
+
+=================================================== ========= ========================================
+case, slice ``route-5``, 5 hold buffers             open nets router's first pass
+=================================================== ========= ========================================
+parasitics extracted in the ECO's session           10        0 at 20%, 275,830 at 30%, 688,743 at the
+                                                              end; then ``checkConnectivity break, net
+                                                              pb_wr_data[3]`` and a segmentation fault
+parasitics of the finished layout read from a file  10        0 at 20%, 7 at 30%
+=================================================== ========= ========================================
+
+The ECO now extracts in a session of its own (``flow/scripts/eco_extract.tcl``,
+which writes ``5_eco.spef`` and not the layout), and the ECO session reads
+that file. Incremental global routing now starts before the first edit, and
+the router takes the flow's own arguments. Runs ``eco-5`` on ``route-5``:
+
+============================== ============================ =============================
+Figure                         slice                        I/O partition
+============================== ============================ =============================
+worst hold before, ``capture`` -0.80 ps                     -16.66 ps (189 endpoints)
+hold buffers                   5                            175
+worst hold after, both modes   +6.06 ps                     +5.13 ps (``capture``),
+                                                            +7.93 ps (``shift``)
+nets routed again              10                           350
+router                         4 passes, 13 to 0 markers,   7 passes, 631 to 0 markers,
+                               20 minutes                   46 minutes
+antenna violations             0                            0
+============================== ============================ =============================
+
+The ECO is now a stage of ``make layouts`` at every level, between ``route``
+and ``finish``, and is skipped while its stamp is younger than the routed
+layout. ``func`` and ``mbist`` are not read in the ECO session: reading
+``func`` after ``shift`` stopped the timer with ``ORD-2018`` on an input
+delay's reference pin, and reading ``capture`` after the layout constraints
+crashed it. The paths that they share with the test modes are repaired
+there, and sign-off judges every mode on the result.
+
+The I/O partition's ECO under ``capture`` and ``shift`` met the test modes
+but broke ``func``: sign-off of that layout read setup -157.3 ps at the slow
+corner from ``sp_rd_flush_req`` to ``u_rd_core.in_valid`` (71 endpoints, and
+-163.5 ps in ``mbist``), and the routed wires took 8 ps of the 5 ps margin
+(-2.9 ps at ``cfg_tx_slip[17]`` in the test modes). The repair keeps setup
+met only under the constraints that are loaded, and the tester clock's period
+is 10 ns. The I/O partition's ECO therefore now runs under its layout SDC,
+whose clocks are ``func``'s, with a 10 ps margin (run ``eco-5b``: 41 hold
+buffers, +5.38 to +10.03 ps on extracted parasitics, router 6 passes to 0
+markers):
+
+=========================================== ================ ================ ================
+I/O partition, sign-off at the fast corner  ``route-4``      ``eco-5``        ``eco-5b``
+=========================================== ================ ================ ================
+setup, ``func``, slow                       +8.4 ps          -157.3 ps (71)   +8.0 ps
+hold, ``shift`` and ``capture``             -17.0 ps (141)   -2.9 ps (1)      -13.1 ps (135)
+removal, ``shift`` and ``capture``          -8.2 ps (4)      met              -8.6 ps (4)
+=========================================== ================ ================ ================
+
+The layout SDC times the settings ports from the core clock's mean, where the
+test modes time them from the tester clock's mean over every register, so it
+sees these misses only in part. Three repairs have now missed this target
+(the layout's own hold repair, and the ECO under each set of constraints);
+the next is an ECO constraint set with ``capture``'s clocks and case analysis
+and ``func``'s periods. ``eco-5b`` is the recorded I/O layout.
+
+Fourth routed top with its ECO
+------------------------------
+
+Run ``top-h`` built the top from the views of ``route-5``, with the test legs
+round ``u_io`` by a repeater at its south corner (commit ``d655664``), and ran
+the ECO under ``capture`` and ``shift`` on the slice's views of ``eco-5``
+and the I/O partition's of ``route-5``: 4 hold
+buffers took the test modes from -22.0 ps to +5.5 ps at the AHB registers'
+synchronizers (``u_regs.u_wr_overflow_sync``), and the router took 3 passes
+(58, 43, 0 markers, 44 minutes on 8 threads). Sign-off read it with the views
+of ``eco-5b`` (the slice's and the I/O partition's recorded layouts):
+
+============================================ ==================== ====================
+Figure                                       ``top-f``            ``top-h``
+============================================ ==================== ====================
+setup, ``func`` and ``mbist``, slow          +8.7 ps              -4.3 ps (1 endpoint)
+PHY input hold, ``func`` and ``mbist``       -203.4 ps (74 pins)  met
+event outputs into the AHB synchronizers,    -14.7 ps (4 pins)    met
+shift and capture, fast
+signal slew over 320 ps, slow corner         4 pins (373.5 ps)    13 pins (494.8 ps)
+clock slew over 60 ps, typical corner        none                 1 pin (69.4 ps)
+``make phy-timing``                          FAIL (-196.7 ps)     PASS
+============================================ ==================== ====================
+
+Hold is met in every mode and corner. The setup miss is the page-buffer
+input ``pb2_rd_valid`` into slice 2: the tree step balances each partition's
+clock pin by BUFx24 steps of about 35 ps, which left slice 2's registers
+15.6 ps ahead of the top's (481.2 against 496.8 ps), and the page-buffer
+inputs are timed from the top's mean. A trial of BUFx4 steps on placed views
+gave the same step (37 ps), since the partition's clock pin is the load that
+sets it, and was not kept. The slew misses are inputs of repeaters that the
+slew repair after global routing placed in the 4 um strip between the die's
+south edge and ``u_io``: ``wire4991/A`` at (313.8, 3.0) um, 147 um from its
+driver, and ``wire4711/A`` at (314.8, 2.4) um, 78 um from its driver. The
+clock slew miss is the MBIST fail flop that ``top-g`` showed.
+
+The top's intermediate databases were overwritten after its ECO, when a
+``make finish`` on changed partition views started the top again from
+synthesis; it was stopped in global routing, and the final steps ran from the
+kept routed layout with the flow's ``do-`` targets. Its routed layout and
+final files are those of the run described here.
+
+Own checks and hand-off on the recorded layouts
+-----------------------------------------------
+
+``make checks`` ran at commit ``3d2479e`` on the final netlists, parasitics
+and databases of ``eco-5``, ``eco-5b`` and ``top-h``:
+
+============================ ====== ==================================================
+Check                        Result Figure
+============================ ====== ==================================================
+floorplan, all levels        pass   utilization 55.6% and 56.6%, SLVT 10.0% of 98,990
+                                    cells, 52 chains of 300 to 332 flops
+collar muxes                 pass   at most one mux on each macro input and on read data
+flat timing                  fail   4 of 8 mode-corners; -15.8 ps setup (``func``,
+                                    ``mbist``, slow), -13.1 ps hold (``shift``,
+                                    ``capture``, fast)
+four-state reset, bank       pass   RTL and gate level; 5 core cycles, bound 7
+latency, reset skew                 18 skewed releases, no word lost
+MBIST on the final netlists  pass   20 of 20; each forced bit fails only its macro
+scan shift                   pass   52 chains shift with the map's lengths and contents
+============================ ====== ==================================================
+
+``make phy-timing`` passes on these layouts (163 PHY inputs and 74 outputs
+timed). ``make map`` wrote the MBIST and scan map again from them with no
+change to the committed file. ``make handoff`` built the views of all three
+levels and the PHY view: 35 files with their sizes and checksums in
+``build/handoff/manifest.tsv``.
+
 Hand-off views
 --------------
 

@@ -280,6 +280,42 @@ and the DRC deck's markers.
      - 0
      - 0 router markers
      - not judged
+   * - ``route-5``, ``eco-5``
+     - ``nio_slice``
+     - GDS after the ECO, ``signoff run``: SIGNOFF PASS
+     - 0 (worst +15.2)
+     - 0
+     - 0 (worst +6.1)
+     - 0
+     - 0
+     - 2,809 (55.6%)
+   * - ``route-5``, ``eco-5``
+     - ``nio_io``
+     - GDS after an ECO under ``capture`` and ``shift``, ``signoff run``
+     - 71 in ``func`` (-157.3), 71 in ``mbist`` (-163.5)
+     - -4,820 (``func``)
+     - 1 in test modes (-2.9)
+     - 0
+     - 0
+     - not recorded
+   * - ``eco-5b``
+     - ``nio_io``
+     - GDS after an ECO under the layout SDC, ``signoff run``
+     - 0 (worst +8.0)
+     - 0
+     - 135 in test modes (-13.1), removal 4 (-8.6)
+     - 0
+     - 0
+     - 1,812 (56.6%)
+   * - ``top-h``
+     - ``nio_top``
+     - GDS after the ECO, ``signoff run``
+     - 1 in ``func`` and ``mbist`` (-4.3)
+     - -4.3
+     - 0
+     - 0
+     - 0
+     - see runs/closure.rst
 
 Records: `Placement of the three levels <placement.rst>`_, `Testbench and
 mutants <bench.rst>`_, `Scan, clock trees and routing of the partitions

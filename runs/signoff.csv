@@ -2,48 +2,48 @@ name,figure,value
 nio_io,bench_read_latency_cycles,3
 nio_io,bench_read_throughput_pct,100
 nio_io,bench_write_throughput_pct,100
-nio_io,cell_area_um2,1808.07
+nio_io,cell_area_um2,1812.25
 nio_io,core_area_um2,4904.71
 nio_io,die_area_um2,5264.55
 nio_io,excepted_endpoints,2888
 nio_io,exceptions,18
-nio_io,hold_slack_ns,-0.017043
+nio_io,hold_slack_ns,-0.013101
 nio_io,max_delays_ns,7.111
 nio_io,period_ns,0.8888
-nio_io,power_mw,27.783
-nio_io,setup_slack_ns,0.0084
+nio_io,power_mw,27.7854
+nio_io,setup_slack_ns,0.008028
 nio_io,synth_cells,9456
 nio_io,timed_endpoints,20386
-nio_io,wire_length_um,86240.3
+nio_io,wire_length_um,86254.8
 nio_slice,bench_read_latency_cycles,3
 nio_slice,bench_read_throughput_pct,100
 nio_slice,bench_write_throughput_pct,100
-nio_slice,cell_area_um2,2808.56
+nio_slice,cell_area_um2,2809.07
 nio_slice,core_area_um2,10176.4
 nio_slice,die_area_um2,10644.6
 nio_slice,excepted_endpoints,12
 nio_slice,exceptions,8
-nio_slice,hold_slack_ns,-0.000796
+nio_slice,hold_slack_ns,0.006072
 nio_slice,max_delays_ns,0.8888
 nio_slice,period_ns,0.8888
-nio_slice,power_mw,31.4988
-nio_slice,setup_slack_ns,0.0153
+nio_slice,power_mw,31.4991
+nio_slice,setup_slack_ns,0.015243
 nio_slice,synth_cells,16720
 nio_slice,timed_endpoints,28430
 nio_slice,wire_length_um,127649
 nio_top,bench_read_latency_cycles,3
 nio_top,bench_read_throughput_pct,100
 nio_top,bench_write_throughput_pct,100
-nio_top,cell_area_um2,1350.55
+nio_top,cell_area_um2,1345.4
 nio_top,core_area_um2,80741
 nio_top,die_area_um2,82366.5
 nio_top,excepted_endpoints,1586
 nio_top,exceptions,18
-nio_top,hold_slack_ns,-0.203366
+nio_top,hold_slack_ns,0.005499
 nio_top,max_delays_ns,18.8886
 nio_top,period_ns,0.8888
-nio_top,power_mw,158.879
-nio_top,setup_slack_ns,0.008749
+nio_top,power_mw,131.238
+nio_top,setup_slack_ns,-0.004326
 nio_top,synth_cells,5539
 nio_top,timed_endpoints,18944
-nio_top,wire_length_um,209022
+nio_top,wire_length_um,211268

@@ -8,46 +8,46 @@ placed four times, each with four 256x64 cache banks and the bad-column skip
 unit), the I/O partition (`nio_io`, gearboxes, DBI, training and two two-clock
 FIFOs of two 64x64 banks each) and the top (`nio_top`, sequencer, crossbar,
 spine stations, AHB-Lite register file, MBIST manager and the test clock
-select): 99,007 placed cells and 20 macros in the final layouts.
+select): 98,990 placed cells and 20 macros in the final layouts.
 
 ![nio_top routed: four slices along the north edge, u_io on the south edge (blue), the top's logic in the strip between them, port buffers along both edges](runs/nio_top_route.png)
 
-The design is **not signed off**. Every level is routed to GDS from the
-committed scripts and has had a full `signoff run` in every mode: the slice
-and the I/O partition read SIGNOFF OPEN with hold as their only open check,
-and the top reads SIGNOFF OPEN with hold, slew and `levels` open. Every miss
-is listed below and in [signoff/pending](signoff/pending). The RTL was frozen at commit `ca8ee11`;
-the one change since, the test clock select at the top (commit `025232d`),
-has the flat timing report as its reason and was reviewed before it was
-written (doc/design_review.rst, rows T1 to T7).
+The design is **not signed off as a whole**. Every level is routed to GDS
+from the committed scripts, with a timing ECO on the routed layout, and has
+had a full `signoff run` in every mode. The slice reads **SIGNOFF PASS**. The
+I/O partition reads SIGNOFF OPEN with test-mode hold as its only open check.
+The top reads SIGNOFF FAIL: its clock slew check fails at one pin with no
+pending row of its own at the time of the run, and slack, slew and `levels`
+are open. Every miss is listed below and in [signoff/pending](signoff/pending).
+The RTL was frozen at commit `ca8ee11`; the one change since, the test clock
+select at the top (commit `ca56725`), has the flat timing report as its
+reason and was reviewed before it was written (doc/design_review.rst, rows T1
+to T7).
 
 ## Targets and measured results
 
-Figures come from `signoff run` on the layouts of runs `route-4` (slice and
-I/O partition, built by the scripts of commit `a48e311`) and `top-f` (the
-top, built by the scripts of commit `7308d28`), and from the project's own
-checks on those layouts at commit `8082e1d`. Sign-off's figures are
-recorded in [runs/signoff.csv](runs/signoff.csv) (written by
-`scripts/signoff_csv.py`). The runs are described in
-[runs/runs.rst](runs/runs.rst) and [runs/closure.rst](runs/closure.rst).
-The commits named here were made on a build machine that was replaced before
-they landed; their content landed unchanged as commits `daf3673` to
-`bb7d73e`, from which the layouts are being rebuilt.
+Figures come from `signoff run` and from the project's own checks at commit
+`3d2479e` on the layouts of runs `eco-5` (slice), `eco-5b` (I/O partition)
+and `top-h` (top), each routed and then taken through the ECO stage by the
+committed scripts. Sign-off's figures are recorded in
+[runs/signoff.csv](runs/signoff.csv) (written by `scripts/signoff_csv.py`).
+The runs are described in [runs/runs.rst](runs/runs.rst) and
+[runs/closure.rst](runs/closure.rst).
 
 | Target | Required | Measured | Where from |
 |---|---|---|---|
-| core clock | 1.125 GHz (888.8 ps) at SS, 0.63 V, 100 C | setup met in every mode at every level: slice +15.3 ps, I/O +8.4 ps, top +8.7 ps (worst over modes, slow); hold missed at the fast corner: slice -0.8 ps (2 pins), I/O -17.0 ps (shift and capture), top -203.4 ps at the PHY inputs in `func` and `mbist` and -14.7 ps in shift and capture | `signoff run` |
+| core clock | 1.125 GHz (888.8 ps) at SS, 0.63 V, 100 C | slice: setup +15.2 ps, hold +6.1 ps, all met; I/O: setup +8.0 ps, hold met in `func` and `mbist`, -13.1 ps in shift and capture at the fast corner; top: hold met everywhere, setup met but one page-buffer input into slice 2 (-4.3 ps in `func` and `mbist`) | `signoff run` |
 | strobe clocks | 450 MHz | setup met at both strobe clocks | `signoff run` (I/O and top) |
 | sustained read and write | one word per strobe cycle, no bubble across planes | 100% read, 100% write | bench run `workload` |
 | first read word | at most 5 read-clock cycles after the first read enable | 3 cycles | bench run `workload` |
 | bank read to FIFO write port | at most 7 core cycles | 5 cycles to the port (6 to the macro write), over 7,695 words | `make sim-latency` (RTL) |
-| SLVT share | at most 25% of cells | slice 11.2%, I/O 6.0%, top 5.7%, die 10.0% of 99,007 cells | `make check-floorplan-die STAGE=6_final` |
-| utilization | 56% in both partitions | slice 55.6%, I/O 56.5% (band 54 to 58%) | `make check-floorplan-die STAGE=6_final` |
-| die area | at most 82,400 um2 | 82,366 um2 (586.656 x 140.4 um) | `signoff run` (`goals`) |
+| SLVT share | at most 25% of cells | slice 11.2%, I/O 6.0%, top 5.7%, die 10.0% of 98,990 cells | `make check-floorplan-die STAGE=6_final` |
+| utilization | 56% in both partitions | slice 55.6%, I/O 56.6% (band 54 to 58%) | `make check-floorplan-die STAGE=6_final` |
+| die area | at most 82,400 um2 | 82,367 um2 (586.656 x 140.4 um) | `signoff run` (`goals`) |
 | channels | at most 10 um | 0 um between slices and between banks | `make check-floorplan-die` |
-| MBIST | all 20 macros pass March C- at the core clock | 20 pass, and a stuck bit or a write-decoder fault fails only its macro | bench runs `mbist`, `mbist_fault` on RTL and gate level (`gatesim` at each level); `make sim-mbist-gate` on the final netlists of all levels: 20 of 20, and each forced bit fails only its macro |
-| static IR drop | 1% in each partition, 2% in the top | slice 0.45%, I/O 0.59%, top 1.69% (VDD) and 1.61% (VSS) on the 15 x 4 bump array | `signoff run` |
-| scan chains | at most 350 flops, within 10% | 52 chains of 300 to 332 flops (9.6% spread), 15 lockup latches | `make check-floorplan-die`; `make sim-scan LEVEL=nio_top` shifts all 52 chains through the final netlists, read from the MBIST and scan map |
+| MBIST | all 20 macros pass March C- at the core clock | 20 pass, and a stuck bit or a write-decoder fault fails only its macro; on the final netlists 20 of 20 pass, and each forced bit fails only its macro | bench runs `mbist`, `mbist_fault` on RTL and gate level (`gatesim` at each level); `make sim-mbist-gate` on the final netlists of all levels |
+| static IR drop | 1% in each partition, 2% in the top | slice 0.45%, I/O 0.59%, top 1.39% (VDD) and 1.41% (VSS) on the 15 x 4 bump array | `signoff run` |
+| scan chains | at most 350 flops, within 10% | 52 chains of 300 to 332 flops (9.6% spread) | `make check-floorplan-die`; `make sim-scan LEVEL=nio_top` shifts all 52 chains through the final netlists, read from the MBIST and scan map |
 | DRC, LVS | clean | clean at every level (0 markers) | `signoff run` |
 
 ## What is closed and what is open
@@ -61,37 +61,34 @@ constraints for the `func`, `shift`, `capture` and `mbist` modes; scan
 insertion by the project's own script; the clock-tree hooks, with the test
 clock select balanced to `u_io`'s core clock pin and the AHB tree to the core
 registers; partition pins fixed by committed pin tables; all three layouts to
-GDS with clean DRC, LVS and router; the slice's slew and the I/O partition's
-utilization (run `route-4`); the top's clock slew at the spine stations and
-its test-mode PHY output and scan input hold (run `top-f`); the project's own
-checks (`make checks`), each seen to fail on a bad input in `tests/cases`,
-which pass on the final layouts but for flat timing; the proof of the top's
-two-cycle core reset bound (`make sim-reset-skew`); the hand-off targets
-(`make handoff`, the PHY view, the MBIST and scan map).
+GDS with clean router, DRC and LVS; the timing ECO on the routed layout, whose
+detailed routing now converges (its parasitics are extracted in a session of
+their own); the slice, signed off; the top's PHY input hold, its test-mode
+hold into the AHB synchronizers and the PHY view's timing (`make phy-timing`
+passes); the project's own checks (`make checks`), each seen to fail on a bad
+input in `tests/cases`, which pass on the final layouts but for flat timing;
+the proof of the top's two-cycle core reset bound (`make sim-reset-skew`);
+the hand-off scripts (`make handoff`, the PHY view, the MBIST and scan map).
 
-Open, each with its figure in [signoff/pending](signoff/pending):
+Open, each with its figure and cause in [signoff/pending](signoff/pending):
 
-- `nio_slice` `slack`: -0.8 ps of hold at the fast corner at two cache-bank
-  inputs in every mode.
-- `nio_io` `slack`: -17.0 ps of hold at the fast corner in shift and capture
-  from the settings ports into their strobe shadows, and -8.2 ps of removal.
-  Both partitions' misses are the last-mile kind that the ECO stage is for:
-  `make eco` repairs them all on extracted parasitics, but its detailed
-  routing of the touched nets does not converge yet (runs/closure.rst).
-- `nio_top` `slack`: -203.4 ps of hold at the PHY inputs in `func` and
-  `mbist`, left by a layout constraint that commit `086d39c` removes (run
-  `top-g` built the top again with it: that hold is met there, but only its
-  `slack`, `electrical` and `clocks` were judged, with 6 slew pins and one
-  clock pin over their limits), and -14.7 ps of hold from `u_io`'s
-  event outputs into the AHB synchronizers in shift and capture;
-  `electrical`: 4 pins over the slew limit at the slow corner (373.5 ps);
-  `levels`, open while the partitions are.
-- Flat timing across the levels (`make flat-sta`): -17.7 ps of hold in shift
-  and capture at the fast corner (the same event outputs, and at most 7.8 ps
-  inside `u_io`, which read -131.3 ps before the test clock select) and
-  -22.3 ps of setup in `func` from a page-buffer input into slice 2.
-- `make phy-timing`: the top meets the PHY view but for the same PHY input
-  hold.
+- `nio_io` `slack`: -13.1 ps of hold at the fast corner in shift and capture
+  from the settings ports into their strobe shadows, and -8.6 ps of removal
+  at `rden_rst_n`. Three repairs have missed it: the layout's own hold
+  repair, the ECO under the test modes' constraints (which met them but cost
+  `func` 157 ps of setup) and the ECO under the layout constraints (which
+  keeps `func` met but does not see these misses in full).
+- `nio_top` `slack`: -4.3 ps of setup from `pb2_rd_valid` into slice 2,
+  whose registers the tree's 35 ps steps left 15.6 ps ahead of the top's;
+  `electrical`: 13 pins over the 320 ps slew limit at the slow corner
+  (494.8 ps), inputs of repeaters in the strip under `u_io`; `clocks`: one
+  MBIST fail flop at 69.4 ps of clock slew at the typical corner (limit
+  60 ps); `levels`, open while the I/O partition is.
+- Flat timing across the levels (`make flat-sta`): -15.8 ps of setup in
+  `func` and `mbist` at slice 2's page-buffer registers (the same cause), and
+  -13.1 ps of hold in shift and capture at the fast corner inside `u_io` at
+  its strobe-to-core synchronizers, which the I/O partition's own sign-off
+  meets; that difference is not yet traced.
 - Release 1.0 is not made, because closure is not finished.
 
 ## Tools
@@ -116,7 +113,7 @@ installed.
 | `make map`, `make phy-lef` | the MBIST and scan map and the PHY abstract, written again from the final databases |
 | `make phy-timing` | the top timed against the PHY view in `func` at the slow and fast corners |
 | `make picture LEVEL=... STAGE=6_final` | layout picture beside the level's reports |
-| `make eco LEVEL=...` | the timing ECO on a routed layout (hold repair under the test modes' constraints, then routing of the touched nets); not part of `make signoff`, because its detailed routing does not converge yet |
+| `make eco LEVEL=...` | the timing ECO on a routed layout: parasitics extracted in a session of their own, hold repair under the level's `ECO_MODES` constraints, then routing of the touched nets; part of `make layouts`, between `route` and `finish`, and skipped while its stamp is younger than the routed layout (`ECO_FORCE=1` runs it again) |
 | `python3 scripts/signoff_csv.py` | runs/signoff.csv from each level's last `signoff run` |
 
 A trial run goes under another `VARIANT` beside the main one.

@@ -391,6 +391,13 @@ clock slew over 60 ps, typical corner        none                 1 pin (69.4 ps
 ``make phy-timing``                          FAIL (-196.7 ps)     PASS
 ============================================ ==================== ====================
 
+Sign-off ran twice on ``top-h``. The first run overlapped the I/O
+partition's own run, which empties its folder first, so ``levels`` found no
+run of the I/O partition's GDS and ``power`` counted none for ``u_io``
+(131.2 mW); ``levels`` alone, run afterwards, reads OPEN. The second full run
+reads 159.0 mW and fails only ``record``, against the figures written from
+the first; ``runs/signoff.csv`` now holds the second run's figures.
+
 Hold is met in every mode and corner. The setup miss is the page-buffer
 input ``pb2_rd_valid`` into slice 2: the tree step balances each partition's
 clock pin by BUFx24 steps of about 35 ps, which left slice 2's registers

@@ -42,7 +42,7 @@ nio_top,exceptions,18
 nio_top,hold_slack_ns,0.005499
 nio_top,max_delays_ns,18.8886
 nio_top,period_ns,0.8888
-nio_top,power_mw,131.238
+nio_top,power_mw,159.023
 nio_top,setup_slack_ns,-0.004326
 nio_top,synth_cells,5539
 nio_top,timed_endpoints,18944

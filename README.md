@@ -16,9 +16,11 @@ The design is **not signed off as a whole**. Every level is routed to GDS
 from the committed scripts, with a timing ECO on the routed layout, and has
 had a full `signoff run` in every mode. The slice reads **SIGNOFF PASS**. The
 I/O partition reads SIGNOFF OPEN with test-mode hold as its only open check.
-The top reads SIGNOFF FAIL: its clock slew check fails at one pin with no
-pending row of its own at the time of the run, and slack, slew and `levels`
-are open. Every miss is listed below and in [signoff/pending](signoff/pending).
+The top's last full run reads SIGNOFF FAIL on `record` alone, with slack,
+clock slew, signal slew and `levels` open: its power figure (159.0 mW) differs
+from the one recorded from the run before it (131.2 mW), which had been made
+while the I/O partition's own run was rewriting its report and so counted no
+power for `u_io`; runs/signoff.csv now holds the last run's figures. Every miss is listed below and in [signoff/pending](signoff/pending).
 The RTL was frozen at commit `ca8ee11`; the one change since, the test clock
 select at the top (commit `ca56725`), has the flat timing report as its
 reason and was reviewed before it was written (doc/design_review.rst, rows T1

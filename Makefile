@@ -82,22 +82,47 @@ layout-nio_slice layout-nio_io layout-nio_top: layout-%:
 	$(MAKE) eco LEVEL=$*
 	$(MAKE) finish LEVEL=$*
 
-# Timing ECO on the routed layout (flow/scripts/eco_extract.tcl for the
-# parasitics, then flow/scripts/eco.tcl). It starts from the routed layout as
-# the flow left it, kept as 5_2_route_pre_eco.odb, and writes 5_2_route.odb,
-# from which make finish runs the flow's fill, report and GDS steps again.
-# It is skipped while its stamp is younger than the routed layout; ECO_FORCE=1
-# runs it again from the kept layout.
-ECO_STAMP = $(RESULTS)/5_2_eco.done
+# Timing ECO on the routed layout, in rounds (ECO_ROUNDS of the level's
+# config, each a list of sign-off modes joined by '+', or "flow" for the
+# layout SDC, and after a ':' the corners that its repair loads, if not the
+# flow's). A round extracts the parasitics of its input
+# (flow/scripts/eco_extract.tcl), lists the endpoints that func and mbist
+# leave near setup (flow/scripts/eco_guard.tcl, for test-mode rounds), then
+# repairs and routes again (flow/scripts/eco.tcl). The first round starts
+# from the routed layout as the flow left it, kept as 5_2_route_pre_eco.odb,
+# and each round writes 5_2_route.odb and a copy 5_2_route_eco_N.odb, from
+# which the next round starts; make finish then runs the flow's fill, report
+# and GDS steps again. A round whose copy exists is skipped, and a
+# 5_2_route.odb that differs from the last copy is a new routed layout, so
+# every round runs again; ECO_FORCE=1 does the same.
+ECO_ROUNDS = $(shell MAKEFLAGS= $(ORFS) -s print-ECO_ROUNDS | sed -n 's/^ECO_ROUNDS: //p')
+ECO_GUARD_MODES = func mbist
 .PHONY: eco
 eco:
-	@if [ -f $(ECO_STAMP) ] && [ ! $(RESULTS)/5_2_route.odb -nt $(ECO_STAMP) ] && [ -z "$(ECO_FORCE)" ]; then \
-	  echo "eco: $(LEVEL) done"; exit 0; fi; \
-	if [ ! -f $(ECO_STAMP) ] || [ $(RESULTS)/5_2_route.odb -nt $(ECO_STAMP) ]; then \
-	  cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_pre_eco.odb; fi; \
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract && \
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_2_eco && \
-	touch $(ECO_STAMP)
+	@set -e; cd $(RESULTS); \
+	last=$$(ls 5_2_route_eco_*.odb 2>/dev/null | sort -V | tail -n 1); \
+	if [ -n "$(ECO_FORCE)" ] || [ -z "$$last" ] || ! cmp -s 5_2_route.odb $$last; then \
+	  if [ -z "$(ECO_FORCE)" ] || [ ! -f 5_2_route_pre_eco.odb ]; then cp 5_2_route.odb 5_2_route_pre_eco.odb; fi; \
+	  rm -f 5_2_route_eco_*.odb; fi; \
+	cd $(CURDIR); input=5_2_route_pre_eco.odb; round=0; \
+	for spec in $(ECO_ROUNDS); do \
+	  round=$$((round + 1)); output=5_2_route_eco_$$round.odb; \
+	  modes=$${spec%%:*}; corners=; case $$spec in *:*) corners="CORNERS=$${spec#*:}";; esac; \
+	  if [ -f $(RESULTS)/$$output ]; then echo "eco: $(LEVEL) round $$round done"; input=$$output; continue; fi; \
+	  echo "eco: $(LEVEL) round $$round under $$modes from $$input $$corners"; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl ECO_INPUT=$$input \
+	    RUN_LOG_NAME_STEM=5_2_eco_extract_$$round; \
+	  if [ "$$modes" != flow ]; then \
+	    for guard in $(ECO_GUARD_MODES); do \
+	      $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_guard.tcl ECO_INPUT=$$input \
+	        ECO_GUARD_MODE=$$guard RUN_LOG_NAME_STEM=5_2_eco_guard_$${round}_$$guard; \
+	    done; fi; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl ECO_INPUT=$$input $$corners \
+	    ECO_MODES="$$(echo $$modes | tr + ' ')" ECO_GUARD_MODES="$(ECO_GUARD_MODES)" \
+	    RUN_LOG_NAME_STEM=5_2_eco_$$round; \
+	  cp $(RESULTS)/5_2_route.odb $(RESULTS)/$$output.part; mv $(RESULTS)/$$output.part $(RESULTS)/$$output; \
+	  input=$$output; \
+	done
 
 SIGNOFF_LEVELS = nio_slice nio_io nio_top
 signoff: layouts

@@ -34,10 +34,14 @@ export PRE_CTS_TCL = $(NIO_ROOT)/flow/scripts/cts_pre.tcl
 export POST_CTS_TCL = $(NIO_ROOT)/flow/scripts/cts_post.tcl
 export NIO_FLOW_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
-# the ECO's hold repair on routed parasitics: its margin, and the constraints
-# that it reads in turn (see flow/scripts/eco.tcl); a level may set its own
+# the ECO's hold repair on routed parasitics: its margin, its rounds (each
+# the constraints that it reads in turn, joined by '+'; see the Makefile's
+# eco target and flow/scripts/eco.tcl), and the setup slack in func and
+# mbist under which a test-mode round leaves an endpoint alone (0: none);
+# a level may set its own
 export ECO_HOLD_MARGIN = 5
-export ECO_MODES = capture shift
+export ECO_ROUNDS = capture+shift
+export ECO_GUARD_SLACK = 0
 # routed slews came out up to 1% over Liberty's 320 ps limit
 export SLEW_MARGIN = 10
 

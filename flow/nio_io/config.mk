@@ -36,9 +36,25 @@ FLOORPLAN_MACROS = u_wr_bank0* MY u_wr_bank1* R0 u_rd_bank0* MY u_rd_bank1* R0
 FLOORPLAN_PINS = phy_*:bottom sp_*:top cfg_*:left stat_*:left evt_*:left mbist_*:left \
   scan_*:left test_mode:left core_*:top wstb_*:bottom rden_*:bottom
 
-# The ECO repairs hold under the layout SDC, whose func clocks keep setup
-# met: under capture (10 ns) its hold buffers cost func 157 ps of setup at
-# u_rd_core.in_valid (run eco-5). The routed wires of that run took 8 ps of
-# its 5 ps margin (cfg_tx_slip[17], -2.9 ps in shift and capture), hence 10.
-export ECO_MODES = flow
+# The ECO's first round repairs hold under the layout SDC, whose func clocks
+# keep setup met: under capture (10 ns) its hold buffers cost func 157 ps of
+# setup at u_rd_core.in_valid (run eco-5). The layout SDC times the settings
+# ports from the core clock's mean arrival, 16.7 ps later at the fast corner
+# than the tester clock's mean that capture and shift use, so it left 139
+# endpoints short of hold in capture (eco-5b, down to -13.2 ps at
+# u_tx.train_pattern[8]). The second round repairs those under capture and
+# shift, with the endpoints near setup in func and mbist left alone. The
+# routed wires of run eco-5 took 8 ps of its 5 ps margin (cfg_tx_slip[17],
+# -2.9 ps in shift and capture), hence 10.
+# The second round loads the fast corner alone, where its misses lie: the
+# test modes' port budgets start at the register nearest the mean arrival at
+# every loaded corner, and with both corners loaded the repair left +10.1 ps
+# where sign-off, one corner at a time, read -2.9 ps (cfg_tx_slip[17], runs
+# eco-5 and eco-6).
+export ECO_ROUNDS = flow capture+shift:fast
 export ECO_HOLD_MARGIN = 10
+export ECO_GUARD_SLACK = 40
+# hold margin at the crossings for the top's clock skew in the test modes
+# (see eco_constraints.tcl)
+export ECO_CONSTRAINTS_TCL = $(NIO_ROOT)/flow/nio_io/eco_constraints.tcl
+export ECO_SYNC_HOLD_MARGIN = 30

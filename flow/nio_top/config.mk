@@ -69,6 +69,16 @@ export PRE_GLOBAL_ROUTE_TCL = $(NIO_ROOT)/flow/nio_top/route_layers.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(NIO_ROOT)/flow/nio_top/grt_post.tcl
 
+# The timing ECO (flow/scripts/eco.tcl) moves clock sinks off repair
+# buffers back to the tree, trims the slices' clock pins by setup slack,
+# repairs slew on the routed wires (eco_pre.tcl, on the slack that
+# eco_slack.tcl writes in the guard sessions), and then repairs hold under
+# capture and shift. No endpoint is kept out of that repair
+# (ECO_GUARD_SLACK = 0): the trim moves hold on the paths into a slice after
+# the guard sessions, and those paths gain the trim's delay in setup.
+export ECO_PRE_REPAIR_TCL = $(NIO_ROOT)/flow/nio_top/eco_pre.tcl
+export ECO_GUARD_TCL = $(NIO_ROOT)/flow/nio_top/eco_slack.tcl
+
 export PRE_FINAL_REPORT_TCL = $(NIO_ROOT)/flow/nio_top/layer_rc.tcl
 
 # floorplan targets, held by scripts/check_floorplan.tcl

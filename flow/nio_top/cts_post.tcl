@@ -12,45 +12,14 @@
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-proc view_latency {master clock} {
-  foreach file $::env(SLOW_LIB_FILES) {
-    if {[file tail $file] ne "${master}_slow.lib"} {
-      continue
-    }
-    set stream [open $file]
-    set text [read $stream]
-    close $stream
-    set start [string first "pin(\"$clock\")" $text]
-    set pin_text [string range $text $start [expr {$start + 2000}]]
-    set values [regexp -all -inline {clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([\d.]+)"\)} $pin_text]
-    return [expr {([lindex $values 1] + [lindex $values 3]) / 2.0}]
-  }
-  return 0.0
-}
+source [file join [file dirname [info script]] clock_partners.tcl]
 
 set clock core_clk
 set chain_buffer BUFx24_ASAP7_75t_L
 set chain_step 35.0
 set block [ord::get_db_block]
 
-# the cell that drives a pin; insert_buffer appends a number to the name
-# that it is given, so a new buffer is found this way
-proc driver_cell {pin} {
-  return [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
-}
-
-set blocks {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend blocks [[$inst getMaster] getName]
-  }
-}
-set top_registers {}
-foreach cell [all_registers -clock $clock -cells] {
-  if {[get_property $cell ref_name] ni $blocks} {
-    dict set top_registers [get_full_name $cell] 1
-  }
-}
+set top_registers [top_registers $clock [block_masters $block]]
 
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -61,37 +30,14 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
 
   # the top's registers on the partition's ports
-  set signals {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
-      lappend signals [get_pins $name/[[$iterm getMTerm] getName]]
-    }
-  }
-  set partners [get_fanin -to $signals -startpoints_only -only_cells]
-  lappend partners {*}[get_fanout -from $signals -endpoints_only -only_cells]
-  set total 0.0
-  set count 0
-  foreach cell [lsort -unique $partners] {
-    if {[dict exists $top_registers [get_full_name $cell]]} {
-      set total [expr {$total + [get_property [get_pins [get_full_name $cell]/CLK] arrival_max_rise]}]
-      incr count
-    }
-  }
+  lassign [partition_clock_target $inst $top_registers] target count
   if {$count == 0} {
     continue
   }
-  set target [expr {$total / $count}]
 
   # a repeater halfway from the driver, delay buffers at the pin's edge
   set internal [view_latency [$master getName] $clock]
-  set box [$inst getBBox]
-  set pin_box [$clock_iterm getBBox]
-  set x [ord::dbu_to_microns [$pin_box xCenter]]
-  if {[$pin_box yCenter] - [$box yMin] < [$box yMax] - [$pin_box yCenter]} {
-    set y [expr {[ord::dbu_to_microns [$box yMin]] - 1.0}]
-  } else {
-    set y [expr {[ord::dbu_to_microns [$box yMax]] + 1.0}]
-  }
+  lassign [pin_edge_location $inst $clock_iterm] x y
   if {[get_property [get_pins $name/$clock] slew_max_rise] > 60.0} {
     lassign [[[[$clock_iterm getNet] getFirstOutput] getInst] getLocation] driver_x driver_y
     set half_x [expr {($x + [ord::dbu_to_microns $driver_x]) / 2.0}]

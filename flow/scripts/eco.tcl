@@ -1,8 +1,9 @@
 # Timing ECO on the routed layout. Sign-off missed hold at the fast corner in
 # the test modes on paths that the layout's hold repair had met on
 # global-route parasitics (runs route-4). Hold is repaired here on extracted
-# parasitics, then the touched nets are routed again. Reads the routed layout as the flow left it
-# (5_2_route_pre_eco.odb, which make eco copies once) and writes
+# parasitics, then the touched nets are routed again. A round reads the
+# layout that ECO_INPUT names (the routed layout as the flow left it, kept as
+# 5_2_route_pre_eco.odb, or the last round's output) and writes
 # 5_2_route.odb, so the flow's fill, report and GDS steps follow as usual.
 # Global routing is put in incremental mode before the first edit, so that
 # every net that the repair creates or splits gets new guides.
@@ -11,9 +12,16 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
+read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
+# The flow's steps bar DONT_USE_CELLS each for itself, and so does the ECO:
+# without it the hold repair took HB4xp67 delay cells, whose delay at the
+# slow corner is about five times that at the fast one, and cost func 145 ps
+# of setup at u_rd_core.in_valid (I/O partition, run eco-6).
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
 
 # routed parasitics on every corner, extracted from the same layout in a
 # session of its own (flow/scripts/eco_extract.tcl): extraction in this
@@ -28,6 +36,10 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
+set net_pins {}
+foreach net [$block getNets] {
+  dict set net_pins [$net getName] [llength [$net getITerms]]
+}
 
 global_route -start_incremental
 
@@ -38,12 +50,47 @@ global_route -start_incremental
 # it replaces it whole: capture then shift (they differ only in scan_en).
 # Reading func after shift stopped the timer (ORD-2018 on an input delay's
 # reference pin), and capture after the layout's SDC crashed it.
-# The repair keeps setup met only under the constraints that are loaded, so
-# a partition is repaired under its layout SDC: under capture, whose tester
-# clock has a 10 ns period, the I/O partition's hold buffers cost func 157 ps
-# of setup (run eco-5). The top's misses are in the test modes alone, between
-# clocks that func and the layout SDC keep apart, so it is repaired under
-# capture and shift.
+# Constraints that one session cannot hold together go to rounds of their
+# own (ECO_ROUNDS). The repair keeps setup met only under the constraints
+# that are loaded: under capture, whose tester clock has a 10 ns period, the
+# I/O partition's hold buffers cost func 157 ps of setup (run eco-5). So
+# under a test mode the endpoints that func or mbist leave within
+# ECO_GUARD_SLACK of setup (listed by flow/scripts/eco_guard.tcl in sessions
+# of their own) get no hold repair. A hold miss left there is reported by
+# sign-off, where setup and hold then meet at one endpoint.
+# the lines of the guard sessions' files RESULTS_DIR/STEM_MODE.txt, one
+# file a mode of ECO_GUARD_MODES; a missing file stops the ECO
+proc guard_lines {stem} {
+  set lines {}
+  foreach mode $::env(ECO_GUARD_MODES) {
+    set file $::env(RESULTS_DIR)/${stem}_$mode.txt
+    if {![file readable $file]} {
+      error "eco: no guard file $file"
+    }
+    set stream [open $file]
+    foreach line [split [read $stream] "\n"] {
+      if {$line ne ""} {
+        lappend lines $line
+      }
+    }
+    close $stream
+  }
+  return $lines
+}
+
+proc guard_endpoints {} {
+  set count 0
+  foreach line [guard_lines 5_eco_guard] {
+    set pin [get_pins -quiet [lindex $line 0]]
+    if {$pin eq ""} {
+      error "eco: guard endpoint [lindex $line 0] is not in the layout"
+    }
+    set_false_path -hold -to $pin
+    incr count
+  }
+  puts "eco: $count guarded endpoints kept out of hold repair"
+}
+
 set ::clock_tree_built 1
 set constraints [file dirname $::env(NIO_FLOW_SDC)]
 foreach mode $::env(ECO_MODES) {
@@ -51,8 +98,19 @@ foreach mode $::env(ECO_MODES) {
     read_sdc $::env(NIO_FLOW_SDC)
   } else {
     read_sdc [file join $constraints $mode.sdc]
+    guard_endpoints
+    # a level's own constraints for the repair alone (ECO_CONSTRAINTS_TCL)
+    if {[info exists ::env(ECO_CONSTRAINTS_TCL)] && $::env(ECO_CONSTRAINTS_TCL) ne ""} {
+      source $::env(ECO_CONSTRAINTS_TCL)
+    }
   }
   set_propagated_clock [all_clocks]
+  # a level's own edits ahead of the first hold repair (ECO_PRE_REPAIR_TCL),
+  # under the round's first constraints
+  if {$mode eq [lindex $::env(ECO_MODES) 0] && [info exists ::env(ECO_PRE_REPAIR_TCL)]
+      && $::env(ECO_PRE_REPAIR_TCL) ne ""} {
+    source $::env(ECO_PRE_REPAIR_TCL)
+  }
   puts "eco $mode before repair"
   report_worst_slack -max
   report_worst_slack -min
@@ -91,6 +149,14 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# and so do nets that lost or gained a pin, as where a cell was removed
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && [dict exists $net_pins $name]
+      && [dict get $net_pins $name] != [llength [$net getITerms]]} {
+    dict set touched $name $net
+  }
+}
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -99,6 +165,20 @@ foreach net [dict values $touched] {
 }
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# a trial (ECO_TRIAL=1) stops here, to judge the edits at global route, and
+# writes nothing
+if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL) == 1} {
+  estimate_parasitics -global_routing
+  puts "eco trial, [lindex $::env(ECO_MODES) end], on global-route parasitics:"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_check_types -max_slew -max_capacitance -violators
+  if {[info exists ::env(ECO_TRIAL_TCL)] && $::env(ECO_TRIAL_TCL) ne ""} {
+    source $::env(ECO_TRIAL_TCL)
+  }
+  exit
+}
 
 # the flow's own router arguments (scripts/detail_route.tcl of the flow)
 set droute_args {}

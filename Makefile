@@ -84,8 +84,10 @@ layout-nio_slice layout-nio_io layout-nio_top: layout-%:
 
 # Timing ECO on the routed layout, in rounds (ECO_ROUNDS of the level's
 # config, each a list of sign-off modes joined by '+', or "flow" for the
-# layout SDC, and after a ':' the corners that its repair loads, if not the
-# flow's). A round extracts the parasitics of its input
+# layout SDC, "setup-MODE" for setup repair by sizing under a sign-off mode,
+# or "pins-MODE" for hold repair under a test mode by delay buffers at the
+# endpoints that miss; after a ':' the corners that its repair loads, if not
+# the flow's). A round extracts the parasitics of its input
 # (flow/scripts/eco_extract.tcl), lists the endpoints that func and mbist
 # leave near setup (flow/scripts/eco_guard.tcl, for test-mode rounds), then
 # repairs and routes again (flow/scripts/eco.tcl). The first round starts
@@ -112,11 +114,11 @@ eco:
 	  echo "eco: $(LEVEL) round $$round under $$modes from $$input $$corners"; \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl ECO_INPUT=$$input \
 	    RUN_LOG_NAME_STEM=5_2_eco_extract_$$round; \
-	  if [ "$$modes" != flow ]; then \
+	  case $$modes in flow|setup-*) ;; *) \
 	    for guard in $(ECO_GUARD_MODES); do \
 	      $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_guard.tcl ECO_INPUT=$$input \
 	        ECO_GUARD_MODE=$$guard RUN_LOG_NAME_STEM=5_2_eco_guard_$${round}_$$guard; \
-	    done; fi; \
+	    done;; esac; \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl ECO_INPUT=$$input $$corners \
 	    ECO_MODES="$$(echo $$modes | tr + ' ')" ECO_GUARD_MODES="$(ECO_GUARD_MODES)" \
 	    RUN_LOG_NAME_STEM=5_2_eco_$$round; \

@@ -51,7 +51,20 @@ FLOORPLAN_PINS = phy_*:bottom sp_*:top cfg_*:left stat_*:left evt_*:left mbist_*
 # every loaded corner, and with both corners loaded the repair left +10.1 ps
 # where sign-off, one corner at a time, read -2.9 ps (cfg_tx_slip[17], runs
 # eco-5 and eco-6).
-export ECO_ROUNDS = flow capture+shift:fast
+# The hold buffers that the second round put on the nets of the spine ports
+# feed other endpoints as well: from sp_rd_flush_req they cost func 45.7 ps
+# and mbist 51.9 ps of setup at u_rd_core.write_pointer[7] (run eco-6b,
+# 29 and 46 endpoints). The third round repairs setup under mbist by sizing
+# alone, which keeps every buffer (run eco-6c: 24 cells resized, 21 of them
+# to a lower threshold voltage, -45.8 to +11.8 ps on extracted parasitics).
+# That sizing made the paths from sp_rd_flush_req faster as well, and left
+# one endpoint 2.1 ps short of hold in shift and capture
+# (u_rd_bank0.u_ram/wen_in, run eco-6c). The fourth round mends hold with
+# delay buffers at each endpoint that misses, each driving that endpoint
+# alone, so that no other path gets slower (run eco-6d).
+export ECO_ROUNDS = flow capture+shift:fast setup-mbist pins-capture+pins-shift:fast
+export ECO_SETUP_MARGIN = 10
+export ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
 export ECO_HOLD_MARGIN = 10
 export ECO_GUARD_SLACK = 40
 # hold margin at the crossings for the top's clock skew in the test modes

@@ -91,9 +91,70 @@ proc guard_endpoints {} {
   puts "eco: $count guarded endpoints kept out of hold repair"
 }
 
+# delay buffers at each endpoint under margin ps of hold slack, up to four
+# an endpoint, each driving the endpoint alone
+proc hold_at_endpoints {margin} {
+  set added 0
+  # the endpoints' names first: a path found before an edit is void after it
+  set names {}
+  foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 \
+                  -endpoint_path_count 1 -sort_by_slack] {
+    set name [get_full_name [get_property $path endpoint]]
+    if {[get_ports -quiet $name] eq ""} {
+      lappend names $name
+    }
+  }
+  foreach name $names {
+    set pin [get_pins $name]
+    set slack [get_property [lindex [find_timing_paths -path_delay min -to $pin] 0] slack]
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    lassign [$inst getLocation] x y
+    set count 0
+    while {$slack < $margin && $count < 4} {
+      insert_buffer -load_pins $pin -buffer_cell $::env(ECO_HOLD_CELL) \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_hold
+      incr count
+      incr added
+      set slack [get_property [lindex [find_timing_paths -path_delay min -to $pin] 0] slack]
+    }
+    puts [format "eco: %s: %d delay buffers, hold slack %.1f ps" $name $count $slack]
+  }
+  puts "eco: $added delay buffers at endpoints"
+}
+
 set ::clock_tree_built 1
 set constraints [file dirname $::env(NIO_FLOW_SDC)]
 foreach mode $::env(ECO_MODES) {
+  # "pins-MODE": hold repair under a test mode by delay buffers at each
+  # endpoint that misses, driving that endpoint alone, so that no other
+  # endpoint's path gets slower
+  if {[regexp {^pins-(\w+)$} $mode -> pins_mode]} {
+    read_sdc [file join $constraints $pins_mode.sdc]
+    guard_endpoints
+    if {[info exists ::env(ECO_CONSTRAINTS_TCL)] && $::env(ECO_CONSTRAINTS_TCL) ne ""} {
+      source $::env(ECO_CONSTRAINTS_TCL)
+    }
+    set_propagated_clock [all_clocks]
+    puts "eco $mode before repair"
+    report_worst_slack -min
+    hold_at_endpoints $::env(ECO_HOLD_MARGIN)
+    report_worst_slack -min
+    continue
+  }
+  # "setup-MODE": setup repair by sizing alone under a sign-off mode, which
+  # keeps every buffer, the hold buffers of the earlier rounds among them
+  if {[regexp {^setup-(\w+)$} $mode -> setup_mode]} {
+    read_sdc [file join $constraints $setup_mode.sdc]
+    set_propagated_clock [all_clocks]
+    puts "eco $mode before repair"
+    report_worst_slack -max
+    report_worst_slack -min
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_buffer_removal \
+      -skip_gate_cloning -verbose
+    report_worst_slack -max
+    report_worst_slack -min
+    continue
+  }
   if {$mode eq "flow"} {
     read_sdc $::env(NIO_FLOW_SDC)
   } else {
@@ -149,6 +210,44 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# and so do the nets of the cells that abut a new, moved or resized one: the
+# router found no access point on an untouched neighbour's pin and stopped
+# (DRT-1231 at u_station0.xbar_rd_data[48]/SE, top, run top-j)
+set changed_boxes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] ||
+      [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    lappend changed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set reach [ord::microns_to_dbu 0.6]
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  foreach changed $changed_boxes {
+    lassign $changed cx0 cy0 cx1 cy1
+    if {$x0 <= $cx1 + $reach && $x1 >= $cx0 - $reach && $y0 < $cy1 && $y1 > $cy0} {
+      incr neighbours
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched [$net getName] $net
+        }
+      }
+      break
+    }
+  }
+}
+puts "eco: $neighbours cells beside the changed ones"
 # and so do nets that lost or gained a pin, as where a cell was removed
 foreach net [$block getNets] {
   set name [$net getName]
@@ -188,7 +287,53 @@ append_env_var droute_args OR_K -or_k 1
 append_env_var droute_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var droute_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var droute_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1 {*}$droute_args
+# A pin without an access point (DRT-1231) stops the router: the nets of
+# that pin's cell lose their wires, and the router runs again, at most three
+# times. The pins are read from this session's log.
+proc route_pins_without_access {} {
+  set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+  if {![file readable $log]} {
+    return {}
+  }
+  set stream [open $log]
+  set pins [regexp -all -inline -line {\[ERROR DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
+  close $stream
+  set names {}
+  foreach {match pin} $pins {
+    lappend names $pin
+  }
+  return [lsort -unique $names]
+}
+set cleared {}
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1 {*}$droute_args} message]} {
+    break
+  }
+  set pins [route_pins_without_access]
+  set fresh {}
+  foreach pin $pins {
+    if {$pin ni $cleared} {
+      lappend fresh $pin
+      lappend cleared $pin
+    }
+  }
+  if {$attempt >= 3 || [llength $fresh] == 0} {
+    error "eco: detailed routing stopped: $message"
+  }
+  foreach pin $fresh {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: no cell for $pin"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco: $pin had no access point; the nets of [$inst getName] are routed again"
+  }
+}
 if {[repair_antennas]} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1 {*}$droute_args
 }

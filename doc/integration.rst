@@ -387,15 +387,15 @@ constraints.
 ``make phy-timing`` times the top's final netlist and parasitics, with the
 partitions by their views, against the PHY view in ``func`` at both corners.
 The strobe clocks are created at the PHY's clock pins. On the layouts of runs
-``eco-5``, ``eco-5b`` and ``top-h`` every PHY pin but the resets is timed,
+``eco-5``, ``eco-6d`` and ``top-k`` every PHY pin but the resets is timed,
 and the top meets the PHY view both ways at both corners:
 
 ======== ============= ============ ============= ============
 Corner   Into the die  Into the die Into the PHY  Into the PHY
          setup (ps)    hold (ps)    setup (ps)    hold (ps)
 ======== ============= ============ ============= ============
-slow     +659.4        +99.2        +822.7        +392.7
-fast     +990.0        +19.0        +1,064.3      +214.7
+slow     +599.9        +99.2        +823.5        +392.5
+fast     +959.8        +19.3        +1,064.5      +214.7
 ======== ============= ============ ============= ============
 
 The PHY abstract is generated with ``make phy-lef`` from the top's final
@@ -418,18 +418,17 @@ Open items
 ----------
 
 The design is not signed off as a whole; the slice is (SIGNOFF PASS). The
-items below are open in the final layouts (runs ``eco-5``, ``eco-5b`` and
-``top-h``), each with its figure in the project's pending list and its cause
+items below are open in the final layouts (runs ``eco-5``, ``eco-6d`` and
+``top-k``), each with its figure in the project's pending list and its cause
 in the run records.
 
-- Hold at the fast corner in the I/O partition in the test modes: -13.1 ps
-  from the settings ports into their strobe shadows, and -8.6 ps of removal
-  at ``rden_rst_n``.
-- At the top, -4.3 ps of setup from ``pb2_rd_valid`` into slice 2 in
-  ``func`` and ``mbist``; 13 pins over the slew limit at the slow corner
-  (494.8 ps), inputs of repeaters in the strip under ``u_io``; one MBIST fail
-  flop at 69.4 ps of clock slew at the typical corner.
-- Flat timing of the die: -15.8 ps of setup in ``func`` at slice 2's
-  page-buffer registers, and -13.1 ps of hold in the test modes inside
-  ``u_io`` at its strobe-to-core synchronizers.
+- Setup in the I/O partition at one macro input, ``u_rd_bank0.u_ram/wen_in``
+  from ``sp_rd_flush_req``: -40.3 ps in ``func`` and -46.5 ps in ``mbist`` at
+  the slow corner. Hold is met in every mode.
+- At the top, 6 pins over the slew limit at the slow corner (394.5 ps), on
+  the nets from spine station 0 to slice 0's write-data pins. Setup, hold
+  and the clock limits are met in every mode and corner.
+- Flat timing of the die: -10.5 ps of setup in ``func`` and ``mbist`` at
+  slice 0's page-buffer registers from ``pb0_rd_valid``. Hold is met in
+  every mode and corner.
 - The views are built from these layouts, and no release is made.

@@ -451,3 +451,188 @@ the layouts of ``route-4`` and ``top-f`` at commit ``884285b``: 35 files
 with their sizes and checksums in ``build/handoff/manifest.tsv``. The
 committed MBIST and scan map and PHY abstract matched those databases, as
 the target checks. Nothing built is committed.
+
+ECO rounds for the I/O partition's test-mode hold
+-------------------------------------------------
+
+The ECO stage now runs in rounds, each with its own extraction, repair and
+routing (``ECO_ROUNDS``; the Makefile's ``eco`` target). The I/O
+partition's first round is the ECO of ``eco-5b`` under its layout SDC. Its
+later rounds ran on that layout:
+
+- A second round repairs hold under ``capture`` and ``shift``. The tester
+  clock's 10 ns period gives that repair no setup cost to weigh, so sessions
+  of their own (``flow/scripts/eco_guard.tcl``) list the endpoints that
+  ``func`` and ``mbist`` leave within 40 ps of setup, and the round keeps
+  them out of the repair (54 endpoints).
+- The same round leaves hold margin for the top. Flat timing of ``top-h``
+  over ``eco-5b`` read the crossings from the strobe domains 26.3 ps worse
+  than the partition's own sign-off (``u_wr_core.u_write_gray_sync.stage1[4]``:
+  +13.2 ps alone, -13.1 ps flat): at the fast corner the top's test legs
+  reach ``wstb_clk`` and ``rden_clk`` 11 to 12 ps ahead of ``core_clk``, and
+  the derates act on the legs' own cells. The 44 registers that take a
+  crossing from the other clock's registers get 30 ps more hold uncertainty
+  in that round (``flow/nio_io/eco_constraints.tcl``); the 4 that a port
+  feeds are left out.
+
+Run ``eco-6``, the first such round, missed twice. The ECO session had not
+barred the flow's ``DONT_USE_CELLS``, which every flow step bars for
+itself, so the repair took HB4xp67 delay cells (105 ps at the slow corner
+on ``sp_rd_flush_req``, 82 ps ahead of ``u_rd_core.in_valid``) and cost
+``func`` 145.4 ps of setup. And with both corners loaded, the test modes'
+port budgets start at the register nearest the mean at both corners, so the
+repair saw +10.1 ps where sign-off, one corner at a time, read -2.9 ps
+(``cfg_tx_slip[17]``). The ECO now bars those cells, and the test-mode
+round loads the fast corner alone.
+
+Run ``eco-6b`` (384 hold buffers, router 5 passes, 32 minutes) then met hold
+in every mode (+0.6 ps), but two of its buffers sat on the net of
+``sp_rd_flush_req``, ahead of endpoints that the guard had kept out of the
+repair (``u_rd_core.write_pointer[7]``, 14.4 ps of setup before), and
+``func`` missed by 45.7 ps (29 endpoints), ``mbist`` by 51.9 ps. The guard
+holds endpoints, not the nets that they share with others. A third round
+repairs setup under ``mbist`` by sizing alone, which keeps every buffer
+(run ``eco-6c``: 24 cells resized, 21 of them to a lower threshold voltage,
+and 4 pin swaps; -45.8 to +11.8 ps on extracted parasitics). Sign-off of
+``eco-6c`` met setup (+0.7 ps) and missed hold by 2.1 ps at one endpoint,
+``u_rd_bank0.u_ram/wen_in`` from ``sp_rd_flush_req``, whose path the sizing
+had made faster. A fourth round mends hold under ``capture`` and ``shift``
+with delay buffers at each endpoint under the margin, each driving that
+endpoint alone, so that no other path gets slower (run ``eco-6d``: 25
+BUFx2, all at the fast corner). A path found before an edit is void after
+it: the first try of that round read one and stopped with a segmentation
+fault, so the endpoints are now named first.
+
+Sign-off of each I/O partition layout (setup at the slow corner, hold at
+the fast corner, worst endpoint and the number that miss):
+
+=================================== ============== ============== ============== ============== ==============
+Figure                              ``eco-5b``     ``eco-6``      ``eco-6b``     ``eco-6c``     ``eco-6d``
+=================================== ============== ============== ============== ============== ==============
+setup, ``func``                     +8.0 ps        -145.4 (66)    -45.7 (29)     met            -40.3 (1)
+setup, ``mbist``                    met            -151.6 (69)    -51.9 (46)     met            -46.5 (1)
+hold, ``shift`` and ``capture``     -13.1 (135)    -2.9 (1)       +0.6 ps        -2.1 (1)       +8.4 ps
+removal, ``shift`` and ``capture``  -8.6 (4)       met            met            met            met
+cell area                           1,812.3 um2    1,834.6 um2    1,840.2 um2    1,840.3 um2    1,842.1 um2
+router passes (ECO round)           6              5              5              7              7
+=================================== ============== ============== ============== ============== ==============
+
+The last round's one miss is the macro input ``u_rd_bank0.u_ram/wen_in``
+from ``sp_rd_flush_req``. It sits in a window: in ``eco-6c`` it met setup
+by about 50 ps and missed hold by 2.1 ps, and the endpoint round, which adds
+delay buffers until its 10 ps margin is reached, needed two BUFx2, which
+cost it 93 ps at the slow corner. Since ``route-4`` seven repairs have
+missed this partition's timing, each at a cause found in the run before;
+the next is the endpoint round with a margin of a few ps and one buffer
+chosen by its delay at the slow corner, from ``eco-6c``. ``eco-6d`` is the
+recorded I/O layout (``signoff run``: SIGNOFF OPEN, slack alone open, 26
+passed).
+
+The top's ECO edits
+-------------------
+
+The top's ECO (``flow/nio_top/eco_pre.tcl``) makes three edits ahead of its
+hold repair under ``capture`` and ``shift``, each from the routed layout of
+``top-h`` as the flow left it:
+
+- Clock sinks off the tree. The slew repair after global routing had put a
+  repeater (``wire3565``) on the leaf ``clknet_leaf_49_core_clk_regs``
+  to reach ``u_sequencer.slice_rd_req_tag[0]``, 190 um from the leaf's
+  cluster, and the leaf's long wire left 69.4 ps of clock slew at
+  ``u_mbist.fail[19]``. The register moves to the nearest leaf of its tree
+  (``clkbuf_leaf_47``, 21 um away) and the repeater goes.
+- Slice clock trims. Sessions under ``func`` and ``mbist`` give each slice's
+  worst setup slack in and out and its hold slack in
+  (``flow/nio_top/eco_slack.tcl``); a slice gets one buffer at its clock pin
+  of the size nearest half the difference, no more than its hold slack in
+  less 10 ps and with at most 40 ps of slew at the pin. On ``top-h``:
+
+  ========= ============== =============== ============== ================
+  Slice     Setup in (ps)  Setup out (ps)  Hold in (ps)   Trim
+  ========= ============== =============== ============== ================
+  slice 0   +22.3          +204.9          +18.5          none
+  slice 1   +9.8           +219.9          +56.8          BUFx4, 39.8 ps
+  slice 2   -4.4           +235.9          +47.2          BUFx5, 33.6 ps
+  slice 3   +36.5          +188.5          +40.9          BUFx12, 29.0 ps
+  ========= ============== =============== ============== ================
+
+  The sizes' delays at a slice pin run from 23 ps (BUFx16f) to 45 ps
+  (BUFx2), not in order of size, because the pin's load sets them.
+- Slew on the extracted wires. ``repair_design`` in the ECO session (run
+  ``top-i``) judged the nets by its own estimate: it left ``wire4991/A`` at
+  488.3 ps and put in buffers of its own that broke the limits (25 pins over
+  320 ps, one 24.3 fF over 23.0 fF). Each pin over 290 ps on the extracted
+  wires is now mended by the ECO itself: a weak driver of a net under 60 um
+  is sized up to x8, and any other net gets a BUFx16f halfway to the pin,
+  or just outside the partition there, driving that pin alone (26 buffers,
+  3 drivers sized).
+
+Run ``top-i`` also met the clock slew limit everywhere, with sign-off's
+``clocks`` check run alone. Run ``top-j`` stopped in detailed routing with
+``DRT-1231``, a pin without an access point (``u_station0.xbar_rd_data[48]/SE``)
+beside a new cell, on a net that the ECO had not touched. The ECO now routes
+again the nets of every cell that abuts a changed one (81 cells in
+``top-k``) and, should the error still come, those of the cell that the
+router names, at most three times.
+
+Run ``top-k`` moved 1 clock sink and removed its repeater, trimmed slices 1
+to 3 as in the table above, added 26 slew buffers and sized 3 drivers, then
+added 8 hold buffers under ``capture`` (-22.0 to +5.3 ps at the AHB
+registers' synchronizers, as in ``top-h``); 179 nets were routed again, 81
+cells abutting a changed one among them, and the router took 4 passes (941,
+50, 47, 0 markers, 33 minutes on 8 threads). Sign-off read it with the
+views of ``eco-5`` and ``eco-6d``:
+
+============================================ ==================== ====================
+Figure                                       ``top-h``            ``top-k``
+============================================ ==================== ====================
+setup, ``func`` and ``mbist``, slow          -4.3 ps (1 endpoint) met
+hold, every mode and corner                  met                  met
+signal slew over 320 ps, slow corner         13 pins (494.8 ps)   6 pins (394.5 ps)
+clock slew over 60 ps, typical corner        1 pin (69.4 ps)      none
+``make phy-timing``                          PASS                 PASS
+flat timing (``make flat-sta``)              4 of 8, setup -15.8, 6 of 8, setup -10.5,
+                                             hold -13.1 ps        hold +5.3 ps
+============================================ ==================== ====================
+
+The 6 slew misses are on the nets from spine station 0's INVx1 drivers to
+slice 0's ``sp_wr_data`` pins, about 200 um long: the slew step put a
+BUFx16f halfway on each but sizes a driver up only on nets under 60 um, so
+each INVx1 still drives 100 um (``_5697_/Y`` at 380.2 ps). The next ECO
+sizes the driver up as well where it buffers a net. Flat timing now meets
+hold in every mode and corner; its setup miss is at slice 0's page-buffer
+registers from ``pb0_rd_valid`` (-10.5 ps, -9.0 ps at slice 2's), where
+the die's SDC starts the input delay at 506.6 ps and slice 0's registers are
+clocked at 416.4 ps. Slice 0 got no trim: its paths in had 18.5 ps of hold
+slack, and the smallest size at its pin adds 23 ps. Whether the trims of
+slices 1 to 3 moved the register that the die's SDC takes as its mean is
+not yet traced. Sign-off of ``top-k`` (``signoff run --record``) read SIGNOFF FAIL: 25
+checks passed, ``slack`` and ``clocks`` failed only on their pending rows,
+which had nothing left to cover, and ``electrical`` and ``levels`` were
+open. The two rows are removed; ``signoff run --only
+slack,clocks,electrical`` on the same layout then passed ``slack`` (setup
++23.0 ps, hold +5.3 ps) and ``clocks``. Power 159.0 mW, static drop 1.69%
+(VDD) and 1.62% (VSS), DRC and LVS clean.
+
+Own checks on the recorded layouts
+----------------------------------
+
+``make checks`` ran at commit ``d15c12b`` on the final netlists, parasitics
+and databases of ``eco-5``, ``eco-6d`` and ``top-k``:
+
+============================ ====== ==================================================
+Check                        Result Figure
+============================ ====== ==================================================
+floorplan, all levels        pass   utilization 55.6% and 57.2%, SLVT 10.0% of 99,431
+                                    cells, 52 chains of 300 to 332 flops
+collar muxes                 pass   at most one mux on each macro input and on read data
+flat timing                  fail   6 of 8 mode-corners; -10.5 ps setup (``func``,
+                                    ``mbist``, slow); hold met (+5.3 ps)
+four-state reset, bank       pass   RTL and gate level; 5 core cycles, bound 7;
+latency, reset skew                 18 skewed releases, no word lost
+MBIST on the final netlists  pass   20 of 20; each forced bit fails only its macro
+scan shift                   pass   52 chains shift with the map's lengths and contents
+============================ ====== ==================================================
+
+``make phy-timing`` passes on these layouts (163 PHY inputs and 74 outputs
+timed, slow corner: +599.9 ps setup and +99.2 ps hold into the die).

@@ -316,6 +316,69 @@ and the DRC deck's markers.
      - 0
      - 0
      - see runs/closure.rst
+   * - ``eco-6``
+     - ``nio_io``
+     - GDS after a second ECO round under ``capture`` and ``shift``, ``signoff run``
+     - 66 in ``func`` (-145.4), 69 in ``mbist`` (-151.6)
+     - -4,411 (``func``)
+     - 1 in test modes (-2.9)
+     - 0
+     - 0
+     - 1,834.6
+   * - ``eco-6b``
+     - ``nio_io``
+     - GDS after the second round with the barred cells and the fast corner alone, ``signoff run``
+     - 29 in ``func`` (-45.7), 46 in ``mbist`` (-51.9)
+     - -591 (``func``)
+     - 0 (worst +0.6)
+     - 0
+     - 0
+     - 1,840.2
+   * - ``eco-6c``
+     - ``nio_io``
+     - GDS after a third round, setup by sizing under ``mbist``, ``signoff run``
+     - 0 (worst +0.7)
+     - 0
+     - 1 in test modes (-2.1)
+     - 0
+     - 0
+     - 1,840.3
+   * - ``eco-6d``
+     - ``nio_io``
+     - GDS after a fourth round, hold at single endpoints, ``signoff run``: SIGNOFF OPEN
+     - 1 in ``func`` (-40.3), 1 in ``mbist`` (-46.5)
+     - -40.3 (``func``)
+     - 0 (worst +8.4)
+     - 0
+     - 0
+     - 1,842.1
+   * - ``top-i``
+     - ``nio_top``
+     - GDS after the ECO with ``repair_design``; ``signoff run --only slack,clocks,electrical``
+     - 1 in ``func`` and ``mbist`` (-48.4, into ``u_io`` on the views of ``eco-6``)
+     - -48.4
+     - 0
+     - 0
+     - not judged
+     - not judged
+   * - ``top-j``
+     - ``nio_top``
+     - ECO stopped in detailed routing (``DRT-1231``)
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - not routed
+     - not judged
+   * - ``top-k``
+     - ``nio_top``
+     - GDS after the ECO with its three edits, ``signoff run``
+     - 0 (worst +23.0)
+     - 0
+     - 0 (worst +5.3)
+     - 0
+     - 0
+     - 1,354.5 (top cells)
 
 Records: `Placement of the three levels <placement.rst>`_, `Testbench and
 mutants <bench.rst>`_, `Scan, clock trees and routing of the partitions

@@ -2,19 +2,19 @@ name,figure,value
 nio_io,bench_read_latency_cycles,3
 nio_io,bench_read_throughput_pct,100
 nio_io,bench_write_throughput_pct,100
-nio_io,cell_area_um2,1812.25
+nio_io,cell_area_um2,1842.11
 nio_io,core_area_um2,4904.71
 nio_io,die_area_um2,5264.55
 nio_io,excepted_endpoints,2888
 nio_io,exceptions,18
-nio_io,hold_slack_ns,-0.013101
+nio_io,hold_slack_ns,0.00843
 nio_io,max_delays_ns,7.111
 nio_io,period_ns,0.8888
-nio_io,power_mw,27.7854
-nio_io,setup_slack_ns,0.008028
+nio_io,power_mw,27.8107
+nio_io,setup_slack_ns,-0.046478
 nio_io,synth_cells,9456
 nio_io,timed_endpoints,20386
-nio_io,wire_length_um,86254.8
+nio_io,wire_length_um,87245.8
 nio_slice,bench_read_latency_cycles,3
 nio_slice,bench_read_throughput_pct,100
 nio_slice,bench_write_throughput_pct,100
@@ -34,16 +34,16 @@ nio_slice,wire_length_um,127649
 nio_top,bench_read_latency_cycles,3
 nio_top,bench_read_throughput_pct,100
 nio_top,bench_write_throughput_pct,100
-nio_top,cell_area_um2,1345.4
+nio_top,cell_area_um2,1354.53
 nio_top,core_area_um2,80741
 nio_top,die_area_um2,82366.5
 nio_top,excepted_endpoints,1586
 nio_top,exceptions,18
-nio_top,hold_slack_ns,0.005499
+nio_top,hold_slack_ns,0.005292
 nio_top,max_delays_ns,18.8886
 nio_top,period_ns,0.8888
-nio_top,power_mw,159.023
-nio_top,setup_slack_ns,-0.004326
+nio_top,power_mw,159.022
+nio_top,setup_slack_ns,0.022958
 nio_top,synth_cells,5539
 nio_top,timed_endpoints,18944
-nio_top,wire_length_um,211268
+nio_top,wire_length_um,209978

@@ -569,11 +569,12 @@ hold repair under ``capture`` and ``shift``, each from the routed layout of
 
 Run ``top-i`` also met the clock slew limit everywhere, with sign-off's
 ``clocks`` check run alone. Run ``top-j`` stopped in detailed routing with
-``DRT-1231``, a pin without an access point (``u_station0.xbar_rd_data[48]/SE``)
-beside a new cell, on a net that the ECO had not touched. The ECO now routes
-again the nets of every cell that abuts a changed one (81 cells in
-``top-k``) and, should the error still come, those of the cell that the
-router names, at most three times.
+``DRT-1231``, a pin without an access point (``u_station0.xbar_rd_data[48]/SE``),
+on a cell whose nets the ECO had not touched; whether a new cell abutted it
+was not traced. The ECO now routes again the nets of every cell that abuts
+a changed one (81 cells in ``top-k``, which then routed without the error)
+and, should the error still come, those of the cell that the router names,
+at most three times.
 
 Run ``top-k`` moved 1 clock sink and removed its repeater, trimmed slices 1
 to 3 as in the table above, added 26 slew buffers and sized 3 drivers, then

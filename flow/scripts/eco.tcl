@@ -211,8 +211,9 @@ foreach inst [$block getInsts] {
   }
 }
 # and so do the nets of the cells that abut a new, moved or resized one: the
-# router found no access point on an untouched neighbour's pin and stopped
-# (DRT-1231 at u_station0.xbar_rd_data[48]/SE, top, run top-j)
+# router found no access point on a pin of a cell whose nets were untouched
+# and stopped (DRT-1231 at u_station0.xbar_rd_data[48]/SE, top, run top-j);
+# with these nets routed again, run top-k routed without it
 set changed_boxes {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

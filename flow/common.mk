@@ -42,6 +42,9 @@ export HOLD_SLACK_MARGIN = 10
 export ECO_HOLD_MARGIN = 5
 export ECO_ROUNDS = capture+shift
 export ECO_GUARD_SLACK = 0
+# a "pins-MODE" round's margin and delay buffers, the least delay first
+export ECO_PINS_MARGIN = 5
+export ECO_HOLD_CELLS = BUFx2_ASAP7_75t_R
 # routed slews came out up to 1% over Liberty's 320 ps limit
 export SLEW_MARGIN = 10
 

@@ -61,10 +61,15 @@ FLOORPLAN_PINS = phy_*:bottom sp_*:top cfg_*:left stat_*:left evt_*:left mbist_*
 # one endpoint 2.1 ps short of hold in shift and capture
 # (u_rd_bank0.u_ram/wen_in, run eco-6c). The fourth round mends hold with
 # delay buffers at each endpoint that misses, each driving that endpoint
-# alone, so that no other path gets slower (run eco-6d).
+# alone, so that no other path gets slower. With a 10 ps margin and BUFx2
+# alone, it put two at u_rd_bank0.u_ram/wen_in, which cost 93 ps of setup
+# at the slow corner there (run eco-6d: func -40.3 ps), where eco-6c had
+# about 50 ps; so the round takes the buffer of least delay that reaches a
+# 5 ps margin, the lowest threshold voltage first.
 export ECO_ROUNDS = flow capture+shift:fast setup-mbist pins-capture+pins-shift:fast
 export ECO_SETUP_MARGIN = 10
-export ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
+export ECO_HOLD_CELLS = BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R
+export ECO_PINS_MARGIN = 5
 export ECO_HOLD_MARGIN = 10
 export ECO_GUARD_SLACK = 40
 # hold margin at the crossings for the top's clock skew in the test modes

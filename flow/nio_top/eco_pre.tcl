@@ -186,7 +186,10 @@ proc trim_slice_clocks {} {
 # slew_target on the extracted wires is mended here: a weak driver of a
 # short net is sized up, and any other net gets a buffer halfway between its
 # driver and the pin (or just outside the partition there), driving that pin
-# alone.
+# alone. A weak driver of such a net is sized up as well: in run top-k the
+# INVx1 drivers of spine station 0 (_5669_, _5693_, _5697_) still drove
+# 100 um to their new buffers, and 6 pins stayed over, up to 394.5 ps at
+# eco_slew5239/A.
 # {x y} in um: the point given in database units, or, inside a partition,
 # the nearest point 1 um outside its edge, where the nets run round it
 proc outside_blocks {x y} {
@@ -239,13 +242,15 @@ proc repair_slew {} {
     lassign [$driver_inst getLocation] driver_x driver_y
     lassign [$load_inst getLocation] load_x load_y
     set length [ord::dbu_to_microns [expr {abs($driver_x - $load_x) + abs($driver_y - $load_y)}]]
-    if {$length < 60.0 && [regexp {^(INV|BUF)x(\d+)f?_ASAP7_75t_(\w+)$} $master -> kind size vt] && $size < 8} {
+    if {[regexp {^(INV|BUF)x(\d+)f?_ASAP7_75t_(\w+)$} $master -> kind size vt] && $size < 8} {
       set bigger ${kind}x8_ASAP7_75t_$vt
       replace_cell [get_cells -of_objects $drivers] $bigger
       incr sized
       puts [format "eco: slew %.1f ps at %s: %s sized %s to %s" [get_property $pin slew_max_rise] \
         [get_full_name $pin] [$driver_inst getName] $master $bigger]
-      continue
+      if {$length < 60.0} {
+        continue
+      }
     }
     lassign [outside_blocks [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]] x y
     puts [format "eco: slew %.1f ps at %s, %.1f um from %s: buffer at (%.1f, %.1f)" \

@@ -91,9 +91,15 @@ proc guard_endpoints {} {
   puts "eco: $count guarded endpoints kept out of hold repair"
 }
 
-# delay buffers at each endpoint under margin ps of hold slack, up to four
-# an endpoint, each driving the endpoint alone
+# A delay buffer at each endpoint under margin ps of hold slack, driving the
+# endpoint alone. ECO_HOLD_CELLS lists the buffers from the least delay to
+# the most: each endpoint takes the first that brings it to the margin, so
+# that its path loses the least setup at the slow corner, which this
+# fast-corner session does not load. Where even the last falls short, another
+# buffer follows, up to four an endpoint. With one cell of 10 ps margin, two
+# BUFx2 at u_rd_bank0.u_ram/wen_in cost it 93 ps of setup (run eco-6d).
 proc hold_at_endpoints {margin} {
+  set cells $::env(ECO_HOLD_CELLS)
   set added 0
   # the endpoints' names first: a path found before an edit is void after it
   set names {}
@@ -107,17 +113,29 @@ proc hold_at_endpoints {margin} {
   foreach name $names {
     set pin [get_pins $name]
     set slack [get_property [lindex [find_timing_paths -path_delay min -to $pin] 0] slack]
-    set inst [[sta::sta_to_db_pin $pin] getInst]
-    lassign [$inst getLocation] x y
+    set db_pin [sta::sta_to_db_pin $pin]
+    lassign [[$db_pin getInst] getLocation] x y
     set count 0
+    set used {}
     while {$slack < $margin && $count < 4} {
-      insert_buffer -load_pins $pin -buffer_cell $::env(ECO_HOLD_CELL) \
+      insert_buffer -load_pins $pin -buffer_cell [lindex $cells 0] \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_hold
+      set buffer [[[$db_pin getNet] getFirstOutput] getInst]
+      set cell [lindex $cells 0]
+      set slack [get_property [lindex [find_timing_paths -path_delay min -to $pin] 0] slack]
+      foreach next [lrange $cells 1 end] {
+        if {$slack >= $margin} {
+          break
+        }
+        $buffer swapMaster [[ord::get_db] findMaster $next]
+        set cell $next
+        set slack [get_property [lindex [find_timing_paths -path_delay min -to $pin] 0] slack]
+      }
+      lappend used $cell
       incr count
       incr added
-      set slack [get_property [lindex [find_timing_paths -path_delay min -to $pin] 0] slack]
     }
-    puts [format "eco: %s: %d delay buffers, hold slack %.1f ps" $name $count $slack]
+    puts [format "eco: %s: %d delay buffers (%s), hold slack %.1f ps" $name $count [join $used " "] $slack]
   }
   puts "eco: $added delay buffers at endpoints"
 }
@@ -137,7 +155,7 @@ foreach mode $::env(ECO_MODES) {
     set_propagated_clock [all_clocks]
     puts "eco $mode before repair"
     report_worst_slack -min
-    hold_at_endpoints $::env(ECO_HOLD_MARGIN)
+    hold_at_endpoints $::env(ECO_PINS_MARGIN)
     report_worst_slack -min
     continue
   }

@@ -11,7 +11,11 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 # a trial beside the main run goes under another VARIANT
 VARIANT ?= base
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The flow's own make runs one step at a time (-j1): under the jobserver of
+# 'make layouts' it went parallel and stopped at once on a clean build, with
+# no rule for 2_1_floorplan.sdc, a file that the floorplan step writes
+# beside its database.
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(LEVEL)/config.mk \
   WORK_HOME=$(CURDIR)/build/$(LEVEL) \
   FLOW_VARIANT=$(VARIANT) \

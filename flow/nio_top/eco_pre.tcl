@@ -85,19 +85,27 @@ proc move_clock_sinks {} {
 
 # Slice clock pins
 # The tree's chains balance each slice's registers against the top's
-# registers that exchange data with it in steps of a BUFx24 (about 35 ps).
-# That left slice 2 15.6 ps early in run top-h, and it missed setup by
-# 4.3 ps at its page-buffer inputs (pb2_rd_valid), with the paths out of it
-# well met. A slice clocked later by d gains d of setup on the paths into it
-# and loses d on the paths out of it, and d of hold on the paths into it.
-# So a slice whose paths in have less setup slack than its paths out (func
-# and mbist, from the guard sessions' eco_slack.tcl) gets one buffer at its
-# clock pin, of the size whose delay (at the slow corner) comes nearest to
-# half the difference, but no more than its paths in have of hold slack over
-# trim_hold_margin, so that they need no hold repair, which would take the
-# setup back, and with no more than trim_slew_limit of slew at the pin.
-# u_io is left alone: its strobe pins' test legs are balanced to its core
-# pin.
+# registers that exchange data with it in steps of a BUFx24 (about 35 ps),
+# which left the four slices' clock pins spread over 43 ps in run top-h
+# (slow corner: slice 2 first, then slice 1 17 ps later, slice 0 32 ps,
+# slice 3 43 ps). The die's constraints time the page-buffer ports from the
+# mean clock arrival over all of the die's registers, nine tenths of them in
+# the slices, so a slice clocked early loses setup at its pb inputs to the
+# others: run top-k trimmed slices 1 to 3 by their setup slack at the top
+# and left slice 0, and flat timing then missed by 10.5 ps at slice 0's
+# pb0_rd_valid paths and 9.0 ps at slice 2's, where the slices' registers sat
+# 15 ps before the die's mean. So the slices' clock pins are balanced to one
+# arrival, as late as the latest slice's smallest trim needs: each slice gets
+# none, one or two buffers at its clock pin, the combination whose arrival
+# (slow corner) comes nearest to the common one. A trim costs the paths into
+# the slice its delay at the fast corner of hold, and the paths out of it its
+# delay at the slow corner of setup: it is held to trim_hold_margin under
+# the hold slack of the paths in (scan aside, which the hold repair mends at
+# no cost) and trim_setup_margin under the setup slack of the paths out
+# (func and mbist, from the guard sessions' eco_slack.tcl), with no more than
+# trim_slew_limit of slew at the pin. The new buffers' nets have no extracted
+# parasitics, so each combination is judged by its own delay. u_io is left
+# alone: its strobe pins' test legs are balanced to its core pin.
 # {in out hold}: the worst of each over the guard sessions' modes
 proc slice_slack {name} {
   set in 1e6
@@ -119,15 +127,17 @@ proc slice_slack {name} {
 }
 
 proc trim_slice_clocks {} {
-  set trim_tolerance 5.0
   set trim_hold_margin 10.0
+  set trim_setup_margin 20.0
   # the slice's clock pin stays well inside the clock slew limit of 60 ps
   set trim_slew_limit 40.0
-  set trim_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
-    BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-    BUFx24_ASAP7_75t_L}
+  set trim_cells {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+    BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
   set clock core_clk
   set block [ord::get_db_block]
+  # each slice: its clock pin's arrival and every allowed trim, as
+  # {cells slow_delay}, the empty trim first
+  set slices {}
   foreach inst [$block getInsts] {
     set clock_iterm [$inst findITerm $clock]
     if {![[$inst getMaster] isBlock] || ![string match u_slice* [$inst getName]]
@@ -136,43 +146,91 @@ proc trim_slice_clocks {} {
     }
     set name [$inst getName]
     lassign [slice_slack $name] in out hold
-    set want [expr {min(($out - $in) / 2.0, $hold - $trim_hold_margin)}]
-    set chosen none
-    set delay 0.0
-    if {$want > $trim_tolerance} {
-      set pin [get_pins $name/$clock]
-      lassign [pin_edge_location $inst $clock_iterm] x y
-      insert_buffer -load_pins $pin -buffer_cell [lindex $trim_cells 0] \
-        -location [list $x $y] -buffer_name ${name}_clock_trim
-      set trim [driver_cell $pin]
-      set trim_name [get_full_name $trim]
-      # The new buffer's output net has no extracted parasitics, so each
-      # size is judged by its own delay.
-      set best_miss $want
-      set sizes {}
-      foreach cell $trim_cells {
-        replace_cell $trim $cell
-        set cell_delay [expr {[get_property [get_pins $trim_name/Y] arrival_max_rise]
-                              - [get_property [get_pins $trim_name/A] arrival_max_rise]}]
-        set slew [get_property $pin slew_max_rise]
-        lappend sizes [format "%s %.1f (slew %.1f)" [string map {_ASAP7_75t_L {}} $cell] $cell_delay $slew]
-        set miss [expr {abs($want - $cell_delay)}]
-        if {$miss < $best_miss && $cell_delay <= $hold - $trim_hold_margin && $slew <= $trim_slew_limit} {
-          set best_miss $miss
-          set delay $cell_delay
-          set chosen $cell
+    set pin [get_pins $name/$clock]
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    set options [list [list {} 0.0]]
+    lassign [pin_edge_location $inst $clock_iterm] x y
+    insert_buffer -load_pins $pin -buffer_cell [lindex $trim_cells 0] \
+      -location [list $x $y] -buffer_name ${name}_clock_trim
+    set first [driver_cell $pin]
+    set first_name [get_full_name $first]
+    insert_buffer -load_pins [get_pins $first_name/A] -buffer_cell [lindex $trim_cells 0] \
+      -location [list $x $y] -buffer_name ${name}_clock_trim
+    set second [driver_cell [get_pins $first_name/A]]
+    set second_name [get_full_name $second]
+    # one buffer: the second's delay taken off, as measured from its input
+    foreach cell_1 $trim_cells {
+      replace_cell $first $cell_1
+      foreach cell_2 [concat [list {}] $trim_cells] {
+        if {$cell_2 ne ""} {
+          replace_cell $second $cell_2
+          set slow [expr {[get_property $pin arrival_max_rise] - $late}]
+          set fast [expr {[get_property $pin arrival_min_rise] - $early}]
+          set cells [list $cell_1 $cell_2]
+        } else {
+          set slow [expr {[get_property $pin arrival_max_rise]
+                          - [get_property [get_pins $first_name/A] arrival_max_rise]}]
+          set fast [expr {[get_property $pin arrival_min_rise]
+                          - [get_property [get_pins $first_name/A] arrival_min_rise]}]
+          set cells [list $cell_1]
+        }
+        if {[get_property $pin slew_max_rise] <= $trim_slew_limit
+            && [get_property [get_pins $first_name/A] slew_max_rise] <= $trim_slew_limit
+            && $fast <= $hold - $trim_hold_margin && $slow <= $out - $trim_setup_margin} {
+          lappend options [list $cells $slow]
         }
       }
-      puts "eco: $name trim sizes (ps): [join $sizes {, }]"
-      if {$chosen eq "none"} {
-        remove_buffers $trim
-        set delay 0.0
-      } else {
-        replace_cell $trim $chosen
+    }
+    lappend slices [list $name $late $first $second $options]
+    puts [format "eco: %s/%s at %.1f ps (slow), setup %.1f ps in, %.1f ps out, hold %.1f ps in; %d trims allowed" \
+      $name $clock $late $in $out $hold [llength $options]]
+  }
+  # the common arrival: the one that the allowed trims meet best, the
+  # earliest of equals
+  set best_target 0.0
+  set best_miss 1e6
+  foreach slice $slices {
+    foreach option [lindex $slice 4] {
+      set target [expr {[lindex $slice 1] + [lindex $option 1]}]
+      set miss 0.0
+      foreach other $slices {
+        set nearest 1e6
+        foreach candidate [lindex $other 4] {
+          set nearest [expr {min($nearest, abs([lindex $other 1] + [lindex $candidate 1] - $target))}]
+        }
+        set miss [expr {max($miss, $nearest)}]
+      }
+      if {$miss < $best_miss - 0.05 || (abs($miss - $best_miss) <= 0.05 && $target < $best_target)} {
+        set best_miss $miss
+        set best_target $target
       }
     }
-    puts [format "eco: %s/%s: setup %.1f ps in, %.1f ps out, hold %.1f ps in; trim %s of %.1f ps, for %.1f, %.1f and %.1f ps" \
-      $name $clock $in $out $hold $chosen $delay [expr {$in + $delay}] [expr {$out - $delay}] [expr {$hold - $delay}]]
+  }
+  puts [format "eco: slice clock pins balanced to %.1f ps (slow), within %.1f ps" $best_target $best_miss]
+  foreach slice $slices {
+    lassign $slice name late first second options
+    set chosen [lindex $options 0]
+    foreach option $options {
+      if {abs($late + [lindex $option 1] - $best_target) < abs($late + [lindex $chosen 1] - $best_target)} {
+        set chosen $option
+      }
+    }
+    set cells [lindex $chosen 0]
+    if {[llength $cells] < 2} {
+      remove_buffers [list $second]
+    }
+    if {[llength $cells] < 1} {
+      remove_buffers [list $first]
+    } else {
+      replace_cell $first [lindex $cells 0]
+    }
+    if {[llength $cells] == 2} {
+      replace_cell $second [lindex $cells 1]
+    }
+    set arrival [get_property [get_pins $name/$clock] arrival_max_rise]
+    puts [format "eco: %s/%s: trim {%s} of %.1f ps, at %.1f ps (slow)" $name $clock \
+      [string map {_ASAP7_75t_L {}} $cells] [lindex $chosen 1] $arrival]
   }
 }
 

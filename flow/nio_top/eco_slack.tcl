@@ -3,7 +3,7 @@
 # ECO_GUARD_TCL on the round's input layout and parasitics. One line a
 # slice: its name, the worst setup slack of the paths into its inputs and
 # of the paths out of its outputs, and the worst hold slack of the paths
-# into its inputs, in ps.
+# into its inputs other than scan, in ps.
 proc worst_slack {side args} {
   set paths [find_timing_paths -path_delay $side -sort_by_slack {*}$args]
   if {[llength $paths] == 0} {
@@ -22,7 +22,17 @@ foreach inst [[ord::get_db_block] getInsts] {
   set outputs [get_pins -quiet $name/* -filter "direction == output"]
   set in [worst_slack max -to $inputs]
   set out [worst_slack max -through $outputs]
-  set hold [worst_slack min -to $inputs]
+  # The scan inputs come from the die's scan_in ports with over 8 ns of
+  # setup slack (run top-h: u_slice0/scan_in[9], 18.5 ps of hold in func,
+  # 8,976 ps of setup), so the ECO's hold repair under shift mends them at
+  # no cost, and they don't bound the trim.
+  set data_inputs {}
+  foreach pin $inputs {
+    if {![string match $name/scan_in* [get_full_name $pin]]} {
+      lappend data_inputs $pin
+    }
+  }
+  set hold [worst_slack min -to $data_inputs]
   puts $stream [format "%s %.1f %.1f %.1f" $name $in $out $hold]
   puts [format "eco guard %s: %s, setup %.1f ps in, %.1f ps out, hold %.1f ps in" $mode $name $in $out $hold]
 }

@@ -65,8 +65,12 @@ FLOORPLAN_PINS = phy_*:bottom sp_*:top cfg_*:left stat_*:left evt_*:left mbist_*
 # alone, it put two at u_rd_bank0.u_ram/wen_in, which cost 93 ps of setup
 # at the slow corner there (run eco-6d: func -40.3 ps), where eco-6c had
 # about 50 ps; so the round takes the buffer of least delay that reaches a
-# 5 ps margin, the lowest threshold voltage first.
-export ECO_ROUNDS = flow capture+shift:fast setup-mbist pins-capture+pins-shift:fast
+# 5 ps margin, the lowest threshold voltage first. It took one BUFx2 LVT
+# there (run eco-7), 23.2 ps at the fast corner and 52.6 ps at the slow one
+# into the macro pin's 9.5 fF: hold +27.5 ps in capture, setup -4.7 ps in
+# mbist. The fifth round sizes the paths that miss setup under mbist again,
+# as the third did, now with that much hold to spend.
+export ECO_ROUNDS = flow capture+shift:fast setup-mbist pins-capture+pins-shift:fast setup-mbist
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_CELLS = BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R
 export ECO_PINS_MARGIN = 5

@@ -90,8 +90,9 @@ layout-nio_slice layout-nio_io layout-nio_top: layout-%:
 # config, each a list of sign-off modes joined by '+', or "flow" for the
 # layout SDC, "setup-MODE" for setup repair by sizing under a sign-off mode,
 # or "pins-MODE" for hold repair under a test mode by delay buffers at the
-# endpoints that miss; after a ':' the corners that its repair loads, if not
-# the flow's). A round extracts the parasitics of its input
+# endpoints that miss, or "vt" for the threshold-voltage swaps that the
+# level's ECO_VT_TCL names, which keep every wire (flow/scripts/eco_vt.tcl);
+# after a ':' the corners that its repair loads, if not the flow's). A round extracts the parasitics of its input
 # (flow/scripts/eco_extract.tcl), lists the endpoints that func and mbist
 # leave near setup (flow/scripts/eco_guard.tcl, for test-mode rounds), then
 # repairs and routes again (flow/scripts/eco.tcl). The first round starts
@@ -116,6 +117,11 @@ eco:
 	  modes=$${spec%%:*}; corners=; case $$spec in *:*) corners="CORNERS=$${spec#*:}";; esac; \
 	  if [ -f $(RESULTS)/$$output ]; then echo "eco: $(LEVEL) round $$round done"; input=$$output; continue; fi; \
 	  echo "eco: $(LEVEL) round $$round under $$modes from $$input $$corners"; \
+	  if [ "$$modes" = vt ]; then \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt.tcl ECO_INPUT=$$input \
+	      RUN_LOG_NAME_STEM=5_2_eco_$$round; \
+	    cp $(RESULTS)/5_2_route.odb $(RESULTS)/$$output.part; mv $(RESULTS)/$$output.part $(RESULTS)/$$output; \
+	    input=$$output; continue; fi; \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl ECO_INPUT=$$input \
 	    RUN_LOG_NAME_STEM=5_2_eco_extract_$$round; \
 	  case $$modes in flow|setup-*) ;; *) \

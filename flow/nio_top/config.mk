@@ -70,14 +70,18 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(NIO_ROOT)/flow/nio_top/grt_post.tcl
 
 # The timing ECO (flow/scripts/eco.tcl) moves clock sinks off repair
-# buffers back to the tree, trims the slices' clock pins by setup slack,
+# buffers back to the tree, balances the slices' clock pins to one arrival,
 # repairs slew on the routed wires (eco_pre.tcl, on the slack that
 # eco_slack.tcl writes in the guard sessions), and then repairs hold under
 # capture and shift. No endpoint is kept out of that repair
 # (ECO_GUARD_SLACK = 0): the trim moves hold on the paths into a slice after
-# the guard sessions, and those paths gain the trim's delay in setup.
+# the guard sessions, and those paths gain the trim's delay in setup. A
+# second round gives the page-buffer read-valid inputs' port buffers the
+# lowest threshold voltage, which keeps every wire (eco_vt.tcl).
+export ECO_ROUNDS = capture+shift vt
 export ECO_PRE_REPAIR_TCL = $(NIO_ROOT)/flow/nio_top/eco_pre.tcl
 export ECO_GUARD_TCL = $(NIO_ROOT)/flow/nio_top/eco_slack.tcl
+export ECO_VT_TCL = $(NIO_ROOT)/flow/nio_top/eco_vt.tcl
 
 export PRE_FINAL_REPORT_TCL = $(NIO_ROOT)/flow/nio_top/layer_rc.tcl
 

@@ -1,0 +1,32 @@
+# The top's threshold-voltage swaps (flow/scripts/eco_vt.tcl sources this as
+# ECO_VT_TCL). The die's constraints time the page-buffer inputs from the
+# mean clock arrival over every register of the die, and with the slices'
+# clock pins balanced to one arrival (eco_pre.tcl) flat timing read the
+# paths from pb0_rd_valid to pb3_rd_valid as the die's tightest, -1.1 to
+# +5.6 ps at the slow corner in func and mbist (run top-l:
+# u_slice3/u_pb_port.discard[2], of which 23.9 ps in the top's port buffer
+# input378, BUFx2 LVT). Inside the slices those paths carry the slice's own
+# hold buffers. The port buffers of the four read-valid inputs take the
+# lowest threshold voltage.
+set block [ord::get_db_block]
+set found 0
+foreach bterm [$block getBTerms] {
+  if {![string match {pb[0-3]_rd_valid} [$bterm getName]]} {
+    continue
+  }
+  incr found
+  set buffers 0
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      vt_swap $inst SL
+      incr buffers
+    }
+  }
+  if {$buffers != 1} {
+    error "eco vt: [$bterm getName] drives $buffers port buffers, not one"
+  }
+}
+if {$found != 4} {
+  error "eco vt: $found read-valid ports, not 4"
+}

@@ -637,3 +637,74 @@ scan shift                   pass   52 chains shift with the map's lengths and c
 
 ``make phy-timing`` passes on these layouts (163 PHY inputs and 74 outputs
 timed, slow corner: +599.9 ps setup and +99.2 ps hold into the die).
+
+Last ECO rounds: the I/O endpoint, the slices' clock balance, flat setup
+------------------------------------------------------------------------
+
+I/O partition, from ``eco-6c`` (rounds 1 to 3 kept, copies of their
+outputs). The endpoint round (``pins-capture+pins-shift:fast``) now takes,
+at each endpoint under its margin of 5 ps, the buffer of least delay that
+reaches the margin, from the list ``ECO_HOLD_CELLS`` (BUFx2 in SLVT, LVT,
+RVT), so that the path loses the least setup at the slow corner, which that
+fast-corner session does not load. Run ``eco-7`` put one BUFx2 LVT at
+``u_rd_bank0.u_ram/wen_in`` and five BUFx2 SLVT at other endpoints
+(54 nets routed again, router 7 passes, 53 minutes on 4 threads). Into the
+macro pin's 9.5 fF the LVT buffer takes 23.2 ps at the fast corner and
+52.6 ps at the slow one: sign-off read hold +27.5 ps there in ``capture``
+and setup -4.7 ps in ``mbist`` (SIGNOFF OPEN, 26 passed). The ECO session
+had read that endpoint's hold 21 ps worse than sign-off did (+6.6 ps after
+the buffer), and its setup 6 ps better (+1.2 ps in ``mbist`` before the
+fifth round), without sign-off's 5% derates; that gap was not traced
+further. A fifth round, ``setup-mbist`` as the third, sized under
+``mbist`` with its 10 ps margin (run ``eco-7b``: one cell to a lower
+threshold voltage and two pin swaps, 9 nets routed again, router 7 passes,
+32 minutes).
+
+================================== ============== ============== ==============
+Figure (sign-off)                  ``eco-6d``     ``eco-7``      ``eco-7b``
+================================== ============== ============== ==============
+setup, slow                        -46.5 ps (1)   -4.7 ps (1)    +0.6 ps
+hold, every mode, fast             +8.4 ps        +6.7 ps        +5.6 ps
+cell area                          1,842.1 um2    1,840.7 um2    1,840.7 um2
+verdict                            OPEN           OPEN           see below
+================================== ============== ============== ==============
+
+Top, from the routed layout of ``top-h`` with the views of ``eco-7``
+(run ``top-l``). Flat timing of ``top-k`` had missed setup at slice 0's
+page-buffer registers (-10.5 ps from ``pb0_rd_valid``) because the die's
+constraints time the page-buffer inputs from the mean clock arrival over
+all of the die's registers, nine tenths of them in the slices, and the
+trims by setup slack at the top had spread the slices: a flat session on
+``top-k`` gave the registers' mean arrival at the slow corner (midway
+between early and late) as below, against a die mean of 473.4 ps.
+
+================ ========= ========= ========= ========= ======== ========
+Registers        slice 0   slice 1   slice 2   slice 3   u_io     top
+================ ========= ========= ========= ========= ======== ========
+mean, ``top-k``  457.9 ps  482.7 ps  459.3 ps  497.7 ps  466.9 ps 465 ps
+================ ========= ========= ========= ========= ======== ========
+
+The ECO now balances the four slices' clock pins to one arrival
+(``trim_slice_clocks`` in ``flow/nio_top/eco_pre.tcl``): none, one or two
+buffers at each pin, the combination nearest the common arrival, held to
+10 ps under the hold slack of the paths in (scan inputs aside: their
+18.5 ps in ``func`` bounded slice 0 in ``top-k``, with 8,976 ps of setup)
+and 20 ps under the setup slack of the paths out, with at most 40 ps of
+slew at the pin. On ``top-h`` the pins arrived at 312.6, 297.7, 281.7 and
+329.0 ps; the trims (BUFx16f, BUFx5, two BUFx8, none) put them at 332.6,
+327.0, 332.4 and 327.9 ps. The slew step now also sizes up the weak driver
+of each net that it buffers (17 drivers, 26 buffers). The hold repair under
+``capture`` then added 10 buffers; 222 nets were routed again, 107 cells
+abutting a changed one among them, and the router took 4 passes (1,165, 82,
+63, 0 markers, 34 minutes on 8 threads).
+
+Flat timing on ``top-l`` missed by 1.1 ps in ``func`` and ``mbist`` at
+slice 3's ``u_pb_port.discard[2]`` from ``pb3_rd_valid``; the paths from
+the four read-valid inputs were then the die's tightest, -1.1 to +5.6 ps,
+each through the top's port buffer (BUFx2 LVT, 23.9 ps) and the slice's
+own hold buffers. A second round of a new kind, ``vt``
+(``flow/scripts/eco_vt.tcl``), gives those four port buffers the lowest
+threshold voltage: ASAP7's flavours of a cell share outline and pins, so
+the round keeps every wire and routes nothing (run ``top-m``). ``make
+flat-sta`` on ``top-m`` with ``eco-5`` and ``eco-7b`` passes in all 8
+mode-corners: setup +3.3 ps, hold +5.2 ps.

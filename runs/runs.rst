@@ -380,6 +380,43 @@ and the DRC deck's markers.
      - 0
      - 1,354.5 (top cells)
 
+   * - ``eco-7``
+     - ``nio_io``
+     - GDS after rounds 1 to 3 of ``eco-6c`` and a new fourth, one buffer of least delay at each endpoint, ``signoff run``: SIGNOFF OPEN
+     - 1 in ``mbist`` (-4.7)
+     - -4.7
+     - 0 (worst +6.7)
+     - 0
+     - 0
+     - 1,840.7
+   * - ``eco-7b``
+     - ``nio_io``
+     - GDS after a fifth round, setup sizing under ``mbist``, ``signoff run``
+     - 0 (worst +0.6)
+     - 0
+     - 0 (worst +5.6)
+     - 0
+     - 0
+     - 1,840.7
+   * - ``top-l``
+     - ``nio_top``
+     - GDS after the ECO with the slices' clock pins balanced, ``make flat-sta``
+     - flat: 1 (-1.1)
+     - flat: -1.1
+     - flat: 0 (worst +5.2)
+     - 0
+     - not judged
+     - not judged
+   * - ``top-m``
+     - ``nio_top``
+     - GDS after a second ECO round, SLVT port buffers on the read-valid inputs, ``signoff run``
+     - TOPM_WNS
+     - TOPM_TNS
+     - TOPM_HOLD
+     - 0
+     - TOPM_DRC
+     - TOPM_AREA
+
 Records: `Placement of the three levels <placement.rst>`_, `Testbench and
 mutants <bench.rst>`_, `Scan, clock trees and routing of the partitions
 <routing.rst>`_ and `Closure after RTL freeze <closure.rst>`_. The ``route`` runs give sign-off's figures (setup at the slow

@@ -2,19 +2,19 @@ name,figure,value
 nio_io,bench_read_latency_cycles,3
 nio_io,bench_read_throughput_pct,100
 nio_io,bench_write_throughput_pct,100
-nio_io,cell_area_um2,1842.11
+nio_io,cell_area_um2,1840.72
 nio_io,core_area_um2,4904.71
 nio_io,die_area_um2,5264.55
 nio_io,excepted_endpoints,2888
 nio_io,exceptions,18
-nio_io,hold_slack_ns,0.00843
+nio_io,hold_slack_ns,0.005646
 nio_io,max_delays_ns,7.111
 nio_io,period_ns,0.8888
-nio_io,power_mw,27.8107
-nio_io,setup_slack_ns,-0.046478
+nio_io,power_mw,27.811
+nio_io,setup_slack_ns,0.000592
 nio_io,synth_cells,9456
 nio_io,timed_endpoints,20386
-nio_io,wire_length_um,87245.8
+nio_io,wire_length_um,87245.9
 nio_slice,bench_read_latency_cycles,3
 nio_slice,bench_read_throughput_pct,100
 nio_slice,bench_write_throughput_pct,100

@@ -387,15 +387,15 @@ constraints.
 ``make phy-timing`` times the top's final netlist and parasitics, with the
 partitions by their views, against the PHY view in ``func`` at both corners.
 The strobe clocks are created at the PHY's clock pins. On the layouts of runs
-``eco-5``, ``eco-6d`` and ``top-k`` every PHY pin but the resets is timed,
+``eco-5``, ``eco-7b`` and ``top-m`` every PHY pin but the resets is timed,
 and the top meets the PHY view both ways at both corners:
 
 ======== ============= ============ ============= ============
 Corner   Into the die  Into the die Into the PHY  Into the PHY
          setup (ps)    hold (ps)    setup (ps)    hold (ps)
 ======== ============= ============ ============= ============
-slow     +599.9        +99.2        +823.5        +392.5
-fast     +959.8        +19.3        +1,064.5      +214.7
+slow     +600.4        +99.1        +823.3        +392.5
+fast     +959.4        +19.2        +1,064.3      +214.7
 ======== ============= ============ ============= ============
 
 The PHY abstract is generated with ``make phy-lef`` from the top's final
@@ -417,18 +417,19 @@ copy goes to ``build/handoff/nio_top/``.
 Open items
 ----------
 
-The design is not signed off as a whole; the slice is (SIGNOFF PASS). The
-items below are open in the final layouts (runs ``eco-5``, ``eco-6d`` and
-``top-k``), each with its figure in the project's pending list and its cause
-in the run records.
+Each level reads SIGNOFF PASS on its recorded layout (runs ``eco-5``,
+``eco-7b`` and ``top-m``), and the project's own checks pass on them, flat
+timing of the die included. The views under ``build/handoff`` are built
+from those layouts. Open:
 
-- Setup in the I/O partition at one macro input, ``u_rd_bank0.u_ram/wen_in``
-  from ``sp_rd_flush_req``: -40.3 ps in ``func`` and -46.5 ps in ``mbist`` at
-  the slow corner. Hold is met in every mode.
-- At the top, 6 pins over the slew limit at the slow corner (394.5 ps), on
-  the nets from spine station 0 to slice 0's write-data pins. Setup, hold
-  and the clock limits are met in every mode and corner.
-- Flat timing of the die: -10.5 ps of setup in ``func`` and ``mbist`` at
-  slice 0's page-buffer registers from ``pb0_rd_valid``. Hold is met in
-  every mode and corner.
-- The views are built from these layouts, and no release is made.
+- No ``make signoff`` from a clean checkout has yet produced the layouts,
+  and no release is made. The top's recorded layout was routed against
+  earlier views of the I/O partition, and the partitions' ECO rounds of a
+  clean run start from the same routed layouts but give other results
+  than the recorded ones, since the ECO scripts changed after those rounds
+  ran: a clean run's three layouts are new, and their sign-off is not yet
+  seen.
+- The die's page-buffer read-valid inputs and the I/O partition's one macro
+  input ``u_rd_bank0.u_ram/wen_in`` are the die's tightest setup paths
+  (+3.3 ps flat, +0.6 ps in the partition), and the top's hold is met by
+  +2.0 ps: little margin at the slow and fast corners.

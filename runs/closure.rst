@@ -666,7 +666,7 @@ Figure (sign-off)                  ``eco-6d``     ``eco-7``      ``eco-7b``
 setup, slow                        -46.5 ps (1)   -4.7 ps (1)    +0.6 ps
 hold, every mode, fast             +8.4 ps        +6.7 ps        +5.6 ps
 cell area                          1,842.1 um2    1,840.7 um2    1,840.7 um2
-verdict                            OPEN           OPEN           see below
+verdict                            OPEN           OPEN           PASS
 ================================== ============== ============== ==============
 
 Top, from the routed layout of ``top-h`` with the views of ``eco-7``
@@ -708,3 +708,40 @@ threshold voltage: ASAP7's flavours of a cell share outline and pins, so
 the round keeps every wire and routes nothing (run ``top-m``). ``make
 flat-sta`` on ``top-m`` with ``eco-5`` and ``eco-7b`` passes in all 8
 mode-corners: setup +3.3 ps, hold +5.2 ps.
+
+Sign-off of the recorded layouts (``signoff run --record`` at commit
+``df9454b``, one level at a time): the slice ``eco-5`` SIGNOFF PASS
+(setup +15.2 ps, hold +6.1 ps, 27 passed); the I/O partition ``eco-7b``
+SIGNOFF PASS (setup +0.6 ps, hold +5.6 ps, 27 passed; its run before the
+pending row was removed read SIGNOFF FAIL on that row alone, "nothing
+fails under the pending row"); the top ``top-m`` SIGNOFF PASS (setup +40.5 ps, hold +2.0 ps, 29 passed, ``levels`` and ``goals`` among them; slew worst 288.6 ps against 320 ps, clock slew 34.7 ps, static drop 1.69% and 1.62%, power 159.0 mW). A first run
+of ``top-m`` was stopped after ``electrical`` had failed on its pending
+row alone in the same way and ``slack`` had passed.
+
+``make checks`` on the final netlists, parasitics and databases of
+``eco-5``, ``eco-7b`` and ``top-m``:
+
+============================ ====== ==================================================
+Check                        Result Figure
+============================ ====== ==================================================
+floorplan, all levels        pass   utilization 55.6% and 57.2%, SLVT 10.0% of 99,415
+                                    cells, 52 chains of 300 to 332 flops
+collar muxes                 pass   at most one mux on each macro input and on read data
+flat timing                  pass   8 of 8 mode-corners; setup +3.3 ps, hold +5.2 ps
+four-state reset, bank       pass   RTL and gate level; 5 core cycles, bound 7;
+latency, reset skew                 18 skewed releases, no word lost
+MBIST on the final netlists  pass   20 of 20; each forced bit fails only its macro
+scan shift                   pass   52 chains shift with the map's lengths and contents
+============================ ====== ==================================================
+
+``make phy-timing`` passes on these layouts (slow corner: +600.4 ps setup
+and +99.1 ps hold into the die, +823.3 and +392.5 ps into the PHY), and
+``make handoff`` built its 35 files from them.
+
+A ``make signoff`` from a clean clone at commit ``629f70f``, with build/
+empty, was begun beside these runs: its routed slice and I/O partition
+before the ECO (``5_2_route_pre_eco.odb``) came out bit for bit equal to
+the layouts from which the ECO rounds of ``eco-5`` and ``eco-7b`` started,
+61 and 72 minutes after the start on 4 threads each. It did not complete in this working session. The five ECO rounds of
+the I/O partition take 31 to 53 minutes each, nearly all in detailed
+routing, which passes over the whole block however few nets changed.

@@ -391,7 +391,7 @@ and the DRC deck's markers.
      - 1,840.7
    * - ``eco-7b``
      - ``nio_io``
-     - GDS after a fifth round, setup sizing under ``mbist``, ``signoff run``
+     - GDS after a fifth round, setup sizing under ``mbist``, ``signoff run``: SIGNOFF PASS
      - 0 (worst +0.6)
      - 0
      - 0 (worst +5.6)
@@ -409,13 +409,13 @@ and the DRC deck's markers.
      - not judged
    * - ``top-m``
      - ``nio_top``
-     - GDS after a second ECO round, SLVT port buffers on the read-valid inputs, ``signoff run``
-     - TOPM_WNS
-     - TOPM_TNS
-     - TOPM_HOLD
+     - GDS after a second ECO round, SLVT port buffers on the read-valid inputs, ``signoff run``: SIGNOFF PASS
+     - 0 (worst +40.5)
      - 0
-     - TOPM_DRC
-     - TOPM_AREA
+     - 0 (worst +2.0)
+     - 0
+     - 0
+     - 1,356.3 (top cells)
 
 Records: `Placement of the three levels <placement.rst>`_, `Testbench and
 mutants <bench.rst>`_, `Scan, clock trees and routing of the partitions

@@ -34,16 +34,16 @@ nio_slice,wire_length_um,127649
 nio_top,bench_read_latency_cycles,3
 nio_top,bench_read_throughput_pct,100
 nio_top,bench_write_throughput_pct,100
-nio_top,cell_area_um2,1354.53
+nio_top,cell_area_um2,1356.29
 nio_top,core_area_um2,80741
 nio_top,die_area_um2,82366.5
 nio_top,excepted_endpoints,1586
 nio_top,exceptions,18
-nio_top,hold_slack_ns,0.005292
+nio_top,hold_slack_ns,0.002041
 nio_top,max_delays_ns,18.8886
 nio_top,period_ns,0.8888
-nio_top,power_mw,159.022
-nio_top,setup_slack_ns,0.022958
+nio_top,power_mw,159.034
+nio_top,setup_slack_ns,0.040461
 nio_top,synth_cells,5539
 nio_top,timed_endpoints,18944
-nio_top,wire_length_um,209978
+nio_top,wire_length_um,209974

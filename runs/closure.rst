@@ -742,6 +742,14 @@ A ``make signoff`` from a clean clone at commit ``629f70f``, with build/
 empty, was begun beside these runs: its routed slice and I/O partition
 before the ECO (``5_2_route_pre_eco.odb``) came out bit for bit equal to
 the layouts from which the ECO rounds of ``eco-5`` and ``eco-7b`` started,
-61 and 72 minutes after the start on 4 threads each. It did not complete in this working session. The five ECO rounds of
+61 and 72 minutes after the start on 4 threads each. It had not completed at this record. Its slice, from the same routed
+layout, came out of the ECO round under the current scripts other than
+``eco-5`` (which ran under an earlier ECO script), and sign-off's
+``slack``, ``electrical`` and ``clocks`` on it pass (setup +15.2 ps, hold
++6.1 ps, as in ``eco-5``); its I/O partition's first round also differs
+from the recorded one. The clone was moved to commit ``5ccb675`` while
+the partitions were in their ECO rounds: the commits between change the
+Makefile's ECO target (the ``vt`` kind), the top's ECO and the records,
+none of them an input of the partitions' stages. The five ECO rounds of
 the I/O partition take 31 to 53 minutes each, nearly all in detailed
 routing, which passes over the whole block however few nets changed.

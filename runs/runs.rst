@@ -417,6 +417,16 @@ and the DRC deck's markers.
      - 0
      - 1,356.3 (top cells)
 
+   * - ``clean-1``
+     - all three
+     - ``make signoff`` in a clean clone with build/ empty, begun at ``629f70f`` (the clone moved to ``5ccb675`` before the top's stages, with changes to the top's ECO and records only); at this record: slice to GDS, I/O partition in its ECO rounds; the slice's ``signoff run --only slack,electrical,clocks``
+     - slice: 0 (worst +15.2)
+     - 0
+     - slice: 0 (worst +6.1)
+     - 0
+     - not judged
+     - not judged
+
 Records: `Placement of the three levels <placement.rst>`_, `Testbench and
 mutants <bench.rst>`_, `Scan, clock trees and routing of the partitions
 <routing.rst>`_ and `Closure after RTL freeze <closure.rst>`_. The ``route`` runs give sign-off's figures (setup at the slow

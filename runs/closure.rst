@@ -121,7 +121,7 @@ that is not a suffix of the stream when the top leaves reset twenty cycles
 after ``u_io``.
 
 Test clock select and the top's clock tree
------------------------------------------
+------------------------------------------
 
 The flat timing report of the die showed ``u_io``'s core clock pin about
 260 ps after its strobe clock pins in ``shift`` and ``capture``, where all

@@ -21,12 +21,13 @@ made as the scripts grew, and no single `make signoff` from a clean
 checkout has produced them yet. In particular the top's routed layout
 (run `top-h`, before its ECO) was placed against earlier views of the I/O
 partition, so a clean run places and routes a new top whose closure is not
-yet seen. A clean run begun at commit `629f70f` reproduced both
-partitions' routed layouts before the ECO bit for bit; it had not completed
-when these figures were recorded (the partitions were routed 72 minutes after the
-start, and the I/O partition's five ECO rounds take 31 to 53 minutes each).
-The RTL was frozen at commit
-`ca8ee11`; the one change since, the test clock select at the top (commit
+yet seen. A clean run (`clean-1` in [runs/runs.rst](runs/runs.rst)),
+begun at commit `629f70f`, reproduced both partitions' routed layouts
+before the ECO bit for bit, 72 minutes after its start; its slice after
+the ECO meets sign-off's `slack`, `electrical` and `clocks` as `eco-5`
+does, and it had not completed when these figures were recorded (the I/O
+partition's five ECO rounds take 31 to 53 minutes each). The RTL was frozen at
+commit `ca8ee11`; the one change since, the test clock select at the top (commit
 `ca56725`), has the flat timing report as its reason and was reviewed
 before it was written (doc/design_review.rst, rows T1 to T7).
 

@@ -753,3 +753,9 @@ Makefile's ECO target (the ``vt`` kind), the top's ECO and the records,
 none of them an input of the partitions' stages. The five ECO rounds of
 the I/O partition take 31 to 53 minutes each, nearly all in detailed
 routing, which passes over the whole block however few nets changed.
+
+The release bars (``signoff run --release``, each level in a folder of its
+own) on the same recorded layouts: the I/O partition ``eco-7b`` SIGNOFF
+PASS, 28 passed, ``record`` among them (its figures within 2% of
+runs/signoff.csv). The slice ``eco-5`` SIGNOFF PASS, 28 passed. The top ``top-m`` had passed 25 checks, among them ``slack``, ``electrical``, ``clocks``, ``ir`` and ``lvs``, and was still in ``drc`` and ``mutants`` when this record was made. These verdicts judge the recorded layouts;
+release 1.0 waits for the clean run.

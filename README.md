@@ -86,7 +86,10 @@ hand-off views (`make handoff` built all 35 files from these layouts).
 
 Open:
 
-- Release 1.0: one `make signoff` from a clean checkout, whose figures the
+- Release 1.0: `signoff run --release` on the recorded layouts reads
+  SIGNOFF PASS for the slice and the I/O partition (28 passed each); the
+  top's was not complete at this commit. The release itself needs one
+  `make signoff` from a clean checkout, whose figures the
   README then carries, with `make handoff` after it and `signoff run
   --release` at each level. Its three layouts are new: its partitions'
   routed layouts equal the recorded ones, but their first ECO rounds, under

@@ -71,16 +71,18 @@ abstracts:
 	$(MAKE) abstract LEVEL=nio_slice
 	$(MAKE) abstract LEVEL=nio_io
 
-# every level from a clean checkout to GDS, then sign-off and the project's
-# own checks; the partitions run side by side
-.PHONY: layouts signoff
+# every level from a clean checkout to GDS. The partitions are routed side
+# by side, and the top starts once both partitions' views are written.
+.PHONY: layouts abstract-nio_slice abstract-nio_io
 layouts:
-	$(MAKE) -j2 layout-nio_slice layout-nio_io
-	$(MAKE) abstracts
-	$(MAKE) layout-nio_top
+	$(MAKE) -j2 layout-nio_top
+
+abstract-nio_slice abstract-nio_io: abstract-%: layout-%
+	$(MAKE) abstract LEVEL=$*
 
 # each level routed, then its timing ECO, then the flow's last steps
 .PHONY: layout-nio_slice layout-nio_io layout-nio_top
+layout-nio_top: abstract-nio_slice abstract-nio_io
 layout-nio_slice layout-nio_io layout-nio_top: layout-%:
 	$(MAKE) route LEVEL=$*
 	$(MAKE) eco LEVEL=$*
@@ -136,14 +138,29 @@ eco:
 	  input=$$output; \
 	done
 
-SIGNOFF_LEVELS = nio_slice nio_io nio_top
-signoff: layouts
-	status=0; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml || status=1; \
-	done; \
-	$(MAKE) checks || status=1; \
-	exit $$status
+# Sign-off of every level and the project's own checks, from a clean
+# checkout: each partition is signed off as soon as its layout is final,
+# while the top is built; the top's sign-off (which reads the partitions'
+# reports) and the own checks then run side by side. Each level's run writes
+# its figures to runs/signoff.csv (--record), so that the record and the
+# README's table come from this run. A failing level or check is listed in
+# build/signoff.failed, and the target fails after all have run.
+SIGNOFF_FLAGS ?= --record
+.PHONY: signoff signoff-nio_slice signoff-nio_io signoff-nio_top checks-final
+signoff:
+	mkdir -p build; rm -f build/signoff.failed
+	$(MAKE) -j4 signoff-nio_top checks-final
+	@if [ -s build/signoff.failed ]; then \
+	  echo "signoff: failed: $$(cat build/signoff.failed | tr '\n' ' ')"; exit 1; fi
+
+signoff-nio_slice signoff-nio_io: signoff-%: layout-%
+	signoff run $(SIGNOFF_FLAGS) signoff/$*.toml || echo $* >> build/signoff.failed
+
+signoff-nio_top: layout-nio_top signoff-nio_slice signoff-nio_io
+	signoff run $(SIGNOFF_FLAGS) signoff/nio_top.toml || echo nio_top >> build/signoff.failed
+
+checks-final: layout-nio_top
+	$(MAKE) -j1 checks || echo checks >> build/signoff.failed
 
 # the project's own checks on the final databases and netlists
 include scripts/static.mk

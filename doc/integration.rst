@@ -386,16 +386,16 @@ constraints.
 
 ``make phy-timing`` times the top's final netlist and parasitics, with the
 partitions by their views, against the PHY view in ``func`` at both corners.
-The strobe clocks are created at the PHY's clock pins. On the layouts of runs
-``eco-5``, ``eco-7b`` and ``top-m`` every PHY pin but the resets is timed,
+The strobe clocks are created at the PHY's clock pins. On the layouts of run
+``clean-1`` (release 1.0) every PHY pin but the resets is timed,
 and the top meets the PHY view both ways at both corners:
 
 ======== ============= ============ ============= ============
 Corner   Into the die  Into the die Into the PHY  Into the PHY
          setup (ps)    hold (ps)    setup (ps)    hold (ps)
 ======== ============= ============ ============= ============
-slow     +600.4        +99.1        +823.3        +392.5
-fast     +959.4        +19.2        +1,064.3      +214.7
+slow     +660.8        +100.6       +821.7        +390.6
+fast     +993.4        +19.5        +1,063.8      +213.7
 ======== ============= ============ ============= ============
 
 The PHY abstract is generated with ``make phy-lef`` from the top's final
@@ -417,19 +417,16 @@ copy goes to ``build/handoff/nio_top/``.
 Open items
 ----------
 
-Each level reads SIGNOFF PASS on its recorded layout (runs ``eco-5``,
-``eco-7b`` and ``top-m``), and the project's own checks pass on them, flat
-timing of the die included. The views under ``build/handoff`` are built
-from those layouts. Open:
+Each level reads SIGNOFF PASS, in ``signoff run`` and with the release bars
+(``signoff run --release``), on the layouts of one ``make signoff`` from a
+clean checkout (run ``clean-1``, release 1.0), and the project's own checks
+pass on them, flat timing of the die included. The views under
+``build/handoff`` are built from those layouts. Open:
 
-- No ``make signoff`` from a clean checkout has yet produced the layouts,
-  and no release is made. The top's recorded layout was routed against
-  earlier views of the I/O partition, and the partitions' ECO rounds of a
-  clean run start from the same routed layouts but give other results
-  than the recorded ones, since the ECO scripts changed after those rounds
-  ran: a clean run's three layouts are new, and their sign-off is not yet
-  seen.
-- The die's page-buffer read-valid inputs and the I/O partition's one macro
-  input ``u_rd_bank0.u_ram/wen_in`` are the die's tightest setup paths
-  (+3.3 ps flat, +0.6 ps in the partition), and the top's hold is met by
-  +2.0 ps: little margin at the slow and fast corners.
+- The die's page-buffer read-valid inputs are its tightest setup paths
+  (+2.1 ps flat at ``u_slice0/u_pb_port.discard[2]``), flat hold in
+  ``shift`` and ``capture`` is met by +1.5 ps at
+  ``u_regs.u_io_status_sync.stage1[0]``, and the top's hold by +5.0 ps at
+  ``u_slice0/scan_in[6]``: little margin at the slow and fast corners.
+- The top's threshold-voltage ECO round names slice 3's two clock trim
+  buffers of the ``clean-1`` layout, and stops on a layout without them.

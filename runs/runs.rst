@@ -419,13 +419,13 @@ and the DRC deck's markers.
 
    * - ``clean-1``
      - all three
-     - ``make signoff`` in a clean clone with build/ empty, begun at ``629f70f`` (the clone moved to ``5ccb675`` before the top's stages, with changes to the top's ECO and records only); at this record: slice to GDS, I/O partition in its ECO rounds; the slice's ``signoff run --only slack,electrical,clocks``
-     - slice: 0 (worst +15.2)
+     - ``make signoff`` in a clean clone with build/ empty (partitions' stages at ``629f70f`` and ``5ccb675``, the top at ``c5c47d7``, its ``vt`` round and later steps again at ``1c9735b``); GDS at every level; ``signoff run --record``: SIGNOFF PASS at all three levels; ``signoff run --release``: SIGNOFF PASS at all three; ``make checks`` pass (flat timing 8 of 8, +2.1 ps setup, +1.5 ps hold); before the second ``vt`` round flat timing read -0.2 ps
+     - 0 (slice +15.2, I/O +11.1, top +34.3)
      - 0
-     - slice: 0 (worst +6.1)
+     - 0 (slice +6.1, I/O +5.6, top +5.0)
      - 0
-     - not judged
-     - not judged
+     - 0
+     - slice 2,808.9, I/O 1,840.4, top 1,336.2 (top cells)
 
 Records: `Placement of the three levels <placement.rst>`_, `Testbench and
 mutants <bench.rst>`_, `Scan, clock trees and routing of the partitions

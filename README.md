@@ -12,53 +12,51 @@ select): 99,415 placed cells and 20 macros in the final layouts.
 
 ![nio_top routed: four slices along the north edge, u_io on the south edge (blue), the top's logic in the strip between them, port buffers along both edges](runs/nio_top_route.png)
 
-All three levels read **SIGNOFF PASS** in a full `signoff run` of their
-recorded layouts, and every one of the project's own checks passes on them,
-flat timing of the die included. Each level is routed to GDS from the
-committed scripts and then taken through a timing ECO on the routed layout
-in rounds. The design is **not yet released**: these layouts come from runs
-made as the scripts grew, and no single `make signoff` from a clean
-checkout has produced them yet. In particular the top's routed layout
-(run `top-h`, before its ECO) was placed against earlier views of the I/O
-partition, so a clean run places and routes a new top whose closure is not
-yet seen. A clean run (`clean-1` in [runs/runs.rst](runs/runs.rst)),
-begun at commit `629f70f`, reproduced both partitions' routed layouts
-before the ECO bit for bit, 72 minutes after its start; its slice after
-the ECO meets sign-off's `slack`, `electrical` and `clocks` as `eco-5`
-does, and it had not completed when these figures were recorded (the I/O
-partition's five ECO rounds take 31 to 53 minutes each). The RTL was frozen at
-commit `ca8ee11`; the one change since, the test clock select at the top (commit
-`ca56725`), has the flat timing report as its reason and was reviewed
-before it was written (doc/design_review.rst, rows T1 to T7).
+All three levels read **SIGNOFF PASS** in `signoff run` and in `signoff
+run --release`, and every one of the project's own checks passes, flat
+timing of the die included, on the layouts of one `make signoff` from a
+clean checkout (run `clean-1` in [runs/runs.rst](runs/runs.rst)). Each
+level is routed to GDS from the committed scripts and then taken through a
+timing ECO on the routed layout in rounds. Release 1.0 is tag `v1.0`
+(see [Release 1.0](#release-10)). The RTL was
+frozen at commit `ca8ee11`; the one change since, the test clock select
+at the top (commit `ca56725`), has the flat timing report as its reason and
+was reviewed before it was written (doc/design_review.rst, rows T1 to T7).
 
 ## Targets and measured results
 
-Figures come from `signoff run --record` at each level at commit
-`df9454b` and from the project's own checks (`make checks`, `make
-phy-timing`) at commit `6dc2e13`, whose scripts `df9454b` keeps unchanged,
-on the layouts of runs `eco-5` (slice), `eco-7b` (I/O partition) and
-`top-m` (top), each routed and then taken through the ECO stage by the
-committed scripts. Sign-off's figures are recorded in
-[runs/signoff.csv](runs/signoff.csv). The runs are described in
-[runs/runs.rst](runs/runs.rst) and [runs/closure.rst](runs/closure.rst).
+Figures come from run `clean-1`: `make signoff` in a clean clone, whose
+layouts are built by the scripts of commit `1c9735b`. The partitions'
+stages ran at `629f70f` and `5ccb675`, which differ from `1c9735b` in no
+input of those stages but the Makefile (a `vt` branch of the ECO target,
+which the partitions do not use, and the order of `make signoff`); the top
+ran at `c5c47d7`, and its last ECO round and the steps after it again at
+`1c9735b`. `signoff run --record` at each level (the partitions at
+`c5c47d7`, the top at `1c9735b`) wrote [runs/signoff.csv](runs/signoff.csv);
+`make checks`, `make phy-timing` and `make handoff` ran at `1c9735b`. The
+run is described in [runs/closure.rst](runs/closure.rst), section "The
+clean run clean-1".
 
 | Target | Required | Measured | Where from |
 |---|---|---|---|
-| core clock | 1.125 GHz (888.8 ps) at SS, 0.63 V, 100 C | slice: setup +15.2 ps, hold +6.1 ps; I/O: setup +0.6 ps, hold +5.6 ps; top: setup +40.5 ps, hold +2.0 ps; met in every mode and corner at every level | `signoff run` |
-| flat timing of the die | the top's constraints on the netlists and parasitics of all levels | setup +3.3 ps, hold +5.2 ps, all 8 mode-corners pass | `make flat-sta` |
+| core clock | 1.125 GHz (888.8 ps) at SS, 0.63 V, 100 C | slice: setup +15.2 ps, hold +6.1 ps; I/O: setup +11.1 ps, hold +5.6 ps; top: setup +34.3 ps, hold +5.0 ps; met in every mode and corner at every level | `signoff run` |
+| flat timing of the die | the top's constraints on the netlists and parasitics of all levels | setup +2.1 ps, hold +1.5 ps, all 8 mode-corners pass | `make flat-sta` |
 | strobe clocks | 450 MHz | setup met at both strobe clocks | `signoff run` (I/O and top) |
 | sustained read and write | one word per strobe cycle, no bubble across planes | 100% read, 100% write | bench run `workload` |
 | first read word | at most 5 read-clock cycles after the first read enable | 3 cycles | bench run `workload` |
 | bank read to FIFO write port | at most 7 core cycles | 5 cycles to the port (6 to the macro write), over 7,695 words | `make sim-latency` (RTL) |
-| SLVT share | at most 25% of cells | slice 11.2%, I/O 6.0%, top 5.7%, die 10.0% of 99,415 cells | `make check-floorplan-die STAGE=6_final` |
+| SLVT share | at most 25% of cells | slice 11.2%, I/O 6.0%, top 5.7%, die 10.0% of 99,227 cells | `make check-floorplan-die STAGE=6_final` |
 | utilization | 56% in both partitions | slice 55.6%, I/O 57.2% (band 54 to 58%) | `make check-floorplan-die STAGE=6_final` |
 | die area | at most 82,400 um2 | 82,367 um2 (586.656 x 140.4 um) | `signoff run` (`goals`) |
 | channels | at most 10 um | 0 um between slices and between banks | `make check-floorplan-die` |
 | MBIST | all 20 macros pass March C- at the core clock | 20 pass, and a stuck bit or a write-decoder fault fails only its macro; on the final netlists 20 of 20 pass, and each forced bit fails only its macro | bench runs `mbist`, `mbist_fault` on RTL and gate level (`gatesim` at each level); `make sim-mbist-gate` on the final netlists of all levels |
 | static IR drop | 1% in each partition, 2% in the top | slice 0.45%, I/O 0.59%, top 1.69% (VDD) and 1.62% (VSS) on the 15 x 4 bump array | `signoff run` |
 | scan chains | at most 350 flops, within 10% | 52 chains of 300 to 332 flops (9.6% spread) | `make check-floorplan-die`; `make sim-scan LEVEL=nio_top` shifts all 52 chains through the final netlists, read from the MBIST and scan map |
-| PHY contract | the 35% budget both ways | slow: +600.4 ps setup and +99.1 ps hold into the die, +823.3 and +392.5 ps into the PHY; fast: +959.4, +19.2, +1,064.3, +214.7 ps | `make phy-timing` |
+| PHY contract | the 35% budget both ways | slow: +660.8 ps setup and +100.6 ps hold into the die, +821.7 and +390.6 ps into the PHY; fast: +993.4, +19.5, +1,063.8, +213.7 ps | `make phy-timing` |
 | DRC, LVS | clean | clean at every level (0 markers in the judged rules) | `signoff run` |
+
+Power at the typical corner on the bench's workload: slice 31.5 mW, I/O
+partition 27.8 mW, die 159.0 mW (`signoff run`, `power`).
 
 ## What is closed and what is open
 
@@ -76,33 +74,50 @@ rounds (hold under the test modes with a setup guard from `func` and `mbist`,
 setup by sizing, hold by the delay buffer of least delay at single
 endpoints, threshold-voltage swaps that keep every wire, and at the top
 clock sinks, the slices' clock pins balanced to one arrival and slew on the
-extracted wires); sign-off of the slice, the I/O partition and the top; the
+extracted wires); sign-off and the release bars at all three levels; the
 project's own checks (`make checks`: floorplan and scan targets, collar
 muxes, flat timing in all 8 mode-corners, the four-state reset runs, bank
 latency, the proof of the top's two-cycle core reset bound, MBIST on the
 final netlists, scan shift through all 52 chains), each seen to fail on a
 bad input in `tests/cases`; the top's PHY timing (`make phy-timing`); the
-hand-off views (`make handoff` built all 35 files from these layouts).
+hand-off views (`make handoff` built all 35 files from the layouts of
+`clean-1`).
 
 Open:
 
-- Release 1.0: `signoff run --release` on the recorded layouts reads
-  SIGNOFF PASS for the slice and the I/O partition (28 passed each); the
-  top's was not complete at this commit. The release itself needs one
-  `make signoff` from a clean checkout, whose figures the
-  README then carries, with `make handoff` after it and `signoff run
-  --release` at each level. Its three layouts are new: its partitions'
-  routed layouts equal the recorded ones, but their first ECO rounds, under
-  the current scripts, came out different from the recorded rounds, which
-  ran under earlier versions of the ECO script (slice `eco-5`, I/O rounds 1
-  to 3); and its top is placed against the final views of the partitions.
-  Their sign-off is not yet seen.
-- Small margins: the die's page-buffer read-valid paths (+3.3 ps in flat
-  timing), the I/O partition's macro input `u_rd_bank0.u_ram/wen_in`
-  (+0.6 ps) and the top's hold (+2.0 ps).
+- Small margins: flat setup +2.1 ps at the page-buffer read-valid paths
+  (`u_slice0/u_pb_port.discard[2]` from `pb0_rd_valid`), flat hold +1.5 ps
+  in `shift` and `capture` at `u_regs.u_io_status_sync.stage1[0]`, the top's
+  hold +5.0 ps at `u_slice0/scan_in[6]`.
+- The top's threshold-voltage round names slice 3's two clock trim buffers
+  of this layout and stops on any other; the trims themselves are chosen
+  on estimated wires and came out 24 ps apart after routing. A trim chosen
+  on the extracted wires of its own round is not written.
+- A second `make signoff` in the same folder writes the partitions' views
+  again, and the flow then takes the top from synthesis; in `clean-1` the
+  top's last round and the steps after it were run as single targets.
+- `make signoff` run in a folder outside the project's own (as `clean-1`
+  was) finds no locked limits to compare and reads `lock` as not
+  applicable; the release runs were made in a checkout beside the project,
+  where `lock` passes.
 - The flow's detailed router passes over the whole block in every ECO round,
-  however few nets change (9 nets took 32 minutes in the I/O partition's
-  fifth round), which sets the clean run's length.
+  however few nets change (53 nets took 33 minutes of detailed routing in
+  the I/O partition's fifth round of `clean-1`), which sets a clean run's length: about 8 hours.
+
+## Release 1.0
+
+Release 1.0 is tag `v1.0`: the layouts of `clean-1`, from which `make
+handoff` built every view (35 files and the manifest) and which every
+check of `make checks` passes. `signoff run --release` at each level on
+those layouts, in checkouts of commit `c5c47d7` (the partitions) and
+`1c9735b` (the top; the two differ only in the top's ECO list) with the
+records of `clean-1`, printed:
+
+```
+SIGNOFF PASS nio_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+SIGNOFF PASS nio_io: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+SIGNOFF PASS nio_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+```
 
 ## Tools
 
@@ -119,7 +134,7 @@ installed.
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` with `LEVEL=nio_slice`, `nio_io` or `nio_top` | a flow stage, results in `build/LEVEL/` |
 | `make abstracts` | partition LEF and Liberty views for the top, one corner per session |
 | `make pin-table LEVEL=...` | a partition's pin table from its finished layout, which its later placements keep |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` at each level and `make checks` |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff run --record` at each level (the partitions while the top is built) and `make checks` beside the top's |
 | `make checks` | the project's own checks on the final databases and netlists |
 | `make check-cases` | each own check on its bad inputs, which it must fail |
 | `make handoff` | the hand-off views of every level and the PHY view under `build/handoff/`, with a manifest |

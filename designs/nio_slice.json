@@ -47,6 +47,7 @@
       "rtl/top/nio_ahb_regs.sv",
       "rtl/top/nio_crossbar.sv",
       "rtl/top/nio_mbist_manager.sv",
+    "rtl/top/nio_revision.sv",
       "rtl/top/nio_sequencer.sv",
       "rtl/top/nio_spine_station.sv",
       "rtl/top/nio_test_clock_select.sv",

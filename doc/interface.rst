@@ -400,7 +400,7 @@ Registers
 ====== ================ ====== ==========================================================
 Offset Name             Access Fields
 ====== ================ ====== ==========================================================
-0x000  ``ID``           RO     0x4E494F01
+0x000  ``ID``           RO     [31:8] 0x4E494F, [7:0] revision (0x02)
 0x004  ``CMD``          WO     [1:0] op (0 read, 1 write, 2 end, 3 repair load), [3:2]
                                plane, [4] chain, [15:5] start word, [27:16] word count (1
                                to 2048). Core domain.

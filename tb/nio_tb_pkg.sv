@@ -20,7 +20,7 @@ package nio_tb_pkg;
   localparam logic [11:0] REG_MBIST_FAIL = 12'h040;
   localparam logic [11:0] REG_WCAP = 12'h080;
 
-  localparam logic [31:0] ID_VALUE = 32'h4E49_4F01;
+  localparam logic [31:0] ID_VALUE = 32'h4E49_4F02;
 
   // STATUS fields
   localparam int STATUS_CORE_RESET = 0;

@@ -74,7 +74,7 @@ module nio_ahb_regs (
   localparam logic [5:0] REG_MBIST_CTRL = 6'd14;
   localparam logic [5:0] REG_MBIST_STATUS = 6'd15;
   localparam logic [5:0] REG_MBIST_FAIL = 6'd16;
-  localparam logic [31:0] ID_VALUE = 32'h4E49_4F01;
+  localparam logic [23:0] ID_PREFIX = 24'h4E_494F;
 
   // status from other domains
   logic       cmd_ack_synced;
@@ -321,6 +321,10 @@ module nio_ahb_regs (
   end
 
   // read data
+  logic [7:0] revision;
+
+  nio_revision u_revision (.revision(revision));
+
   // MBIST fail bits are core flops read as static data, qualified by done
   // during a run and by the settled flag after it.
   logic        fail_valid;
@@ -334,7 +338,7 @@ module nio_ahb_regs (
 
   always_comb begin
     case (data_index)
-      REG_ID: ahb_hrdata = ID_VALUE;
+      REG_ID: ahb_hrdata = {ID_PREFIX, revision};
       REG_STATUS: ahb_hrdata = status;
       REG_ERRORS: ahb_hrdata = {28'd0, errors};
       REG_TX_SLIP: ahb_hrdata = {5'd0, cfg_tx_slip};

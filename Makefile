@@ -93,7 +93,8 @@ layout-nio_slice layout-nio_io layout-nio_top: layout-%:
 # layout SDC, "setup-MODE" for setup repair by sizing under a sign-off mode,
 # or "pins-MODE" for hold repair under a test mode by delay buffers at the
 # endpoints that miss, or "vt" for the threshold-voltage swaps that the
-# level's ECO_VT_TCL names, which keep every wire (flow/scripts/eco_vt.tcl);
+# level's ECO_VT_TCL chooses on the round's extracted parasitics, which keep
+# every wire (flow/scripts/eco_vt.tcl);
 # after a ':' the corners that its repair loads, if not the flow's). A round extracts the parasitics of its input
 # (flow/scripts/eco_extract.tcl), lists the endpoints that func and mbist
 # leave near setup (flow/scripts/eco_guard.tcl, for test-mode rounds), then
@@ -120,6 +121,8 @@ eco:
 	  if [ -f $(RESULTS)/$$output ]; then echo "eco: $(LEVEL) round $$round done"; input=$$output; continue; fi; \
 	  echo "eco: $(LEVEL) round $$round under $$modes from $$input $$corners"; \
 	  if [ "$$modes" = vt ]; then \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl ECO_INPUT=$$input \
+	      RUN_LOG_NAME_STEM=5_2_eco_extract_$$round; \
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt.tcl ECO_INPUT=$$input \
 	      RUN_LOG_NAME_STEM=5_2_eco_$$round; \
 	    cp $(RESULTS)/5_2_route.odb $(RESULTS)/$$output.part; mv $(RESULTS)/$$output.part $(RESULTS)/$$output; \

@@ -52,3 +52,12 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # scan flops and chains, stitched by location after the first global placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(NIO_ROOT)/flow/scripts/scan.tcl
+
+# spare-cell islands for metal-only changes (flow/scripts/spares.tcl): one
+# cell of each kind an island, the inputs on the island's tie cell; the
+# flops stay free of dont_touch, which stops the clock tree builder
+export SPARE_CELLS = nand2:NAND2x1_ASAP7_75t_L nor2:NOR2x1_ASAP7_75t_L inv:INVx2_ASAP7_75t_L \
+  buf2:BUFx2_ASAP7_75t_L buf4:BUFx4_ASAP7_75t_L aoi21:AOI21x1_ASAP7_75t_L oai21:OAI21x1_ASAP7_75t_L \
+  ao22:AO22x1_ASAP7_75t_L sdff:SDFHx1_ASAP7_75t_L tiehi:TIEHIx1_ASAP7_75t_L tielo:TIELOx1_ASAP7_75t_L
+export SPARE_TIE_CELL = TIELOx1_ASAP7_75t_L
+export SPARE_FREE_KINDS = sdff

@@ -29,6 +29,12 @@ export PDN_TCL = $(NIO_ROOT)/flow/scripts/pdn_partition.tcl
 
 export PLACE_DENSITY = 0.60
 
+# spare islands (columns, rows) and the farthest a register may lie from a
+# spare of each kind, in um
+export SPARE_GRID = 5 2
+export POST_GLOBAL_PLACE_TCL = $(NIO_ROOT)/flow/scripts/spares.tcl
+SPARE_DISTANCE = 30
+
 # floorplan targets, held by scripts/check_floorplan.tcl
 FLOORPLAN_UTILIZATION = 56
 FLOORPLAN_CHANNEL = 10

@@ -30,6 +30,12 @@ export PDN_TCL = $(NIO_ROOT)/flow/scripts/pdn_partition.tcl
 
 export PLACE_DENSITY = 0.60
 
+# spare islands (columns, rows) and the farthest a register may lie from a
+# spare of each kind, in um
+export SPARE_GRID = 6 3
+export POST_GLOBAL_PLACE_TCL = $(NIO_ROOT)/flow/scripts/spares.tcl
+SPARE_DISTANCE = 30
+
 # spread the buses along their edges so that both logic columns take a share
 export PLACE_PINS_ARGS = -min_distance 0.6
 

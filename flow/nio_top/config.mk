@@ -48,6 +48,10 @@ export PLACE_DENSITY = 0.50
 # placement only
 export PRE_GLOBAL_PLACE_TCL = $(NIO_ROOT)/flow/nio_top/place_regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(NIO_ROOT)/flow/nio_top/place_post.tcl
+# spare islands (columns, rows) and the farthest a register may lie from a
+# spare of each kind, in um
+export SPARE_GRID = 10 2
+SPARE_DISTANCE = 60
 
 # the partitions' clock pins are delayed to their neighbours' registers
 # before the shared post-tree repair

@@ -31,26 +31,139 @@ if {$found != 4} {
   error "eco vt: $found read-valid ports, not 4"
 }
 
-# The slices' clock trims (eco_pre.tcl) are chosen on estimated wires. On the
-# routed layout of run clean-1 slice 3's clock pin arrived 24 ps after the
-# other three (363.0 ps against 336.7 to 340.2 ps at the slow corner, no
-# derates), and since the die's constraints time the page-buffer inputs from
-# the mean clock arrival over every register of the die, that late slice
-# moved the reference later for all four: flat timing read -0.2 ps at
-# u_slice0/u_pb_port.discard[2] from pb0_rd_valid. Slice 3's two trim
-# buffers take the lowest threshold voltage; flat timing of that netlist on
-# the same parasitics then read +2.1 ps there in func at the slow corner.
-# Slowing slice 0's trim instead would take the top's hold at
+# Slice clock pins on the routed wires
+# The trims of eco_pre.tcl are chosen on estimated wires, and after routing
+# the four pins can come out far apart: in run clean-1 slice 3's arrived
+# 24 ps after the others (363.0 ps against 336.7 to 340.2 ps at the slow
+# corner), which moved the die's mean clock arrival, the reference of the
+# page-buffer inputs, and flat timing read -0.2 ps at
+# u_slice0/u_pb_port.discard[2]. This round reads the parasitics extracted
+# from its own input layout, and each trim buffer either keeps its flavour
+# or takes SLVT: of all the combinations over the four slices, the one with
+# the smallest spread of the pins' slow-corner arrivals is taken, and of
+# equals (within 0.5 ps) the one with the fewest SLVT cells. Only faster
+# flavours are offered. A slice clocked earlier gains hold at its inputs,
+# whereas delaying slice 0 in run clean-1 would have taken the top's hold at
 # u_slice0/scan_in[6] (+5.0 ps at the fast corner) below zero.
-set trims {}
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco.spef
+}
+set ::clock_tree_built 1
+read_sdc [file join [file dirname $::env(NIO_FLOW_SDC)] func.sdc]
+set_propagated_clock [all_clocks]
+report_worst_slack -max
+
+set clock core_clk
+set slices {}
 foreach inst [$block getInsts] {
-  if {[string match u_slice3_clock_trim* [$inst getName]]} {
-    lappend trims $inst
+  if {[[$inst getMaster] isBlock] && [string match u_slice* [$inst getName]]} {
+    lappend slices [$inst getName]
   }
 }
-if {[llength $trims] != 2} {
-  error "eco vt: slice 3 has [llength $trims] clock trim buffers, not the two of run clean-1"
+set slices [lsort $slices]
+if {[llength $slices] != 4} {
+  error "eco vt: [llength $slices] slices, not 4"
 }
-foreach inst $trims {
-  vt_swap $inst SL
+
+# {slow fast} arrival of a slice's clock pin, in ps
+proc pin_arrival {slice clock} {
+  set pin [get_pins $slice/$clock]
+  return [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
 }
+
+# each slice's options: {cells of its trims, SLVT count, slow arrival}
+set options {}
+foreach slice $slices {
+  set trims {}
+  foreach inst [$block getInsts] {
+    if {[string match ${slice}_clock_trim* [$inst getName]]} {
+      lappend trims [$inst getName]
+    }
+  }
+  set kept {}
+  foreach trim $trims {
+    lappend kept [[[$block findInst $trim] getMaster] getName]
+  }
+  set choices {{}}
+  foreach trim $trims cell $kept {
+    set fast [regsub {_(L|R|SL)$} $cell _SL]
+    set grown {}
+    foreach choice $choices {
+      lappend grown [concat $choice [list $cell]]
+      if {$fast ne $cell} {
+        lappend grown [concat $choice [list $fast]]
+      }
+    }
+    set choices $grown
+  }
+  set slice_options {}
+  foreach choice $choices {
+    set fast_cells 0
+    foreach trim $trims cell $choice {
+      replace_cell [get_cells $trim] $cell
+      if {[string match *_SL $cell]} {
+        incr fast_cells
+      }
+    }
+    lappend slice_options [list $choice $fast_cells [lindex [pin_arrival $slice $clock] 0]]
+  }
+  foreach trim $trims cell $kept {
+    replace_cell [get_cells $trim] $cell
+  }
+  dict set options $slice [list $trims $slice_options]
+  puts [format "eco vt: %s/%s at %.1f ps (slow), %d trims, %d options" $slice $clock \
+    [lindex [pin_arrival $slice $clock] 0] [llength $trims] [llength $slice_options]]
+}
+
+# the combination over the four slices
+set best {}
+set best_spread 1e6
+set best_fast 0
+foreach option_0 [lindex [dict get $options [lindex $slices 0]] 1] {
+  foreach option_1 [lindex [dict get $options [lindex $slices 1]] 1] {
+    foreach option_2 [lindex [dict get $options [lindex $slices 2]] 1] {
+      foreach option_3 [lindex [dict get $options [lindex $slices 3]] 1] {
+        set combination [list $option_0 $option_1 $option_2 $option_3]
+        set arrivals {}
+        set fast_cells 0
+        foreach option $combination {
+          lappend arrivals [lindex $option 2]
+          incr fast_cells [lindex $option 1]
+        }
+        set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+        if {$spread < $best_spread - 0.5
+            || ($spread <= $best_spread + 0.5 && $fast_cells < $best_fast)} {
+          set best $combination
+          set best_spread $spread
+          set best_fast $fast_cells
+        }
+      }
+    }
+  }
+}
+foreach slice $slices option $best {
+  foreach trim [lindex [dict get $options $slice] 0] cell [lindex $option 0] {
+    set inst [$block findInst $trim]
+    regexp {_(L|R|SL)$} $cell -> vt
+    vt_swap $inst $vt
+  }
+}
+
+# the four pins after the swaps, written beside the level's reports
+set report [open $::env(REPORTS_DIR)/eco_clock_pins.rpt w]
+puts $report "slice clock pin arrivals after the vt round (ps, func, routed parasitics)"
+puts $report [format "%-10s %10s %10s" slice slow fast]
+set slow_arrivals {}
+set fast_arrivals {}
+foreach slice $slices {
+  lassign [pin_arrival $slice $clock] slow fast
+  lappend slow_arrivals $slow
+  lappend fast_arrivals $fast
+  puts $report [format "%-10s %10.1f %10.1f" $slice $slow $fast]
+}
+set line [format "%-10s %10.1f %10.1f" spread \
+  [expr {[tcl::mathfunc::max {*}$slow_arrivals] - [tcl::mathfunc::min {*}$slow_arrivals]}] \
+  [expr {[tcl::mathfunc::max {*}$fast_arrivals] - [tcl::mathfunc::min {*}$fast_arrivals]}]]
+puts $report $line
+close $report
+puts "eco vt: slice clock pins, $line"

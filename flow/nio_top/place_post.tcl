@@ -10,3 +10,6 @@ foreach group [$block getGroups] {
   }
 }
 source [file join [file dirname [info script]] spine_hops.tcl]
+
+# spare islands, after the spine hops so that they take no station's room
+source [file join [file dirname [info script]] .. scripts spares.tcl]

@@ -2,7 +2,7 @@
 # ("vt" in ECO_ROUNDS) that gives cells a faster threshold voltage of the
 # same footprint. The flavours of an ASAP7 cell share their outline and pin
 # shapes and differ only in the implant, so the wires stay as they are, and
-# nothing is placed or routed again. The level's ECO_VT_TCL names the cells,
+# nothing is placed or routed again. The level's ECO_VT_TCL chooses the cells,
 # with its reasons, by calling vt_swap.
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL

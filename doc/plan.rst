@@ -710,6 +710,63 @@ partitions take 1% and the top 2%.
 
 Vt mix. At most 25% of cells are SLVT.
 
+Spare cells
+^^^^^^^^^^^
+
+Every level carries spare cells, so that a late change of function can be
+made in metal only once the base layers are on mask. The spares stand in
+islands, each with one cell of every kind below, and the inputs of an
+island's spares are tied to one tie-low cell of its own. Outputs are left
+open. The mix covers what a small change of logic needs. ASAP7 has no 2:1
+multiplexer cell, so an AO22 with a spare inverter on its select serves as
+one.
+
+=========== ======================== ==========================================
+Kind        Cell (LVT)               Use
+=========== ======================== ==========================================
+nand2       ``NAND2x1``              gating, any two-input function with inv
+nor2        ``NOR2x1``               gating, any two-input function with inv
+inv         ``INVx2``                polarity, mux select
+buf2, buf4  ``BUFx2``, ``BUFx4``     a longer or more heavily loaded net
+aoi21       ``AOI21x1``              and-or term in one stage
+oai21       ``OAI21x1``              or-and term in one stage
+ao22        ``AO22x1``               2:1 mux with inv, and-or of two terms
+sdff        ``SDFHx1``               a register, with scan
+tiehi       ``TIEHIx1``              a new constant 1
+tielo       ``TIELOx1``              a new constant 0
+=========== ======================== ==========================================
+
+An island (eleven spares and its tie cell) takes 1.27 um2. About 1% of a
+level's cells is the starting figure, and the distance from a register to
+the nearest spare of each kind then decides the grid. The islands stand at
+the centres of a grid over the bounding box of the level's rows, and an
+island whose centre falls on a macro, a partition or a placement blockage
+moves to the nearest row span that holds it (``flow/scripts/spares.tcl``,
+run after global placement, so that legalization and the clock tree see
+the spares). Within a grid cell a register is at most half the two pitches
+from its island, and the distance limit adds margin for islands that move.
+
+============== ====== ================ ============ ========= ==============
+Level          Grid   Pitch (um)       Spares       Share     Register to
+                                       and ties     of cells  spare (um)
+============== ====== ================ ============ ========= ==============
+``nio_slice``  6 x 3  24.0 x 23.6      216          1.1%      30
+``nio_io``     5 x 2  25.1 x 19.6      120          0.9%      30
+``nio_top``    10 x 2 58.4 x 31        240          own cells 60
+============== ====== ================ ============ ========= ==============
+
+The shares count against the partitions' placed cells of release 1.0 (19,281
+and 12,871 at global routing). At the top the register distance sets the
+count, because the top's few registers spread along a 584 um strip. The
+islands add 23 um2 to a slice and 13 um2 to the I/O partition, under 0.3% of
+utilization, so both stay within the 54% to 58% band in their outlines.
+Every spare except the flop is dont_touch, which keeps it out of repair. A
+dont_touch flop stops the clock tree builder, so the spare flops stay free,
+and since their clock pins are tied they are never a sink of the tree. The
+spare-cell list of each level is part of the hand-off, and
+``make check-spares-all`` holds each level to the counts and distances
+above.
+
 Timing budgets
 --------------
 

@@ -8,7 +8,8 @@ placed four times, each with four 256x64 cache banks and the bad-column skip
 unit), the I/O partition (`nio_io`, gearboxes, DBI, training and two two-clock
 FIFOs of two 64x64 banks each) and the top (`nio_top`, sequencer, crossbar,
 spine stations, AHB-Lite register file, MBIST manager and the test clock
-select): 99,415 placed cells and 20 macros in the final layouts.
+select): 99,227 placed standard cells (taps and fill aside, each slice
+counted four times) and 20 macros in the final layouts.
 
 ![nio_top routed: four slices along the north edge, u_io on the south edge (blue), the top's logic in the strip between them, port buffers along both edges](runs/nio_top_route.png)
 
@@ -17,7 +18,7 @@ run --release`, and every one of the project's own checks passes, flat
 timing of the die included, on the layouts of one `make signoff` from a
 clean checkout (run `clean-1` in [runs/runs.rst](runs/runs.rst)). Each
 level is routed to GDS from the committed scripts and then taken through a
-timing ECO on the routed layout in rounds. Release 1.0 is tag `v1.0`
+timing ECO on the routed layout in rounds. Release 1.0 is commit `61ba5c7`
 (see [Release 1.0](#release-10)). The RTL was
 frozen at commit `ca8ee11`; the one change since, the test clock select
 at the top (commit `ca56725`), has the flat timing report as its reason and
@@ -45,7 +46,7 @@ clean run clean-1".
 | sustained read and write | one word per strobe cycle, no bubble across planes | 100% read, 100% write | bench run `workload` |
 | first read word | at most 5 read-clock cycles after the first read enable | 3 cycles | bench run `workload` |
 | bank read to FIFO write port | at most 7 core cycles | 5 cycles to the port (6 to the macro write), over 7,695 words | `make sim-latency` (RTL) |
-| SLVT share | at most 25% of cells | slice 11.2%, I/O 6.0%, top 5.7%, die 10.0% of 99,227 cells | `make check-floorplan-die STAGE=6_final` |
+| SLVT share | at most 25% of cells | slice 11.2%, I/O 6.0%, top 5.7%, die 10.0% of the 99,227 placed cells | `make check-floorplan-die STAGE=6_final` |
 | utilization | 56% in both partitions | slice 55.6%, I/O 57.2% (band 54 to 58%) | `make check-floorplan-die STAGE=6_final` |
 | die area | at most 82,400 um2 | 82,367 um2 (586.656 x 140.4 um) | `signoff run` (`goals`) |
 | channels | at most 10 um | 0 um between slices and between banks | `make check-floorplan-die` |
@@ -106,7 +107,7 @@ Open:
 
 ## Release 1.0
 
-Release 1.0 is tag `v1.0`: the layouts of `clean-1`, from which `make
+Release 1.0 is commit `61ba5c7`: the layouts of `clean-1`, from which `make
 handoff` built every view (35 files and the manifest) and which every
 check of `make checks` passes. `signoff run --release` at each level on
 those layouts, in checkouts of commit `c5c47d7` (the partitions) and

@@ -97,6 +97,8 @@ lassign $::env(SPARE_GRID) columns rows
 set pitch_x [expr {($box_x1 - $box_x0) / double($columns)}]
 set pitch_y [expr {($box_y1 - $box_y0) / double($rows)}]
 set created 0
+set untouchable {}
+set untouchable_nets {}
 for {set column 0} {$column < $columns} {incr column} {
   for {set row 0} {$row < $rows} {incr row} {
     set centre_x [expr {round($box_x0 + ($column + 0.5) * $pitch_x)}]
@@ -142,13 +144,20 @@ for {set column 0} {$column < $columns} {incr column} {
       $inst setLocation $line_x $line_y
       $inst setPlacementStatus PLACED
       if {$inst ni $free} {
-        $inst setDoNotTouch 1
+        lappend untouchable $inst
       }
       set line_x [expr {$line_x + [[$inst getMaster] getWidth]}]
     }
-    $tie_net setDoNotTouch 1
+    lappend untouchable_nets $tie_net
     incr created
   }
 }
+# supplies first: global_connect skips a dont_touch cell (ODB-0383)
 global_connect
+foreach inst $untouchable {
+  $inst setDoNotTouch 1
+}
+foreach net $untouchable_nets {
+  $net setDoNotTouch 1
+}
 puts "spares: $created islands of [expr {[llength $kinds] / 2}] cells and a tie cell, grid $columns x $rows"

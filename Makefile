@@ -175,6 +175,7 @@ checks:
 	status=0; \
 	$(MAKE) check-floorplan-die STAGE=6_final || status=1; \
 	$(MAKE) check-collar || status=1; \
+	$(MAKE) check-spares-all || status=1; \
 	$(MAKE) flat-sta || status=1; \
 	$(MAKE) sim-reset sim-latency sim-reset-skew sim-mbist-gate || status=1; \
 	$(MAKE) sim-scan LEVEL=nio_top || status=1; \

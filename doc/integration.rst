@@ -329,6 +329,11 @@ scan flops, or an SDC that does not read back cleanly stops the target.
        with the register clock pin it counts from (``-reference_pin``), so
        the file needs no script of the project. Every file is read back on
        the level's Verilog netlist in sta without a warning.
+   * - ``<level>_spares.tsv``
+     - Spare and tie cells of the level's islands (see "Metal-only changes"),
+       one a line with instance, cell, lower-left corner (x and y in um, in
+       the level's own coordinates) and orientation, tab-separated under a
+       header line.
 
 The top's timing views let the die be placed as a block. The partitions'
 views are those of ``make abstract``, copied unchanged.
@@ -413,6 +418,93 @@ shift order. The scan shift simulation (``make sim-scan``) reads the chains
 from the map and fails where the netlists disagree with it, and
 ``make handoff`` stops if the map no longer matches the final databases. A
 copy goes to ``build/handoff/nio_top/``.
+
+Metal-only changes
+------------------
+
+Every level contains islands of spare cells, so that a logic change after
+tape-out can be made in the metal layers alone. The islands stand on a grid
+of columns and rows over the level's cell rows. They are added after global
+placement (``flow/scripts/spares.tcl``) and legalized with the rest of the
+logic. Island c, r contains one spare of each kind below, named
+``nio_spare_<c>_<r>_<kind>``, and a tie-low cell ``nio_spare_<c>_<r>_tie``.
+The tie cell drives the net ``nio_spare_<c>_<r>_tie``, which holds every input
+of the island's spares, the flop's clock included. Every spare output is
+left open.
+
+======= =======================
+Kind    Cell
+======= =======================
+nand2   ``NAND2x1_ASAP7_75t_L``
+nor2    ``NOR2x1_ASAP7_75t_L``
+inv     ``INVx2_ASAP7_75t_L``
+buf2    ``BUFx2_ASAP7_75t_L``
+buf4    ``BUFx4_ASAP7_75t_L``
+aoi21   ``AOI21x1_ASAP7_75t_L``
+oai21   ``OAI21x1_ASAP7_75t_L``
+ao22    ``AO22x1_ASAP7_75t_L``
+sdff    ``SDFHx1_ASAP7_75t_L``
+tiehi   ``TIEHIx1_ASAP7_75t_L``
+tielo   ``TIELOx1_ASAP7_75t_L``
+======= =======================
+
+Every spare, tie cell and tie net is dont_touch, so that repair and resizing
+leave them alone. The scan flop (sdff) is the exception, because a dont_touch flop stops
+the clock tree builder. A register of a level is one of its own flip-flops
+or latches. The partitions' registers do not count at the top, and clock
+gates are no registers.
+
+========== ============ ======= ==========================================
+Level      Grid         Islands Farthest register from a spare of each kind
+========== ============ ======= ==========================================
+nio_slice  6 x 3        18      30 um
+nio_io     5 x 2        10      30 um
+nio_top    10 x 2       20      60 um
+========== ============ ======= ==========================================
+
+Distances are Manhattan distances between cell centres. The grid and the
+distance are set in ``flow/<level>/config.mk`` (``SPARE_GRID`` and
+``SPARE_DISTANCE``), and the cells in ``flow/common.mk``.
+``make check-spares LEVEL=<level>`` holds a level's final database to these
+rules: one spare of each kind and one tie cell an island, every input on the
+island's tie net, every output open, dont_touch as above, supply pins
+connected, and the distance for every register. ``make check-spares-all``
+runs it for all three levels and is part of ``make checks``. Note that the
+check holds the base layout only, since a used spare is no longer on its tie
+net.
+
+A change is made as follows:
+
+1. Find an island near the logic to change in
+   ``build/handoff/<level>/<level>_spares.tsv``.
+2. Take the inputs that the change needs off the tie net, and connect them
+   and the spare's output to the logic by metal and vias only. An input
+   that the function does not use is tied to the level it needs, low from
+   the tie net or high from the island's tiehi spare. Every cell keeps its
+   place, the fill included, so the base layers stay as they are.
+3. The edit is made in the ECO stage on the level's routed database
+   (``5_2_route.odb``), with the connections edited between
+   ``global_route -start_incremental`` and ``-end_incremental`` and the
+   changed nets then routed by ``detailed_route``, as in
+   ``flow/scripts/eco.tcl``. No repair step may run in that session, because
+   repair adds and resizes cells. ``make finish`` then writes the fill,
+   reports and GDS again.
+
+openroad refuses to connect or disconnect a pin of a dont_touch instance or
+on a dont_touch net, so dont_touch is cleared on the spare and on the
+island's tie net before the pins are moved, and set again afterwards. A spare flop has its clock pin on the tie net and must be
+connected to the local clock leaf, the tree net that clocks the registers
+next to the island, since the clock tree is not built again. Its scan enable
+and scan input can stay on the tie net, which leaves the flop out of the scan
+chains.
+
+Every metal-only release must read a revision of its own in ``ID[7:0]`` (see
+"NAND I/O data path interfaces", section "Registers"). Each revision bit comes
+from a tie cell of its own in ``u_regs/u_revision``, kept through synthesis
+so that the value is not folded into the read multiplexer. A bit is changed
+by swapping its connection to a tie cell of the other level, either another
+bit's tie cell in ``u_regs/u_revision`` or a tiehi or tielo spare of a nearby
+island. The register table of that manual is then updated to the new value.
 
 Open items
 ----------

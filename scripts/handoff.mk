@@ -1,4 +1,5 @@
-# hand-off views of the three levels, the PHY view and the MBIST and scan map
+# hand-off views of the three levels with their spare lists, the PHY view and
+# the MBIST and scan map
 
 HANDOFF_VARIANT ?= base
 HANDOFF_SLICE ?= build/nio_slice/results/asap7/nio_slice/$(HANDOFF_VARIANT)
@@ -25,7 +26,7 @@ HANDOFF_OPENROAD = openroad -exit -no_init -threads 1
 HANDOFF_STA = sta -no_init -exit -threads 1
 
 HANDOFF_FILES = $(foreach level,nio_slice nio_io nio_top, \
-  $(foreach suffix,.gds .v .spef .lef _slow.lib _fast.lib $(HANDOFF_MODES:%=_%.sdc), \
+  $(foreach suffix,.gds .v .spef .lef _slow.lib _fast.lib $(HANDOFF_MODES:%=_%.sdc) _spares.tsv, \
     $(HANDOFF_DIR)/$(level)/$(level)$(suffix))) \
   $(HANDOFF_DIR)/nio_top/mbist_scan_map.rst \
   $(foreach file,nio_phy.v nio_phy_late.lib nio_phy_early.lib nio_phy.lef,$(HANDOFF_DIR)/nio_phy/$(file))
@@ -68,8 +69,9 @@ handoff-inputs:
 	  || { echo "handoff: the flow lists no platform Liberty files"; missing=1; }; \
 	[ $$missing -eq 0 ]
 
-# layout, netlist and parasitics as the flow wrote them; the kit's extraction
-# rules hold one RC corner, so one SPEF serves both timing corners
+# layout, netlist and parasitics as the flow wrote them, and the spare list;
+# the kit's extraction rules hold one RC corner, so one SPEF serves both
+# timing corners
 define handoff_level
 $(HANDOFF_DIR)/$(1)/$(1).gds: $(results_of_$(1))/6_final.gds
 	@mkdir -p $$(@D)
@@ -83,6 +85,13 @@ $(HANDOFF_DIR)/$(1)/$(1).v: $(results_of_$(1))/6_final.v
 	@mkdir -p $$(@D)
 	@grep -q 'SDFH' $$< || { echo "handoff: $$< holds no scan flop"; exit 1; }
 	cp $$< $$@
+
+$(HANDOFF_DIR)/$(1)/$(1)_spares.tsv: $(results_of_$(1))/6_final.odb
+	@mkdir -p $$(@D) $(HANDOFF_WORK)/$(1)
+	@HANDOFF_ODB=$$< HANDOFF_OUT=$(HANDOFF_WORK)/$(1)/spares.tsv \
+	  $(HANDOFF_OPENROAD) scripts/handoff/spare_list.tcl > $(HANDOFF_WORK)/$(1)/spares.log 2>&1 \
+	  || { echo "handoff: $(1) spare list not written, see $(HANDOFF_WORK)/$(1)/spares.log"; exit 1; }
+	cp $(HANDOFF_WORK)/$(1)/spares.tsv $$@
 endef
 $(foreach level,nio_slice nio_io nio_top,$(eval $(call handoff_level,$(level))))
 

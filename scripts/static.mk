@@ -94,6 +94,28 @@ check-floorplan-die:
 	-$(MAKE) --no-print-directory check-floorplan LEVEL=nio_io STAGE=$(STAGE)
 	$(MAKE) --no-print-directory check-floorplan LEVEL=nio_top STAGE=$(STAGE)
 
+# Spare islands of one level or of all three. These read the final database
+# unless STAGE is given on the command line, since the Makefile's own default
+# is 3_place.
+SPARES_CONFIG ?= flow/$(LEVEL)/config.mk
+SPARES_ODB ?= $(RESULTS)/$(STAGE).odb
+SPARES = openroad -exit -no_init -threads 1 scripts/check_spares.tcl
+
+.PHONY: check-spares check-spares-all
+check-spares check-spares-all: STAGE = 6_final
+check-spares:
+	@mkdir -p $(STATIC); log=$(STATIC)/spares_$(LEVEL).log; \
+	SPARES_ODB=$(SPARES_ODB) SPARES_CONFIG=$(SPARES_CONFIG) $(SPARES) > $$log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL) |^  ' $$log || echo "FAIL spares $(LEVEL): no verdict, see $$log"; \
+	[ $$status -eq 0 ] && grep -q '^PASS spares' $$log
+
+check-spares-all:
+	@failed=0; \
+	for level in nio_slice nio_io nio_top; do \
+	  $(MAKE) --no-print-directory check-spares LEVEL=$$level STAGE=$(STAGE) || failed=1; \
+	done; \
+	[ $$failed -eq 0 ]
+
 # Every bad case must fail its check, and the good scan case must pass. The
 # flat timing case needs placed netlists of all three levels that agree.
 FLAT_CASE_STAGE ?= 3_place
@@ -101,6 +123,9 @@ PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
 CASE_LEFS = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_LEF)/fakeram_256x64.lef
+
+# the spare case reads a good nio_io database with spares
+SPARES_CASE_ODB ?= $(call level_results,nio_io)/6_final.odb
 
 .PHONY: static-cases
 static-cases:
@@ -110,7 +135,7 @@ static-cases:
 	  if "$$@" > $(STATIC)/cases/$$name.log 2>&1; then got=pass; else got=fail; fi; \
 	  grep -qE -- "$$sign" $(STATIC)/cases/$$name.log || got="$$got without '$$sign'"; \
 	  grep -E '^(PASS|FAIL) |MISS$$|^check_floorplan' $(STATIC)/cases/$$name.log | sed 's/^/  /'; \
-	  if [ $$got = $$want ]; then echo "ok   $$name $$got as expected"; \
+	  if [ "$$got" = "$$want" ]; then echo "ok   $$name $$got as expected"; \
 	  else echo "MISS $$name: $$got, expected $$want"; failed=1; fi; \
 	}; \
 	expect flat_heavy_port fail 'setup WNS -' $(MAKE) --no-print-directory flat-sta -f $(firstword $(MAKEFILE_LIST)) \
@@ -124,4 +149,7 @@ static-cases:
 	    FLOORPLAN_NETLIST=tests/cases/check_floorplan/$${name%:*}.v \
 	    openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl; \
 	done; \
+	expect spares_tight fail 'kinds short of 12, .* beyond the limit of 2 um' env SPARES_ODB=$(SPARES_CASE_ODB) \
+	  SPARES_CONFIG=tests/cases/check_spares/nio_io_tight.mk $(SPARES); \
 	[ $$failed -eq 0 ]
+

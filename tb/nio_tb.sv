@@ -1034,6 +1034,20 @@ module nio_tb;
         read_check(1, 1200 - 70 * step, 40, what);
       end
 
+      // a read replaced while its fill is running, so that page-buffer reads of
+      // one to four cycles are still out when the new read starts
+      for (int step = 0; step < 16; step++) begin
+        int reads_before;
+        realtime start;
+        reads_before = page_reads(1);
+        command(OP_READ, 1, 1'b0, 40 * step, 1500);
+        start = $realtime;
+        while (page_reads(1) < reads_before + 5 + 7 * step && $realtime - start < 10000.0) begin
+          @(negedge core_clk);
+        end
+        read_check(1, 1300 + 11 * step, 24, $sformatf("read replaced %0d page-buffer reads into its fill", 5 + 7 * step));
+      end
+
       // write end with words still on their way, at every phase of the AHB clock
       for (int sent = 77; sent < 86; sent++) begin
         write_then_end(1, 300, 500, sent, 1'b1, $sformatf("write end after %0d words", sent));
@@ -1042,6 +1056,38 @@ module nio_tb;
       for (int plane = 0; plane < 4; plane++) begin
         write_then_end(plane, 1700, 100, 0, 1'b0, $sformatf("plane %0d write end before any word", plane));
         wait_status(STATUS_ACTIVE, 1'b0, 2000.0, $sformatf("plane %0d write end before any word", plane));
+      end
+      // A write with a chained write queued behind it is replaced by a write
+      // to a third plane. The first commits what it received, the queued one
+      // ends with nothing, and the new one runs.
+      for (int turn = 0; turn < 2; turn++) begin
+        word_t sent[$];
+        word_t fresh[$];
+        int first;
+        int second;
+        int third;
+        string what;
+        first = turn;
+        second = (turn + 1) % 4;
+        third = (turn + 2) % 4;
+        what = $sformatf("write on plane %0d with plane %0d queued, replaced by plane %0d", first, second, third);
+        random_words(40 + 13 * turn, sent);
+        random_words(60, fresh);
+        command(OP_WRITE, first, 1'b0, 200, 400);
+        command(OP_WRITE, second, 1'b1, 600, 300);
+        wait_taken();
+        phy_send(sent, solid);
+        after_burst_margin();
+        repeat (20 * turn) @(negedge core_clk);
+        command(OP_WRITE, third, 1'b0, 900, 60);
+        wait_taken();
+        phy_send(fresh, solid);
+        expected[first].write_words(200, sent);
+        expected[third].write_words(900, fresh);
+        wait_page(first, what);
+        wait_page(third, what);
+        void'(compare_page(second, what));
+        wait_status(STATUS_ACTIVE, 1'b0, 4000.0, what);
       end
       write_then_end(0, 0, 1200, 512, 1'b1, "write end on a segment boundary");
       write_then_end(1, 1000, 1000, 700, 1'b0, "write end in the second segment");
@@ -1770,10 +1816,30 @@ module nio_tb;
 
     // March C- over AHB; with a stuck bit only that macro may fail
     task automatic mbist(logic [19:0] wanted_fail, string what);
+      realtime start;
+      realtime least;
+      logic [31:0] value;
       all_idle(1'b1);
       reg_write(REG_MBIST_CTRL, 32'h1);
+      start = $realtime;
       expect_reg(REG_MBIST_CTRL, 32'h1, what);
-      wait_mbist_done(60000.0, what);
+
+      // A cache bank takes 2,560 operations at one a core cycle, and the run
+      // reaches the partitions six core cycles after the request.
+      least = (2560.0 + 6.0) * core_period;
+      forever begin
+        reg_read(REG_MBIST_STATUS, value);
+        if (value[0] || $realtime - start > 60000.0) begin
+          break;
+        end
+      end
+      $display("%s: done seen %0.1f ns after the request", what, $realtime - start);
+      if (!value[0]) begin
+        fail($sformatf("%s: MBIST not done", what));
+      end else if ($realtime - start < least) begin
+        fail($sformatf("%s: done %0.1f ns after the request, before the %0.1f ns of a cache bank's March", what,
+                       $realtime - start, least));
+      end
       expect_reg(REG_MBIST_STATUS, {30'd0, wanted_fail != '0, 1'b1}, what);
       expect_reg(REG_MBIST_FAIL, {12'd0, wanted_fail}, what);
       reg_write(REG_MBIST_CTRL, 32'h0);
@@ -1886,6 +1952,19 @@ module nio_tb;
         reg_read(REG_MBIST_STATUS, value);
         if (value[0]) begin
           fail("MBIST in test mode: done still set after the run");
+        end
+        repeat (40) @(negedge wstb_clk);
+
+        // once more with the strobe domains out of reset, which scan test
+        // leaves to the reset pins; each switch must still hand over
+        release_strobes();
+        reg_write(REG_MBIST_CTRL, 32'h1);
+        wait_mbist_done(20000.0, "MBIST in test mode with the strobe domains running");
+        reg_write(REG_MBIST_CTRL, 32'h0);
+        repeat (8) @(negedge ahb_clk);
+        reg_read(REG_MBIST_STATUS, value);
+        if (value[0]) begin
+          fail("MBIST in test mode with the strobe domains running: done still set after the run");
         end
         repeat (40) @(negedge wstb_clk);
         change_test_mode(1'b0);
@@ -2223,6 +2302,35 @@ module nio_tb;
         read_check(0, base - 1, REPAIR_ENTRIES + 16, what);
         if (turn % 2 == 1) begin
           write_transfer(0, base, REPAIR_ENTRIES + 8, 0, what);
+        end
+      end
+
+      // runs of two to seven bad bytes below good ones, on every plane, read
+      // from each byte offset of the first word
+      begin
+        byte unsigned masks[$];
+        int base [4];
+        masks = '{8'h03, 8'h07, 8'h3F, 8'h7F, 8'h0C, 8'h1B, 8'h36, 8'h6C, 8'h19, 8'h0E, 8'h33, 8'h5A};
+        for (int plane = 0; plane < 4; plane++) begin
+          base[plane] = $urandom_range(1900, 8);
+          columns.delete();
+          foreach (masks[word]) begin
+            for (int lane = 0; lane < 8; lane++) begin
+              if (masks[word][lane]) begin
+                columns.push_back(8 * (base[plane] + 2 * word) + lane);
+              end
+            end
+          end
+          expected[plane].put_map(columns);
+        end
+        planes = '{default: 1'b1};
+        repair_loads(planes, "clustered bad bytes");
+        for (int plane = 0; plane < 4; plane++) begin
+          read_check(plane, base[plane] - 2, 40, $sformatf("plane %0d clustered bad bytes", plane));
+          for (int offset = 1; offset < 8; offset++) begin
+            read_check(plane, base[plane] + 3 * offset - 1, 5, $sformatf("plane %0d clustered bad bytes from word %0d", plane, offset));
+          end
+          write_transfer(plane, base[plane] - 1, 30, 0, $sformatf("plane %0d clustered bad bytes", plane));
         end
       end
       check_errors(4'b0000, "repair");

@@ -27,8 +27,11 @@ module nio_tb_page_buffer #(
   longint last_activity = 0;
   longint cycle = 0;
 
-  logic [1:0] pending_valid = '0;
-  logic [63:0] pending_data [2];
+  // reads return in order, each 1 to 4 cycles after its request
+  longint due[$];
+  logic [63:0] due_data[$];
+  longint last_due = 0;
+  logic [15:0] latency_lfsr = 16'hACE1 ^ 16'(PLANE * 4099);
   int reset_cycles = 0;
 
   initial begin
@@ -36,14 +39,24 @@ module nio_tb_page_buffer #(
     rd_valid = 1'b0;
   end
 
-  // requests of the core edge just passed, answered two cycles later
+  // own LFSR for the latencies, so that the bench's random stream stays as it was
+  function automatic int next_latency();
+    latency_lfsr = {latency_lfsr[14:0], latency_lfsr[15] ^ latency_lfsr[13] ^ latency_lfsr[12] ^ latency_lfsr[10]};
+    return 1 + int'(latency_lfsr[1:0]);
+  endfunction
+
+  // requests of the core edge just passed
   always @(negedge clk) begin
     cycle++;
-    rd_valid <= pending_valid[1];
-    rd_data <= pending_valid[1] ? pending_data[1] : {$urandom, $urandom};
-    pending_valid[1] = pending_valid[0];
-    pending_data[1] = pending_data[0];
-    pending_valid[0] = 1'b0;
+    if (due.size() > 0 && due[0] == cycle) begin
+      rd_valid <= 1'b1;
+      rd_data <= due_data[0];
+      void'(due.pop_front());
+      void'(due_data.pop_front());
+    end else begin
+      rd_valid <= 1'b0;
+      rd_data <= {$urandom, $urandom};
+    end
 
     reset_cycles = rst_n ? 0 : reset_cycles + 1;
 
@@ -66,8 +79,11 @@ module nio_tb_page_buffer #(
     end
 
     if (rd_en && int'(addr) < PHYS_WORDS) begin
-      pending_valid[0] = 1'b1;
-      pending_data[0] = memory[addr];
+      longint ready;
+      ready = cycle + longint'(next_latency());
+      last_due = (ready > last_due) ? ready : last_due + 1;
+      due.push_back(last_due);
+      due_data.push_back(memory[addr]);
       read_count++;
       last_activity = cycle;
     end

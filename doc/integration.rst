@@ -428,7 +428,7 @@ of columns and rows over the level's cell rows. They are added after global
 placement (``flow/scripts/spares.tcl``) and legalized with the rest of the
 logic. Island c, r contains one spare of each kind below, named
 ``nio_spare_<c>_<r>_<kind>``, and a tie-low cell ``nio_spare_<c>_<r>_tie``.
-The tie cell drives the net ``nio_spare_<c>_<r>_tie``, which holds every input
+The tie cell drives the net ``nio_spare_<c>_<r>_low``, which holds every input
 of the island's spares, the flop's clock included. Every spare output is
 left open.
 

@@ -149,7 +149,7 @@ foreach kind [dict keys $cells] {
   foreach inst [dict get $spares $kind] {
     set name [$inst getName]
     set island [regsub {^nio_spare_(\d+_\d+)_\w+$} $name {\1}]
-    set tie_net nio_spare_${island}_tie
+    set tie_net nio_spare_${island}_low
     set before [llength $misses]
     if {[[$inst getMaster] getName] ne [dict get $cells $kind]} {
       lappend misses "$name is [[$inst getMaster] getName], not [dict get $cells $kind]"
@@ -187,7 +187,7 @@ set tied 0
 for {set column 0} {$column < $columns} {incr column} {
   for {set row 0} {$row < $rows} {incr row} {
     set island ${column}_$row
-    set tie_net nio_spare_${island}_tie
+    set tie_net nio_spare_${island}_low
     if {![dict exists $ties $island]} {
       lappend misses "island $island has no tie cell"
       continue

@@ -107,7 +107,9 @@ for {set column 0} {$column < $columns} {incr column} {
     set x [expr {$x - ($x % $site_width)}]
     set prefix nio_spare_${column}_${row}
 
-    set tie_net [odb::dbNet_create $block ${prefix}_tie]
+    # A net named as its cell broke the parasitics: a SPEF node NAME:N reads
+    # as pin N of the instance NAME (STA-1652).
+    set tie_net [odb::dbNet_create $block ${prefix}_low]
     $tie_net setSigType SIGNAL
     set tie [odb::dbInst_create $block $tie_master ${prefix}_tie]
     foreach mterm [$tie_master getMTerms] {

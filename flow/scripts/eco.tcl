@@ -306,55 +306,39 @@ append_env_var droute_args OR_K -or_k 1
 append_env_var droute_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var droute_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var droute_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-# A pin without an access point (DRT-1231) stops the router: the nets of
-# that pin's cell lose their wires, and the router runs again, at most three
-# times. The pins are read from this session's log.
-proc route_pins_without_access {} {
-  set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-  if {![file readable $log]} {
-    return {}
-  }
-  set stream [open $log]
-  set pins [regexp -all -inline -line {\[ERROR DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
-  close $stream
-  set names {}
-  foreach {match pin} $pins {
-    lappend names $pin
-  }
-  return [lsort -unique $names]
+
+# The whole block is routed by default. ECO_ROUTE_HELD_WIRES=1 routes only the
+# touched nets with every other wire held (flow/scripts/eco_route.tcl), which
+# took I/O round 1 from 33 to 21 minutes but left about 34 more markers in a
+# standalone DRC check than the whole-block route (runs/eco_routing.rst).
+source [file join [file dirname [info script]] eco_route.tcl]
+set whole_block [expr {![info exists ::env(ECO_ROUTE_HELD_WIRES)] || $::env(ECO_ROUTE_HELD_WIRES) != 1}]
+if {$whole_block} {
+  eco_route_whole_block $droute_args
+} else {
+  eco_route $touched $droute_args
 }
-set cleared {}
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1 {*}$droute_args} message]} {
-    break
-  }
-  set pins [route_pins_without_access]
-  set fresh {}
-  foreach pin $pins {
-    if {$pin ni $cleared} {
-      lappend fresh $pin
-      lappend cleared $pin
-    }
-  }
-  if {$attempt >= 3 || [llength $fresh] == 0} {
-    error "eco: detailed routing stopped: $message"
-  }
-  foreach pin $fresh {
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$inst eq "NULL"} {
-      error "eco: no cell for $pin"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    puts "eco: $pin had no access point; the nets of [$inst getName] are routed again"
-  }
+
+# diodes join nets that keep their wires, and those nets are routed again
+set net_pins {}
+foreach net [$block getNets] {
+  dict set net_pins [$net getName] [llength [$net getITerms]]
 }
 if {[repair_antennas]} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1 {*}$droute_args
+  set repaired {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && (![dict exists $net_pins $name]
+        || [dict get $net_pins $name] != [llength [$net getITerms]])} {
+      dict set repaired $name $net
+    }
+  }
+  puts "eco: antenna repair changed [dict size $repaired] nets"
+  if {$whole_block} {
+    eco_route_whole_block $droute_args
+  } else {
+    eco_route $repaired $droute_args
+  }
 }
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"

@@ -1,0 +1,163 @@
+Routing of the timing ECO
+=========================
+
+Each round of the timing ECO (``make eco``, ``flow/scripts/eco.tcl``)
+repairs the routed layout, takes the wires off every net that it touched and
+routes those nets again. The I/O partition runs five rounds
+(``ECO_ROUNDS`` in ``flow/nio_io/config.mk``), and in the release run each
+took 16 to 21 minutes, most of it in ``detailed_route`` on the whole block,
+for a few dozen to a few hundred changed nets. This record gives the cause,
+the change to the routing step and what was measured.
+
+The runs below are ``exp``, a ``make layout-nio_io`` and ``make
+layout-nio_slice`` from a clean checkout of commit ``61ba5c7``, and
+``held-1``, round 1 of the I/O partition again on ``exp``'s own input
+(``5_2_route_pre_eco.odb`` and its ``5_eco.spef``) with the new routing
+step. Both ran at 4 threads on a machine shared with two other routing runs
+(load about 17 on 15 cores), so their minutes are longer than the release
+run's, and only their ratio carries over.
+
+Cause
+-----
+
+The repair of ``exp``'s round 1 touched 316 nets::
+
+   eco: 124 cells beside the changed ones
+   eco: 41 cells added, 316 nets to route again
+
+The router then read the whole block, 13,378 nets, and every phase worked on
+all of it. Pin access ran over every unique instance, track assignment over
+the guides of every net, and the first iterations over every tile of the
+223 by 72 global-routing grid::
+
+   [INFO DRT-0164] Number of unique instances = 371.
+   [INFO DRT-0084]   Complete 6944 groups.
+   [INFO DRT-0267] cpu time = 00:08:56, elapsed time = 00:02:22, ...
+   [INFO DRT-0157] Number of guides:     115159
+   [INFO DRT-0184] Done with 51534 vertical wires in 5 frboxes and 38330 horizontal wires in 2 frboxes.
+   [INFO DRT-0195] Start 0th optimization iteration.
+   [INFO DRT-0199]   Number of violations = 1258.
+   [INFO DRT-0267] cpu time = 00:37:03, elapsed time = 00:10:05, ...
+
+============================ =========== ========== ===========
+Phase (``exp``, round 1)     Violations  Elapsed    CPU
+============================ =========== ========== ===========
+pin access                               2:22       8:56
+track assignment                         0:08       0:15
+iteration 0 (every tile)     1,258       10:05      37:03
+iteration 1 (every tile)     255         9:29       36:55
+iteration 2 (every tile)     221         6:50       23:19
+iteration 3                  2           6:44       18:49
+iteration 4 (guide tiles)    0           0:05       0:05
+``detailed_route`` in all                33:15      1:56:14
+============================ =========== ========== ===========
+
+The time goes into the first three iterations. The router walks every tile
+in a checkerboard while more than 100 markers stand, and a tile costs about
+the same whether it holds one changed net or none, because its worker builds
+the routing grid and the design-rule state of every shape in it. With every
+net's wires in play, the first pass left 1,258 markers spread over the block,
+so the second and third passes were full passes as well. The fourth only
+visited tiles with markers and took 5 seconds. Round 2 of ``exp`` touched
+1,798 nets, and its first pass took 16:02 for 2,828 markers.
+
+Change
+------
+
+``flow/scripts/eco_route.tcl`` routes the changed nets with every other wire
+held. Its proc ``eco_route`` writes the patched layout as DEF with its guides, and a
+scratch session (the same file run alone) reads it, makes every net that
+keeps its wires special, with its shapes copied to special wires, and drops
+their guides. The router then treats those shapes as fixed, routes only the
+touched nets and the nets without wires, and checks them against everything
+else. The wires of the routed nets are copied back into the ECO's session,
+net by net, and every held net's wire is compared with its state before the
+round, which must match exactly.
+
+The scratch session reads a DEF because, read from the ``.odb``, the router
+crashed as it wrote its access points back (segmentation fault in
+``dbITerm::setAccessPoint``, first try of ``held-1``). Markers that name a
+held net release that net for another scratch session, in which it can be
+moved. A pin without access point (``DRT-1231``) releases the nets of its
+cell, as before. The first two sessions stop after eight iterations and the
+third runs to the flow's limit. What is still open after three sessions
+stops the ECO with an error. Because of the open DRC markers below, the
+flow keeps the whole-block route as its default, and the held wires are
+used only with ``ECO_ROUTE_HELD_WIRES=1``. After antenna repair, the nets whose
+pins changed are routed the same way.
+
+Results
+-------
+
+================ ======= =================================== ===================================
+Round (I/O)      Touched Whole block (``exp``)               Held wires (``held-1``)
+================ ======= =================================== ===================================
+1 (``flow``)     316     33:15 of ``detailed_route``, wires  two scratch sessions, 13:36 and
+                         of 346 nets changed, 111 of them    7:44 (21:20), wires of 236 nets
+                         untouched                           changed, none outside the 317
+                                                             routed
+2 (``capture``   1,798   first pass 16:02 of a whole-block   not run
++ ``shift``)             route
+3 to 5           \-      not reached when this was written   not run
+================ ======= =================================== ===================================
+
+In ``held-1``'s first session the phases took:
+
+============================ =========== ========== ===========
+Phase (``held-1``, round 1)  Violations  Elapsed    CPU
+============================ =========== ========== ===========
+pin access                               1:43       6:45
+track assignment                         0:02       0:04
+iteration 0 (every tile)     879         3:00       11:21
+iteration 1 (every tile)     127         3:02       11:31
+iteration 2                  40          0:44       2:28
+iterations 3 and 4           10          0:34       0:58
+iterations 5 to 7            1           4:20       16:03
+scratch session in all                   13:36
+============================ =========== ========== ===========
+
+Track assignment handled 7,223 guides in place of 115,159, and each full
+pass took 3 minutes in place of 10. One short with a held net stood from
+iteration 5 on, and the stubborn-tile passes that chased it cost more than
+the three full passes after the first. That net was released, and the
+second session (317 nets) ended clean after four iterations::
+
+   eco: 316 wires copied back, 1 markers
+   eco: 1 held nets released
+   eco: scratch session 2 took 464 s
+   eco: 317 wires copied back, 0 markers
+   eco: 317 nets routed again, 13061 held wires unchanged
+   [INFO ANT-0002] Found 0 net violations.
+
+The router's marker report of ``held-1`` is empty, ``check_antennas`` found
+nothing and ``design_is_routed`` passed. Slack after routing equals
+``exp``'s (``func`` setup +14.48 ps, hold +10.03 ps on estimated parasitics).
+Every net's wire was compared between the round's input and each output:
+``exp``'s whole-block route changed the wires of 111 nets that the round had
+not touched, and ``held-1`` changed none.
+
+The router's stand-alone check (``drt::check_drc`` on the whole block) does
+not agree with its report. On ``exp``'s output, whose report was empty as
+well, it lists 111 markers, 5 of them on a routed net. On ``held-1``'s output
+it lists 140, 39 of them on a routed net, of the same kinds (end-of-line
+keep-out, end-of-line spacing, corner spacing, metal spacing, minimum
+width). So the held wires let the router pass about 34 markers against the
+shapes that it saw as special wires, and the step is not clean by that check.
+
+Not checked
+-----------
+
+The 34 extra markers of ``held-1`` were not resolved, nor was it found which
+rules the router skips against special wires. Until they are, a layout from
+this step must not be taken as clean on the router's own report. Rounds 2
+to 5 of the I/O partition and all rounds of the slice were not run with the
+new step, and ``signoff run`` was not run on any of its layouts. The
+stand-alone check was not run on ``5_2_route_pre_eco.odb``, so the 111
+markers of ``exp`` are not split into those the round made and those it
+inherited. Cutting the scratch layout down to the routed nets' guides, with
+three grid cells around them, kept 13,764 of the 16,056 grid cells in
+round 1 and took 15% off a full pass. That session still read the ``.odb``
+and stopped with ``DRT-0300`` as it wrote access points back, and the cut was
+not tried from a DEF, so it is not part of the step. The encoder that copies
+wires back was checked on every net of ``5_2_route_pre_eco.odb``: all 13,337
+wires read, written and read again came out equal.

@@ -16,6 +16,9 @@ module fakeram_256x64 (
       rd_out <= mem[addr_in] | nio_macro_fault_pkg::stuck_mask($sformatf("%m"));
       if (we_in) begin
         mem[addr_in] <= wd_in;
+        if (nio_macro_fault_pkg::write_aliased($sformatf("%m"), int'(addr_in))) begin
+          mem[nio_macro_fault_pkg::alias_to] <= wd_in;
+        end
       end
     end
   end

@@ -15,6 +15,13 @@ from a 16-bit LFSR of each plane and not from ``$urandom``. The filler data
 of idle cycles still does, and because those cycles moved, the ``random`` run
 now draws other steps than before. All nine runs pass at every level with this model.
 
+The cache-bank model ``fakeram_256x64`` takes the same write decoder fault as
+``fakeregfile_64x64``. While ``alias_instance`` in ``nio_macro_fault_pkg``
+matches the macro's path, a write to word ``alias_from`` also writes word
+``alias_to``. With no fault set the model behaves as before. The sign-off
+uses both models for the bench, the mutants and gate-level simulation at all
+three levels.
+
 ======================== ========== ==========
 Figure                   Required   Measured
 ======================== ========== ==========
@@ -48,31 +55,43 @@ Run                            Check
 ``repair``                     Every plane takes a map of twelve words with runs of two to
                                seven bad bytes below good ones, and is read from each byte
                                offset of the first word and written across the runs.
+``mbist_fault``                A write to word 6 of slice 0's cache bank 2 also writes word
+                               2. ``MBIST_FAIL`` must show bit 2 alone. Only the descending
+                               elements find this fault, and only if they write word 6
+                               before they read word 2.
+``resets``                     Six read-enable resets during a fill of plane 1, each with a
+                               repair load queued behind the read. The load reaches the
+                               slice at the sequencer's minimum command spacing while five
+                               abandoned reads are still returning. Each map must load with
+                               the expected loaded and error bits, and a read of plane 1
+                               afterwards must return the words under the last map.
 ============================== ===========================================================
 
 Mutant draws
 ------------
 
 Every draw below was run as ``signoff run signoff/LEVEL.toml --only
-design,bench,mutants`` on a copy of the working tree with the revision field
-of ``ID`` (``nio_revision``), with the default seed. The draw follows the text
-of each expression, and it drew the same mutants with the same numbers as the
-release run. Both benches were drawn here, the bench as released first and
-the bench described here after it.
+design,bench,mutants`` on a copy of the working tree, four cores a level, with
+the default seed. The draw follows the text of each expression, and it drew
+the same mutants with the same numbers as the release run. The columns marked
+before give the bench as released, and those marked now the bench described
+here, with the cache-bank decoder fault and the repair loads behind read
+aborts.
 
 =========== ============ ============ ============ ============
 Level       All, before  Control,     All, now     Control, now
                          before
 =========== ============ ============ ============ ============
-nio_slice   29 of 30     19 of 20     29 of 30     20 of 20
+nio_slice   29 of 30     19 of 20     30 of 30     20 of 20
 nio_io      27 of 30     20 of 20     28 of 30     20 of 20
 nio_top     26 of 30     16 of 20     27 of 30     17 of 20
 =========== ============ ============ ============ ============
 
-At the top, two further mutants of the draw were proved equivalent by the
-sign-off and replaced. Every bench step of these draws passed on the
-unmutated design, and the figures of this bench come from its final form at
-all three levels.
+In the slice draw one mutant, and at the top two, were proved equivalent by
+the sign-off and replaced. Four slice mutants (12, 18, 19 and 90) were caught
+as hangs of the ``random`` run, the rest by a failing run. Every bench step of
+these draws passed on the unmutated design. The survivors left are ``nio_io``
+11 and 25, and ``nio_top`` 0, 20, 24, 91, 98 and 101.
 
 Survivors of the release run
 ----------------------------
@@ -83,12 +102,13 @@ Level        No.   Change                                          Outcome
 nio_slice    95    ``nio_march.sv:106`` bit 2 of ``address - 1``   killed in ``mbist`` and
                    stuck at 0                                      ``mbist_fault``, done after 1,856 ns
                                                                    against the 2,280.7 ns bound
-nio_slice    28    ``nio_march.sv:106`` bit 2 of ``address`` in    survives, see below
-                   ``address - 1`` inverted
+nio_slice    28    ``nio_march.sv:106`` bit 2 of ``address`` in    killed in ``mbist_fault``, the
+                   ``address - 1`` inverted                        descending elements skip word 6 and
+                                                                   miss the cache-bank decoder fault
 nio_io       10    ``nio_clock_switch.sv:28`` strobe enable term   killed in ``mbist``, MBIST in test
                    stuck at 1 (read switch)                        mode with the strobe domains running
                                                                    never ends
-nio_io       11    ``nio_io_flush.sv:54`` clear condition          survives, see below
+nio_io       11    ``nio_io_flush.sv:54`` clear condition          not seen at the top, see below
                    inverted (read FIFO)
 nio_io       25    ``nio_io_tx.sv:101`` reset value of             equivalent, see below
                    ``train_pattern`` bit 30 stuck at 1
@@ -100,13 +120,13 @@ nio_top      0     ``nio_march.sv:85`` drain state bit stuck at 1  not seen at t
                    (slice 0)
 nio_top      20    ``nio_clock_switch.sv:28`` ``core_enable``      equivalent in use, see below
                    stuck at 0 (write switch)
-nio_top      24    ``nio_sync2.sv:15`` ``u_regs.u_ack_rd_sync``    survives, see below
+nio_top      24    ``nio_sync2.sv:15`` ``u_regs.u_ack_rd_sync``    equivalent, see below
                    first stage never reset
 nio_top      91    ``nio_cache_bank.sv:29`` ``mbist_we`` stuck at  equivalent, see below
                    1 (slice 0)
 nio_top      98    ``nio_slice.sv:326`` ``drain_rd`` stuck at 1 in not seen at the top, see below
                    the bank enable (slice 2)
-nio_top      101   ``nio_pb_port.sv:67`` ``pb_rd_valid`` inverted  survives, see below
+nio_top      101   ``nio_pb_port.sv:67`` ``pb_rd_valid`` inverted  equivalent in use, see below
                    in the discard count (slice 1)
 ============ ===== =============================================== =====================================
 
@@ -142,39 +162,90 @@ takes nothing. These reads change only the slice's ``sp_rd_data`` while
 ``sp_rd_valid`` is low, and ``u_io`` takes read words only with valid and the
 live tag.
 
-``nio_slice`` 28. The descending elements visit 252 of the 256 addresses in
-another order. With fault-free banks, and with the stuck bit that the macro
-model offers, every compare reads what the March wrote. The only change at the
-ports is a done 16 core cycles (14 ns) early, which the unmutated design's
-margin of 23 ns over the duration bound hides. A decoder fault in the
-``fakeram_256x64`` model, as ``fakeregfile_64x64`` has, would let the bench
-check the descending order.
+``nio_io`` 11. The read FIFO flush acknowledges one cycle after it starts,
+before the read-enable side has cleared. The ports of ``u_io`` show it,
+because ``sp_rd_flush_ack`` rises early and, after the flush, ``sp_rd_credit``
+pulses 256 times with no word read, against the flush and credit rules of the
+interface manual. A bench of ``nio_io`` alone would catch it. The top does
+not show it, for the reasons below, which a run of ``ends`` and ``random``
+with the mutation applied by hand confirmed (four flush cycles, 133 surplus
+credits 140 cycles after the request and 256 after 300).
 
-``nio_io`` 11. The read FIFO flush acknowledges as soon as it starts, before
-the read-enable side has cleared. That side still sees the flush, because the
-flush stays up for about four core cycles, longer than one ``rden_clk``
-cycle. The
-core side then counts 256 surplus credits within about 260 cycles, which sum
-to zero in the sequencer's 8-bit count. The surplus could only be spent on
-words that a slice has credited, and the next read spends its first
-``REPAIR_ENTRIES + 4`` cycles finding its start column. A second flush started
-while the late clear is still echoed back would hang the FIFO, but two stops
-need two ``CMD`` writes at least seven AHB cycles apart.
+- The flush output stays up for four core cycles (3.6 ns), longer than one
+  ``rden_clk`` cycle, so the read-enable side still sees the flush and clears
+  its pointers and the flop head.
+- The core side sends one credit a cycle from zero up to the stale read
+  pointer and, once the cleared pointer arrives, on to 256. The sequencer restarts its 8-bit count
+  at 128 when the flush ends, and the 256 credits bring it back to the same
+  value about 270 core cycles after the stop.
+- The count is too high only while the first 128 credits arrive, until about
+  140 cycles after the stop. Words are requested only once a slice has
+  credited them, and the read that follows a stop first spends
+  ``REPAIR_ENTRIES + 4`` (100) cycles finding its start column and then fills
+  its first segment. More than 128 words cannot be credited before about 230
+  cycles, so the FIFO cannot be overfilled. Later the count is low but rises
+  by one a cycle, as fast as the sequencer can request.
+- A second flush started while the late clear is still echoed back, about
+  12 ns after the first, would hang the FIFO. Two stops need two ``CMD``
+  writes, which the ``CMD`` handshake spaces at least seven AHB cycles
+  (28 ns) apart. A core reset gives the same surplus with the same outcome,
+  and a read-enable reset leaves no stale pointer because the read-enable
+  side's pointers reset with it.
 
-``nio_top`` 24. Without its reset, the first stage of the read-side update
-acknowledge keeps sampling during an AHB reset. After the release,
-``UPDATE[0]`` and ``STATUS[12]`` then show a read-side acknowledge left from
-before the reset one AHB cycle earlier. This needs an update pending with the
-read side acknowledged and held busy across the AHB reset, and the manual
-gives no value for those cycles, so the bench does not check it.
+``nio_top`` 24. ``u_ack_rd_sync`` in ``u_regs`` is reset by the AHB-side copy
+of ``rden_rst_n`` (``u_ahb_rden_rst_sync``), not by ``ahb_rst_n``. Both stages
+are held in reset until the second ``ahb_clk`` edge after the pin is
+released, and the output is the second stage, so the first stage's missing
+reset could only show through the value it samples at that second edge.
+That value is the read side's update acknowledge. Outside test mode
+``rden_clk`` must run once the pin is released, and its first rising edge,
+at most 2.2222 ns after release, clears the acknowledge, because the read
+side's own synchronizer still holds its reset. The acknowledge can rise again
+at the fifth ``rden_clk`` edge at the earliest (two edges of the reset
+synchronizer, then the update synchronizer), more than 8.9 ns after release.
+The second ``ahb_clk`` edge comes 4 to 8 ns after release, so the first stage
+holds zero there with or without its reset, and ``UPDATE[0]`` and
+``STATUS[12]`` never change. In test mode the synchronizers pass the pins
+straight through, but that mode is for scan only and the synchronizer is
+kept out of the chains.
 
-``nio_top`` 101. With ``pb_rd_valid`` inverted, the discard count falls in
-cycles without a return, so a page-buffer read that is still out when a read
-is abandoned can come back as a fresh word. Variable page-buffer latency and
-the sixteen read replacements into a fill did not kill it, and all nine runs
-also passed with the same mutation applied by hand to all four slices. A
-stale word that gets through is taken before the next transfer has found its
-start column, which restarts the map scan and the skip pipeline, and that is
-the likely reason why no data changes.
+``nio_top`` 101. With ``pb_rd_valid`` inverted, slice 1's discard count falls
+in cycles without a return rather than with one. Only a stop (a read end, a
+retarget or an abort) leaves reads out, because a fill that ends by itself has
+issued no read past its last word. Let the slice take the end in cycle T. The
+fill stops in T+1 with at most five reads out, four issued in the last four
+cycles and one in T+1, and all of them return in cycles T+2 to T+6 because the
+page buffer answers within 4 cycles. The sequencer sends nothing to a slice
+for 7 cycles after a command, so the next command is taken in T+8 at the
+earliest and its first page-buffer read returns in T+13 at the earliest.
+Cycles T+2 to T+12 hold at least six cycles without a return, which bring a
+count of five to zero, so no new word is dropped. A stale word that gets
+through arrives by T+6, before a repair load collects words (from T+11) and
+long before a transfer's page-buffer side starts. It can leave a cache write
+past the old transfer's last word, a step of the map lookup or a word in the
+skip pipeline, and the next transfer overwrites or reloads each of these
+before use. The new ``resets`` check reaches the tightest case, five reads out
+and the queued repair load sent at the minimum spacing. With the mutation
+applied by hand, the count there reaches zero with one cycle to spare before
+the first repair word can return, and every map loads. At the slice's own
+ports a repair load may follow an end three cycles after it, which would drop
+map words, but the sequencer never drives a slice that way.
 
-Not run with this bench: gate-level simulation and coverage.
+Coverage
+--------
+
+Coverage passes at all three levels with this bench, run as ``signoff run
+signoff/LEVEL.toml --only design,bench,coverage`` on a copy of the working
+tree. Every bench step passed in these runs too.
+
+=========== ======================== ========================
+Level       Lines                    Branches
+=========== ======================== ========================
+nio_slice   99.7% (716 of 718)       99.7% (315 of 316)
+nio_io      98.1% (406 of 414)       97.8% (175 of 179)
+nio_top     99.3% (1,454 of 1,464)   99.2% (608 of 613)
+=========== ======================== ========================
+
+Not run with this bench: gate-level simulation. The decoder fault of the
+``fakeram_256x64`` model is therefore untried on the netlists, where the
+macro instance may be renamed.

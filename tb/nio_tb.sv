@@ -1535,6 +1535,41 @@ module nio_tb;
         update("update after read-enable reset");
         read_check(3, 20, 64, "trained read after read-enable reset");
       end
+
+      // Read-enable reset during a fill, with a repair load queued behind the
+      // read. The repair load reaches the slice at the sequencer's minimum
+      // command spacing, while the reads abandoned by the abort return.
+      for (int trial = 0; trial < 6; trial++) begin
+        int columns[$];
+        string what;
+        what = $sformatf("repair load behind a read abort %0d", trial);
+        random_columns(4 + 3 * trial, columns);
+        expected[1].put_map(columns);
+        load_page(1);
+        command(OP_READ, 1, 1'b0, 8 * trial, 1500);
+        command(OP_REPAIR, 1, 1'b0, 0, 1);
+        repeat (150 + 120 * trial) @(negedge core_clk);
+        #0.45;
+        set_reset(2, 1'b0);
+        repeat (8) @(negedge rden_clk);
+        @(posedge ahb_clk);
+        #0.3;
+        set_reset(2, 1'b1);
+        wait_quiet(200, 20000.0, what);
+        repeat (4) @(negedge ahb_clk);
+        expected[1].load_map();
+        reg_read(REG_STATUS, value);
+        if (value[STATUS_ACTIVE] || value[5] !== expected[1].map.loaded || value[9] !== expected[1].map.error) begin
+          fail($sformatf("%s: STATUS %08h, map loaded %b error %b expected", what, value, expected[1].map.loaded,
+                         expected[1].map.error));
+        end
+        check_errors(4'b0001, what);
+        clear_errors();
+      end
+      u_phy.tx_slip = '0;
+      u_phy.tx_dbi = 1'b0;
+      update("update after the repair loads behind read aborts");
+      read_check(1, 0, 700, "read with the map loaded behind a read abort");
       check_errors(4'b0000, "resets");
     endtask
 
@@ -1916,6 +1951,13 @@ module nio_tb;
         nio_macro_fault_pkg::alias_from = 12;
         nio_macro_fault_pkg::alias_to = 4;
         mbist(20'h20000, "MBIST with a write decoder fault in a write FIFO bank");
+
+        // the same in a cache bank, found only if the down elements write
+        // word 6 before they read word 2
+        nio_macro_fault_pkg::alias_instance = "u_slice0.u_bank2";
+        nio_macro_fault_pkg::alias_from = 6;
+        nio_macro_fault_pkg::alias_to = 2;
+        mbist(20'h00004, "MBIST with a write decoder fault in a cache bank");
         nio_macro_fault_pkg::alias_instance = "";
         mbist(20'h00000, "MBIST after the fault is gone");
       end else begin

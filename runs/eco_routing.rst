@@ -144,20 +144,94 @@ keep-out, end-of-line spacing, corner spacing, metal spacing, minimum
 width). So the held wires let the router pass about 34 markers against the
 shapes that it saw as special wires, and the step is not clean by that check.
 
+Sign-off of the held wires
+--------------------------
+
+The round-1 output of each run was finished without rounds 2 to 5 and
+judged by the project's sign-off. It was placed as ``5_2_route.odb`` in a
+results folder that holds ``exp``'s earlier stages, and the flow's last steps
+were run on it::
+
+   make do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
+     do-6_final.sdc do-6_report do-gds LEVEL=nio_io
+   signoff run signoff/nio_io.toml --only routing,antenna,drc,lvs -j 4
+
+The round's input, ``exp``'s ``5_2_route_pre_eco.odb``, was finished and
+judged the same way as a baseline.
+
+=================== ===================== ===================== =====================
+Check               Round input (``exp``) Round 1 (``exp``)     Round 1 (``held-1``)
+=================== ===================== ===================== =====================
+routing             PASS, 6 of 6 items    PASS, 6 of 6 items    FAIL, 5 of 12 items,
+                                                                17 markers
+antenna             N/A                   N/A                   N/A
+drc                 PASS, 3 of 3 items    PASS, 3 of 3 items    FAIL, 3 of 5 items,
+                                                                3 markers
+lvs                 PASS, 7 of 7 items    PASS, 7 of 7 items    PASS, 7 of 7 items
+stock DRC markers   16,727                16,927                16,892
+=================== ===================== ===================== =====================
+
+The routing check of ``held-1`` lists 17 markers at ten places, and each
+place lies between a net that the round routed and a held one:
+
+=================== ===== =================================== ==========================
+Place (um)          Layer Nets (routed net last)              Rules
+=================== ===== =================================== ==========================
+(106.645, 6.345)    M2    ``_05550_``, ``net2217``            corner spacing
+(108.279, 5.571)    M2    ``_05564_``, ``_05565_``            corner spacing
+(19.166, 2.565)     M2    ``_07824_``, ``net2323``            corner spacing
+(29.749, 6.651)     M2    ``_07943_``, ``_07942_``            corner spacing
+(10.309, 17.685)    M2    ``_08058_``, ``net2322``            corner spacing
+(39.145, 23.931)    M2    ``_08266_``, ``net2005``            corner spacing
+(37.055, 26.532)    M4    ``_00120_``,                        corner spacing
+                          ``clknet_leaf_2_core_clk_regs``
+(33.495, 3.444)     M4    ``net942``, ``net4740``             corner spacing
+(41.661, 26.811)    M3    ``_00380_``, ``net2299``            end-of-line keep-out (3),
+                                                              end-of-line spacing
+(85.480, 8.604)     M4    ``_00685_``, ``_00712_``            end-of-line keep-out (3),
+                                                              end-of-line spacing,
+                                                              metal spacing
+=================== ===== =================================== ==========================
+
+Every one of the 17 is also in the stand-alone check's list for ``held-1``
+and none is in its list for ``exp``. The KLayout deck confirms two of the
+places in the GDS::
+
+   fail rule/M2.S.6: 1 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (108.28, 5.57) in nio_io; stock blocks have none
+   fail rule/M4.S.2: 2 of 'Min. horizontal spacing between M4 : 40nm' at (85.47, 8.60) in nio_io, (85.48, 8.60) in nio_io; stock blocks have none
+
+The deck runs on 36 of the die's 65 windows of 10 um. A second draw
+(``--seed 1``, drc alone) gave the same two rules at the same places for
+``held-1`` and a pass for ``exp``. The markers are therefore real
+violations, and the held-wires route of round 1 fails these checks while the
+whole-block route and the round's input pass them. The other 18 markers that
+only ``held-1``'s stand-alone check lists were not flagged by the routing
+check. All of them are on routed nets. Seventeen name one net only
+(``net2324``, ``net2156``, ``net2241``, ``_01437_`` and ``net2294``), and
+one is an end-of-line keep-out between ``_06418_`` and ``net2294`` at
+(44.91, 19.95).
+
+Each place that sign-off flags is between a routed and a held net, which
+fits rules that the router leaves unchecked against special wires. This was
+not confirmed in the router. The layouts judged are round-1 layouts, not the
+flow's final ones. Timing, placement, grid, power and the other checks of
+``signoff`` were not run on them. The kit has no antenna rules, so
+``check_antennas`` in the round remains the only antenna check.
+
 Not checked
 -----------
 
-The 34 extra markers of ``held-1`` were not resolved, nor was it found which
-rules the router skips against special wires. Until they are, a layout from
-this step must not be taken as clean on the router's own report. Rounds 2
-to 5 of the I/O partition and all rounds of the slice were not run with the
-new step, and ``signoff run`` was not run on any of its layouts. The
-stand-alone check was not run on ``5_2_route_pre_eco.odb``, so the 111
-markers of ``exp`` are not split into those the round made and those it
-inherited. Cutting the scratch layout down to the routed nets' guides, with
-three grid cells around them, kept 13,764 of the 16,056 grid cells in
-round 1 and took 15% off a full pass. That session still read the ``.odb``
-and stopped with ``DRT-0300`` as it wrote access points back, and the cut was
-not tried from a DEF, so it is not part of the step. The encoder that copies
-wires back was checked on every net of ``5_2_route_pre_eco.odb``: all 13,337
-wires read, written and read again came out equal.
+It was not found which rules the router skips against special wires. Until
+that is fixed, a layout from this step must not be taken as clean on the
+router's own report. Rounds 2 to 5 of the I/O partition and all rounds of
+the slice were not run with the new step, and ``signoff run`` was run on
+round 1 of the I/O partition alone. The stand-alone check was not run on
+``5_2_route_pre_eco.odb``, so the 111 markers of ``exp`` are not split into
+those the round made and those it inherited. Cutting the scratch layout down
+to the routed nets' guides, with three grid cells around them, kept 13,764
+of the 16,056 grid cells in round 1 and took 15% off a full pass. That
+session still read the ``.odb`` and stopped with ``DRT-0300`` as it wrote
+access points back, and the cut was not tried from a DEF, so it is not part
+of the step. The encoder that copies wires back was checked on every net of
+``5_2_route_pre_eco.odb``: all 13,337 wires read, written and read again
+came out equal.

@@ -19,7 +19,11 @@ timing of the die included, on the layouts of one `make signoff` from a
 clean checkout (run `clean-1` in [runs/runs.rst](runs/runs.rst)). Each
 level is routed to GDS from the committed scripts and then taken through a
 timing ECO on the routed layout in rounds. Release 1.0 is commit `61ba5c7`
-(see [Release 1.0](#release-10)). The RTL was
+(see [Release 1.0](#release-10)). The commits after it carry the work of
+release 1.1, which readies the layouts for a metal-only change (spare-cell
+islands at every level, a revision byte in `ID` that metal can set, clock
+trims chosen on extracted wires) and has not yet been signed off by a
+complete run; the figures below are release 1.0's. The RTL was
 frozen at commit `ca8ee11`; the one change since, the test clock select
 at the top (commit `ca56725`), has the flat timing report as its reason and
 was reviewed before it was written (doc/design_review.rst, rows T1 to T7).
@@ -90,10 +94,13 @@ Open:
   (`u_slice0/u_pb_port.discard[2]` from `pb0_rd_valid`), flat hold +1.5 ps
   in `shift` and `capture` at `u_regs.u_io_status_sync.stage1[0]`, the top's
   hold +5.0 ps at `u_slice0/scan_in[6]`.
-- The top's threshold-voltage round names slice 3's two clock trim buffers
-  of this layout and stops on any other; the trims themselves are chosen
-  on estimated wires and came out 24 ps apart after routing. A trim chosen
-  on the extracted wires of its own round is not written.
+- Release 1.1 has no complete run yet. Its trial (`trial-1`,
+  runs/closure.rst, section "Toward release 1.1") found two faults of the
+  spare script, both fixed but not yet run again, and a miss at the slice:
+  port skew 54.2 ps against 44.4 ps with the spare islands (36.4 ps in
+  release 1.0), whose cause is not found (signoff/pending). The top's
+  threshold-voltage round now chooses the slices' trim flavours on its own
+  extracted parasitics; it has not yet run on a final top.
 - A second `make signoff` in the same folder writes the partitions' views
   again, and the flow then takes the top from synthesis; in `clean-1` the
   top's last round and the steps after it were run as single targets.
@@ -103,11 +110,19 @@ Open:
   where `lock` passes.
 - The flow's detailed router passes over the whole block in every ECO round,
   however few nets change (53 nets took 33 minutes of detailed routing in
-  the I/O partition's fifth round of `clean-1`), which sets a clean run's length: about 8 hours.
+  the I/O partition's fifth round of `clean-1`), which sets a clean run's
+  length. Routing only the changed nets with every other wire held
+  (`ECO_ROUTE_HELD_WIRES=1`) took a round from 33 to 21 minutes but fails
+  sign-off's `routing` and `drc` (runs/eco_routing.rst), so it is not the
+  default.
+- Mutants: at the default seed slice 30 of 30, I/O 28 of 30 and top 27 of 30
+  are caught; the eight that stand have written reasons in
+  runs/bench.rst, one of them (I/O 11) seen at `u_io`'s own ports only.
 
 ## Release 1.0
 
-Release 1.0 is commit `61ba5c7`: the layouts of `clean-1`, from which `make
+Release 1.0 is commit `61ba5c7` and is rebuilt by checking it out and
+running `make signoff` in a clean checkout. It is the layouts of `clean-1`, from which `make
 handoff` built every view (35 files and the manifest) and which every
 check of `make checks` passes. `signoff run --release` at each level on
 those layouts, in checkouts of commit `c5c47d7` (the partitions) and
@@ -138,6 +153,7 @@ installed.
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run --record` at each level (the partitions while the top is built) and `make checks` beside the top's |
 | `make checks` | the project's own checks on the final databases and netlists |
 | `make check-cases` | each own check on its bad inputs, which it must fail |
+| `make check-spares-all` | the spare islands of every level against their counts, wiring and register distances (part of `make checks`) |
 | `make handoff` | the hand-off views of every level and the PHY view under `build/handoff/`, with a manifest |
 | `make map`, `make phy-lef` | the MBIST and scan map and the PHY abstract, written again from the final databases |
 | `make phy-timing` | the top timed against the PHY view in `func` at the slow and fast corners |

@@ -29,6 +29,28 @@ tee -quiet -variable setup_messages {
     -no_output_delay -loops -generated_clocks
 }
 set setup_lines [split [string trim $setup_messages] "\n"]
+
+# The spare flops' clock pins are tied low until a metal-only change uses
+# them (flow/scripts/spares.tcl), so they alone may stand as unclocked.
+set kept {}
+set header ""
+set listed {}
+foreach line [concat $setup_lines [list ""]] {
+  if {[regexp {^\s+\S} $line]} {
+    if {$header ne "" && [string match "*unclocked register/latch pins*" $header]
+        && [regexp {^\s+nio_spare_\d+_\d+_[a-z0-9]+/CLK$} $line]} {
+      continue
+    }
+    lappend listed $line
+    continue
+  }
+  if {$header ne "" && ([llength $listed] > 0 || ![string match "*unclocked register/latch pins*" $header])} {
+    lappend kept $header {*}$listed
+  }
+  set header $line
+  set listed {}
+}
+set setup_lines $kept
 if {[llength $setup_lines] > 0} {
   fail check_setup "[llength $setup_lines] lines, first:\n[join [lrange $setup_lines 0 19] \n]"
 }

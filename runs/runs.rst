@@ -427,6 +427,25 @@ and the DRC deck's markers.
      - 0
      - slice 2,808.9, I/O 1,840.4, top 1,336.2 (top cells)
 
+   * - ``held-1``
+     - ``nio_io``
+     - first ECO round of run ``exp`` (release 1.0's I/O partition rebuilt at ``61ba5c7``) routed again with every untouched wire held (``ECO_ROUTE_HELD_WIRES=1``, ``e7ba4ab``): 316 touched nets, 21:20 of routing against 33:15 for the whole block; sign-off ``routing`` FAIL (17 markers) and ``drc`` FAIL (M2.S.6, M4.S.2), both PASS on the whole-block route (runs/eco_routing.rst)
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - 17 router markers, 3 DRC markers
+     - not judged
+   * - ``trial-1``
+     - all three
+     - ``make signoff`` in a clean clone at ``c6b5f23`` (spare islands, revision field, trims on extracted wires); slice routed, ECO and sign-off: SIGNOFF FAIL on the tie-net name (fixed in ``7e6d622``, not run again) and on port skew 54.2 ps against 44.4 ps (open); ``slack``, ``routing``, ``drc``, ``lvs`` pass; the I/O partition in its ECO rounds and the top not started at the time of this record
+     - 0 (slice)
+     - 0
+     - 0 (slice)
+     - 0
+     - 0 (slice)
+     - not judged
+
 Records: `Placement of the three levels <placement.rst>`_, `Testbench and
 mutants <bench.rst>`_, `Scan, clock trees and routing of the partitions
 <routing.rst>`_ and `Closure after RTL freeze <closure.rst>`_. The ``route`` runs give sign-off's figures (setup at the slow

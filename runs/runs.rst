@@ -445,6 +445,15 @@ and the DRC deck's markers.
      - 0
      - 0 (slice)
      - not judged
+   * - ``top-t1``
+     - ``nio_top``
+     - the top alone at ``8003d46`` (spare islands, trims on extracted wires) on views of run ``exp``'s partitions; routed, both ECO rounds, fill; the ``vt`` round put slice 3's two trims in SLVT and brought the slices' clock pins from 23.9 to 15.1 ps apart (slow) and 12.8 ps (fast); sign-off not run
+     - not judged
+     - not judged
+     - +5.5 (shift, flow's estimate)
+     - 0
+     - not judged
+     - not judged
 
 Records: `Placement of the three levels <placement.rst>`_, `Testbench and
 mutants <bench.rst>`_, `Scan, clock trees and routing of the partitions

@@ -100,7 +100,8 @@ Open:
   port skew 54.2 ps against 44.4 ps with the spare islands (36.4 ps in
   release 1.0), whose cause is not found (signoff/pending). The top's
   threshold-voltage round now chooses the slices' trim flavours on its own
-  extracted parasitics; it has not yet run on a final top.
+  extracted parasitics; in run `top-t1` it brought the four clock pins
+  from 23.9 to 15.1 ps apart, on a top that was not signed off.
 - A second `make signoff` in the same folder writes the partitions' views
   again, and the flow then takes the top from synthesis; in `clean-1` the
   top's last round and the steps after it were run as single targets.

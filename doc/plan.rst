@@ -386,6 +386,17 @@ three pins clocked together. Faults on the functional leg (the inverter, the
 A inputs and B2 stuck at one) are not testable by scan, and are covered by
 the functional PHY test (training).
 
+Slice clock tree. The tree builder puts each branch buffer where its H-tree
+divides and then moves it out of the macros, and in the slice the division
+points of the east half fall on the abutted banks 1 and 2. Left there, a
+level-4 buffer stood 118 um from its leaf buffers, and the registers of the
+``sp_`` and ``host_wr_data`` ports were clocked 60 ps after the mean, over
+the port-skew limit of 5% of the period. After the tree is built, each
+branch buffer is therefore moved to the centroid of the buffers that it
+drives, from the leaves upward, with its dummy loads beside it
+(``CTS_CENTROID``). The trees of the I/O partition and the top are left as
+the tree builder places them.
+
 PHY clock contract. The host's DQS and RE toggle only during a burst, so the
 PHY retimes them and supplies two continuous 450 MHz clocks, each from a
 separate delay-locked loop. The word of each cycle is qualified by

@@ -30,6 +30,9 @@ export PDN_TCL = $(NIO_ROOT)/flow/scripts/pdn_partition.tcl
 
 export PLACE_DENSITY = 0.60
 
+# branch buffers of the clock tree beside their loads (flow/scripts/cts_centroid.tcl)
+export CTS_CENTROID = 1
+
 # spare islands (columns, rows) and the farthest a register may lie from a
 # spare of each kind, in um
 export SPARE_GRID = 6 3

@@ -1,3 +1,8 @@
+# branch buffers beside their loads
+if {[env_var_equals CTS_CENTROID 1]} {
+  source [file join [file dirname [info script]] cts_centroid.tcl]
+}
+
 # Each macro clock pin gets a leaf buffer of its own, beside the pin and
 # driven from the same net as the leaf buffer of the register nearest to the
 # pin, so that the macro is clocked at the depth of its registers. Joined to

@@ -454,6 +454,15 @@ and the DRC deck's markers.
      - 0
      - not judged
      - not judged
+   * - ``cts-c1``
+     - ``nio_slice``
+     - clock tree and global route of ``trial-1``'s placement with the branch buffers at their loads' centroid (``CTS_CENTROID``, ``e2e61cd``): port registers within 11.6 ps of the mean on estimated wires (``trial-1`` 50.5 ps), register arrivals 205 to 236 ps (200 to 274)
+     - +4.7 (global route, after repair)
+     - 0
+     - 0 (1,097 hold buffers, ``trial-1`` 2,313)
+     - 0
+     - not routed
+     - not judged
 
 Records: `Placement of the three levels <placement.rst>`_, `Testbench and
 mutants <bench.rst>`_, `Scan, clock trees and routing of the partitions

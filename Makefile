@@ -146,9 +146,14 @@ eco:
 # while the top is built; the top's sign-off (which reads the partitions'
 # reports) and the own checks then run side by side. Each level's run writes
 # its figures to runs/signoff.csv (--record), so that the record and the
-# README's table come from this run. A failing level or check is listed in
-# build/signoff.failed, and the target fails after all have run.
+# README's table come from this run. The release bars are then applied in a
+# second run of each level (--release, which compares the figures with the
+# record and cannot write it), under build/signoff-release/. A failing level
+# or check is listed in build/signoff.failed, and the target fails after all
+# have run.
 SIGNOFF_FLAGS ?= --record
+SIGNOFF_RELEASE = signoff run --release --out build/signoff-release/$(1) signoff/$(1).toml \
+  || echo $(1)-release >> build/signoff.failed
 .PHONY: signoff signoff-nio_slice signoff-nio_io signoff-nio_top checks-final
 signoff:
 	mkdir -p build; rm -f build/signoff.failed
@@ -158,9 +163,11 @@ signoff:
 
 signoff-nio_slice signoff-nio_io: signoff-%: layout-%
 	signoff run $(SIGNOFF_FLAGS) signoff/$*.toml || echo $* >> build/signoff.failed
+	$(call SIGNOFF_RELEASE,$*)
 
 signoff-nio_top: layout-nio_top signoff-nio_slice signoff-nio_io
 	signoff run $(SIGNOFF_FLAGS) signoff/nio_top.toml || echo nio_top >> build/signoff.failed
+	$(call SIGNOFF_RELEASE,nio_top)
 
 checks-final: layout-nio_top
 	$(MAKE) -j1 checks || echo checks >> build/signoff.failed

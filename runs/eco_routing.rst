@@ -235,3 +235,62 @@ access points back, and the cut was not tried from a DEF, so it is not part
 of the step. The encoder that copies wires back was checked on every net of
 ``5_2_route_pre_eco.odb``: all 13,337 wires read, written and read again
 came out equal.
+
+Second and third attempts
+-------------------------
+
+Every marker that sign-off found in ``held-1`` pairs a routed net with a held
+one, which fits rules that the router leaves unchecked against special
+wires. The second attempt, ``held-2``, keeps the scratch sessions and adds the
+router's own check (``drt::check_drc``, whole block, 1.5 minutes) in the ECO's
+session once a scratch session ends clean. Each marker of that check that
+names a routed net and a held net releases the held net for another scratch
+session. The third, ``held-3``, also released every held net with a wire
+within 0.3 um of any marker on a routed net, and allowed a fourth session.
+Both ran round 1 of the I/O partition on ``exp``'s input as ``held-1`` did, at
+4 threads, beside the partitions of run ``trial-2`` (load 8 to 12 on 15
+cores).
+
+================================== ============== ============== ==============
+Round 1 (I/O, 316 touched nets)    ``held-1``     ``held-2``     ``held-3``
+================================== ============== ============== ==============
+scratch sessions                   2              3              4, then stopped
+nets routed in the last session    317            328            478
+held nets released by the check    none           11             163
+routing time in all                21:20          37:38          43:56
+held wires changed                 none           none           not judged
+sign-off ``routing``               FAIL, 17       FAIL, 4        not run
+                                   markers at     markers at one
+                                   ten places     place
+sign-off ``drc``                   FAIL, M2.S.6   FAIL, M4.S.2   not run
+                                   and M4.S.2     (2)
+``lvs``                            PASS           not run        not run
+================================== ============== ============== ==============
+
+In ``held-2`` the check after session 2 found 18 markers between routed and
+held nets, the same places that sign-off had flagged in ``held-1``, and after
+session 3 it found none. Sign-off then flagged one place only, on M4 at
+(85.51, 8.89) um, where the routed net ``_00685_`` ends beside the held net
+``_02642_``::
+
+   fail rules/Lef58EolKeepOut/M4: 3 in .../routing/violations.txt: _00685_ and _02642_ at 85.512 8.880 um, ...
+   fail rules/Lef58SpacingEndOfLine/M4: 1 in .../routing/violations.txt: _00685_ and _02642_ at 85.512 8.892 um
+   fail rule/M4.S.2: 2 of 'Min. horizontal spacing between M4 : 40nm' at (85.53, 8.89) in nio_io, (85.49, 8.89) in nio_io; stock blocks have none
+
+The router's own check names the same end of ``_00685_`` with ``_00712_``,
+another routed net, at (85.48, 8.60), so the held neighbour was not
+released. ``held-3`` released held nets by distance to catch such a case,
+but the markers on routed nets grew from 39 to 46 to 54 as the released nets
+brought their own inherited markers, and the fourth session still released
+two nets, so the step stopped with an error. The whole-block check's own
+count stayed at 140 markers in each session, against 111 for ``exp``'s
+whole-block route.
+
+Three attempts have left the held-wires route short of sign-off, and its
+scratch sessions take longer than the whole block in every attempt after
+the first, because each session reads the block from a DEF, finds pin access
+for every cell (about 2 minutes) and runs its first two iterations over every
+tile (about 3 minutes each) however few nets are open. The step stays
+opt-in with the rule of ``held-2``, and the whole-block route stays the
+default. The target of routing only the changed nets stays open, with
+``held-2``'s figures as its best.

@@ -309,8 +309,8 @@ append_env_var droute_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 
 # The whole block is routed by default. ECO_ROUTE_HELD_WIRES=1 routes only the
 # touched nets with every other wire held (flow/scripts/eco_route.tcl), which
-# took I/O round 1 from 33 to 21 minutes but left about 34 more markers in a
-# standalone DRC check than the whole-block route (runs/eco_routing.rst).
+# changes no other wire but still left one end-of-line spacing miss in round 1
+# of the I/O partition, and took longer than the whole block (runs/eco_routing.rst).
 source [file join [file dirname [info script]] eco_route.tcl]
 set whole_block [expr {![info exists ::env(ECO_ROUTE_HELD_WIRES)] || $::env(ECO_ROUTE_HELD_WIRES) != 1}]
 if {$whole_block} {

@@ -181,9 +181,10 @@ proc eco_route_markers {report} {
 # Routes the nets of the dict touched (name to dbNet), whose wires are gone,
 # and every other signal net without wires, in a scratch session with every
 # other wire held. Markers left there release the held nets that they name,
-# and a pin without access point (DRT-1231) the nets of its cell, for
-# another scratch session, three in all. What is still open then stops the
-# ECO.
+# as do markers of the router's own check on the copied-back wires that pair
+# a routed net with a held one, and a pin without access point (DRT-1231)
+# releases the nets of its cell, for another scratch session, three in all.
+# What is still open then stops the ECO.
 proc eco_route {touched droute_args} {
   set block [ord::get_db_block]
   set folder [file join $::env(OBJECTS_DIR) eco_route]
@@ -271,14 +272,41 @@ proc eco_route {touched droute_args} {
       close $stream
       set markers [eco_route_markers $folder/drc.rpt]
       puts "eco: $count wires copied back, [llength $markers] markers"
-      if {[llength $markers] == 0} {
-        break
-      }
       foreach marker $markers {
         foreach name [lindex $marker 0] {
           if {[dict exists $held $name]} {
             lappend release $name
           }
+        }
+      }
+      # The router checks no corner or end-of-line spacing against special
+      # wires, so a clean scratch session can still leave such markers
+      # between a routed and a held net. The router's own check on the
+      # copied-back wires finds most of them, and their held nets are
+      # released.
+      if {[llength $markers] == 0} {
+        set start [clock seconds]
+        drt::check_drc -output_file $folder/check_$attempt.rpt
+        set pairs 0
+        foreach marker [eco_route_markers $folder/check_$attempt.rpt] {
+          set names_routed 0
+          set names_held {}
+          foreach name [lindex $marker 0] {
+            if {[dict exists $routed $name]} {
+              incr names_routed
+            } elseif {[dict exists $held $name]} {
+              lappend names_held $name
+            }
+          }
+          if {$names_routed > 0 && [llength $names_held] > 0} {
+            incr pairs
+            lappend release {*}$names_held
+          }
+        }
+        puts "eco: whole-block check took [expr {[clock seconds] - $start}] s,\
+          $pairs markers between routed and held nets"
+        if {$pairs == 0} {
+          break
         }
       }
     }

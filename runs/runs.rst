@@ -463,6 +463,33 @@ and the DRC deck's markers.
      - 0
      - not routed
      - not judged
+   * - ``trial-2``
+     - all three
+     - ``make signoff`` in a clean clone at ``e2e61cd`` (spares, revision field, trims, slice tree at the centroid); every level's sign-off in the target stopped with SIGNOFF ERROR (``--record`` and ``--release`` in one call, fixed in ``ea49915``); the slice judged by hand: ``signoff run --record`` SIGNOFF PASS (27), ``--release`` SIGNOFF PASS (28), port skew 6.9 ps; the I/O partition's ECO rounds 1 and 2 each met DRT-1231, routed the block again in the same session and ended with 216 and 112 router markers (runs/closure.rst, "Run trial-2")
+     - slice +23.1
+     - 0
+     - slice +5.8
+     - 0
+     - slice 0 (sign-off); I/O 216 and 112 router markers after rounds 1 and 2
+     - not judged
+   * - ``held-2``
+     - ``nio_io``
+     - round 1 of ``exp`` with held wires and the router's own check releasing held nets paired with routed ones: three scratch sessions, 37:38, 328 nets routed, every held wire unchanged; sign-off ``routing`` FAIL (4 markers at one place), ``drc`` FAIL (M4.S.2, 2)
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - 4 router markers, 2 DRC markers
+     - not judged
+   * - ``held-3``
+     - ``nio_io``
+     - as ``held-2``, also releasing held nets within 0.3 um of markers on routed nets: markers on routed nets grew 39, 46, 54, and the fourth session stopped with an error
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - not judged
+     - not judged
 
 Records: `Placement of the three levels <placement.rst>`_, `Testbench and
 mutants <bench.rst>`_, `Scan, clock trees and routing of the partitions

@@ -104,7 +104,10 @@ layout-nio_slice layout-nio_io layout-nio_top: layout-%:
 # which the next round starts; make finish then runs the flow's fill, report
 # and GDS steps again. A round whose copy exists is skipped, and a
 # 5_2_route.odb that differs from the last copy is a new routed layout, so
-# every round runs again; ECO_FORCE=1 does the same.
+# every round runs again; ECO_FORCE=1 does the same. A round whose router
+# meets a pin without access point (DRT-1231) stops, lists the pin's cell in
+# 5_2_eco_N.clear and runs again with that cell's nets cleared, at most three
+# times (flow/scripts/eco_route.tcl).
 ECO_ROUNDS = $(shell MAKEFLAGS= $(ORFS) -s print-ECO_ROUNDS | sed -n 's/^ECO_ROUNDS: //p')
 ECO_GUARD_MODES = func mbist
 .PHONY: eco
@@ -134,9 +137,16 @@ eco:
 	      $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_guard.tcl ECO_INPUT=$$input \
 	        ECO_GUARD_MODE=$$guard RUN_LOG_NAME_STEM=5_2_eco_guard_$${round}_$$guard; \
 	    done;; esac; \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl ECO_INPUT=$$input $$corners \
-	    ECO_MODES="$$(echo $$modes | tr + ' ')" ECO_GUARD_MODES="$(ECO_GUARD_MODES)" \
-	    RUN_LOG_NAME_STEM=5_2_eco_$$round; \
+	  clear=$(CURDIR)/$(RESULTS)/5_2_eco_$$round.clear; rm -f $$clear; cleared=0; stem=5_2_eco_$$round; \
+	  for attempt in 1 2 3; do \
+	    if $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl ECO_INPUT=$$input $$corners \
+	      ECO_MODES="$$(echo $$modes | tr + ' ')" ECO_GUARD_MODES="$(ECO_GUARD_MODES)" \
+	      ECO_CLEAR_FILE=$$clear RUN_LOG_NAME_STEM=$$stem; then break; fi; \
+	    listed=$$(cat $$clear 2>/dev/null | wc -l); \
+	    if [ $$attempt -eq 3 ] || [ $$listed -le $$cleared ]; then exit 1; fi; \
+	    cleared=$$listed; stem=5_2_eco_$${round}_again$$attempt; \
+	    echo "eco: $(LEVEL) round $$round again, with the nets of $$listed cells cleared ($$clear)"; \
+	  done; \
 	  cp $(RESULTS)/5_2_route.odb $(RESULTS)/$$output.part; mv $(RESULTS)/$$output.part $(RESULTS)/$$output; \
 	  input=$$output; \
 	done

@@ -93,6 +93,11 @@ as hangs of the ``random`` run, the rest by a failing run. Every bench step of
 these draws passed on the unmutated design. The survivors left are ``nio_io``
 11 and 25, and ``nio_top`` 0, 20, 24, 91, 98 and 101.
 
+The slice's sign-off in run ``trial-2`` (commit ``e2e61cd``) drew the same
+default-seed mutants and caught 30 of 30 (20 of 20
+control), with one more proved equivalent. The I/O partition and the top
+were not judged in that run.
+
 Survivors of the release run
 ----------------------------
 

@@ -338,32 +338,27 @@ proc eco_route {touched droute_args} {
 }
 
 # The whole block in this session, the default.
-# A pin without an access point (DRT-1231) stops the router: the nets of that
-# pin's cell lose their wires, and the router runs again, at most three
-# times. The pins are read from this session's log.
+# A pin without an access point (DRT-1231) stops the router, and routing
+# again in the same session left 216 markers that no later iteration removed
+# (round 1 of the I/O partition in run trial-2). So the session stops, its
+# cells are added to ECO_CLEAR_FILE, and the Makefile runs the round again,
+# in which the nets of every listed cell lose their wires before the first
+# route (ecofix-1: 1 marker left, cleaned by the round's last iterations).
 proc eco_route_whole_block {droute_args} {
   set block [ord::get_db_block]
   puts "eco: the whole block is routed"
   set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+  set clear_file $::env(RESULTS_DIR)/5_2_eco_clear.txt
+  if {[info exists ::env(ECO_CLEAR_FILE)]} {
+    set clear_file $::env(ECO_CLEAR_FILE)
+  }
   set cleared {}
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1 {*}$droute_args} \
-            message]} {
-      break
-    }
-    set fresh {}
-    if {[file readable $log]} {
-      foreach name [eco_route_pins_without_access $log] {
-        if {$name ni $cleared} {
-          lappend fresh $name
-          lappend cleared $name
-        }
-      }
-    }
-    if {$attempt >= 3 || [llength $fresh] == 0} {
-      error "eco: detailed routing stopped: $message"
-    }
-    foreach name $fresh {
+  if {[file readable $clear_file] && ![info exists ::eco_cells_cleared]} {
+    set stream [open $clear_file]
+    set cleared [split [string trim [read $stream]] "\n"]
+    close $stream
+    set ::eco_cells_cleared 1
+    foreach name $cleared {
       set inst [$block findInst $name]
       if {$inst eq "NULL"} {
         error "eco: no cell $name"
@@ -374,9 +369,30 @@ proc eco_route_whole_block {droute_args} {
           odb::dbWire_destroy [$net getWire]
         }
       }
-      puts "eco: a pin of $name had no access point; its nets are routed again"
+      puts "eco: the nets of $name are routed again, since a pin of it had no access point"
     }
   }
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1 {*}$droute_args} \
+          message]} {
+    return
+  }
+  set fresh {}
+  if {[file readable $log]} {
+    foreach name [eco_route_pins_without_access $log] {
+      if {$name ni $cleared} {
+        lappend fresh $name
+      }
+    }
+  }
+  if {[llength $fresh] == 0} {
+    error "eco: detailed routing stopped: $message"
+  }
+  set stream [open $clear_file a]
+  foreach name $fresh {
+    puts $stream $name
+  }
+  close $stream
+  error "eco: pins without access point in [join $fresh {, }]; the round runs again with their nets cleared"
 }
 
 # scratch session: hold every wired net that is not listed, route the rest

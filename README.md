@@ -13,8 +13,8 @@ counted four times) and 20 macros in the final layouts.
 
 ![nio_top routed: four slices along the north edge, u_io on the south edge (blue), the top's logic in the strip between them, port buffers along both edges](runs/nio_top_route.png)
 
-All three levels read **SIGNOFF PASS** in `signoff run` and in `signoff
-run --release`, and every one of the project's own checks passes, flat
+In release 1.0 all three levels read **SIGNOFF PASS** in `signoff run` and
+in `signoff run --release`, and every one of the project's own checks passes, flat
 timing of the die included, on the layouts of one `make signoff` from a
 clean checkout (run `clean-1` in [runs/runs.rst](runs/runs.rst)). Each
 level is routed to GDS from the committed scripts and then taken through a
@@ -22,8 +22,10 @@ timing ECO on the routed layout in rounds. Release 1.0 is commit `61ba5c7`
 (see [Release 1.0](#release-10)). The commits after it carry the work of
 release 1.1, which readies the layouts for a metal-only change (spare-cell
 islands at every level, a revision byte in `ID` that metal can set, clock
-trims chosen on extracted wires) and has not yet been signed off by a
-complete run; the figures below are release 1.0's. The RTL was
+trims chosen on extracted wires). Release 1.1 has not yet been signed off by
+a complete run: in run `trial-2` (commit `e2e61cd`) the slice reads SIGNOFF
+PASS in `signoff run --record` and `--release`, and the I/O partition and
+the top were not judged. The figures below are release 1.0's. The RTL was
 frozen at commit `ca8ee11`; the one change since, the test clock select
 at the top (commit `ca56725`), has the flat timing report as its reason and
 was reviewed before it was written (doc/design_review.rst, rows T1 to T7).
@@ -94,14 +96,21 @@ Open:
   (`u_slice0/u_pb_port.discard[2]` from `pb0_rd_valid`), flat hold +1.5 ps
   in `shift` and `capture` at `u_regs.u_io_status_sync.stage1[0]`, the top's
   hold +5.0 ps at `u_slice0/scan_in[6]`.
-- Release 1.1 has no complete run yet. Its trial (`trial-1`,
-  runs/closure.rst, section "Toward release 1.1") found two faults of the
-  spare script, both fixed but not yet run again, and a miss at the slice:
-  port skew 54.2 ps against 44.4 ps with the spare islands (36.4 ps in
-  release 1.0), whose cause is not found (signoff/pending). The top's
-  threshold-voltage round now chooses the slices' trim flavours on its own
-  extracted parasitics; in run `top-t1` it brought the four clock pins
-  from 23.9 to 15.1 ps apart, on a top that was not signed off.
+- Release 1.1 has no complete run yet. In `trial-2` (runs/closure.rst,
+  section "Run trial-2") the slice passes both sign-off runs with the spare
+  islands, and its port skew is 6.9 ps against 44.4 ps (54.2 ps in
+  `trial-1`) since the branch buffers of its clock tree stand at their
+  loads' centroid (section "Slice port skew"). That run's `make signoff`
+  passed `--record` and `--release` in one call, which `signoff` refuses;
+  the target now runs them one after the other. The I/O partition's ECO
+  rounds 1 and 2 met a pin without access point and, routed again in the
+  same session, left 216 and 112 router markers; a fresh session with the
+  cell's nets cleared routed round 1 clean (`ecofix-1`), and `make eco` now
+  runs such a round again that way. The I/O partition and the top of
+  release 1.1 have not been signed off. The top's threshold-voltage round
+  now chooses the slices' trim flavours on its own extracted parasitics; in
+  run `top-t1` it brought the four clock pins from 23.9 to 15.1 ps apart,
+  on a top that was not signed off.
 - A second `make signoff` in the same folder writes the partitions' views
   again, and the flow then takes the top from synthesis; in `clean-1` the
   top's last round and the steps after it were run as single targets.
@@ -113,8 +122,10 @@ Open:
   however few nets change (53 nets took 33 minutes of detailed routing in
   the I/O partition's fifth round of `clean-1`), which sets a clean run's
   length. Routing only the changed nets with every other wire held
-  (`ECO_ROUTE_HELD_WIRES=1`) took a round from 33 to 21 minutes but fails
-  sign-off's `routing` and `drc` (runs/eco_routing.rst), so it is not the
+  (`ECO_ROUTE_HELD_WIRES=1`) changes no other wire, but in three attempts it
+  did not pass sign-off: the best (`held-2`) left 4 router markers and one
+  M4.S.2 spacing miss at one place, and took 37:38 against 33:15 for the
+  whole block (runs/eco_routing.rst). The whole-block route stays the
   default.
 - Mutants: at the default seed slice 30 of 30, I/O 28 of 30 and top 27 of 30
   are caught; the eight that stand have written reasons in
@@ -151,7 +162,7 @@ installed.
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` with `LEVEL=nio_slice`, `nio_io` or `nio_top` | a flow stage, results in `build/LEVEL/` |
 | `make abstracts` | partition LEF and Liberty views for the top, one corner per session |
 | `make pin-table LEVEL=...` | a partition's pin table from its finished layout, which its later placements keep |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run --record` at each level (the partitions while the top is built) and `make checks` beside the top's |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff run --record` and `signoff run --release` at each level (the partitions while the top is built) and `make checks` beside the top's |
 | `make checks` | the project's own checks on the final databases and netlists |
 | `make check-cases` | each own check on its bad inputs, which it must fail |
 | `make check-spares-all` | the spare islands of every level against their counts, wiring and register distances (part of `make checks`) |
@@ -159,7 +170,7 @@ installed.
 | `make map`, `make phy-lef` | the MBIST and scan map and the PHY abstract, written again from the final databases |
 | `make phy-timing` | the top timed against the PHY view in `func` at the slow and fast corners |
 | `make picture LEVEL=... STAGE=6_final` | layout picture beside the level's reports |
-| `make eco LEVEL=...` | the timing ECO on a routed layout, in the level's `ECO_ROUNDS`: each round extracts parasitics in a session of its own, lists the endpoints near setup in `func` and `mbist`, repairs hold under its modes' constraints (with the level's own edits first, at the top), or setup by sizing, or hold at single endpoints, then routes the touched nets, or swaps threshold voltages and keeps every wire (`vt`); part of `make layouts`, between `route` and `finish`; a round whose output is kept is skipped (`ECO_FORCE=1` runs them all again) |
+| `make eco LEVEL=...` | the timing ECO on a routed layout, in the level's `ECO_ROUNDS`: each round extracts parasitics in a session of its own, lists the endpoints near setup in `func` and `mbist`, repairs hold under its modes' constraints (with the level's own edits first, at the top), or setup by sizing, or hold at single endpoints, then routes the touched nets, or swaps threshold voltages and keeps every wire (`vt`); part of `make layouts`, between `route` and `finish`; a round whose output is kept is skipped (`ECO_FORCE=1` runs them all again), and a round whose router meets a pin without access point runs again in a fresh session with that cell's nets cleared |
 | `python3 scripts/signoff_csv.py` | runs/signoff.csv from each level's last `signoff run` |
 
 A trial run goes under another `VARIANT` beside the main one.

@@ -490,6 +490,24 @@ and the DRC deck's markers.
      - 0
      - not judged
      - not judged
+   * - ``ecofix-1``
+     - ``nio_io``
+     - ``trial-2``'s I/O round 1 again in a fresh session with the nets of ``u_tx.phy_rd_data[24]`` cleared before the first route: 0 router markers in 34:41 (216 when routed twice in one session)
+     - +8.35 (estimated wires)
+     - 0
+     - +10.02 (estimated wires)
+     - 0
+     - 0 router markers
+     - not judged
+   * - ``ecofix-2``
+     - ``nio_io``
+     - ``make eco ECO_ROUNDS=flow`` at ``d5bdbf9``'s scripts on ``trial-2``'s routed I/O partition: DRT-1231 after 24 minutes, the round again in a fresh session with the cell listed, 0 router markers in 36:24
+     - +8.35 (estimated wires)
+     - 0
+     - +10.02 (estimated wires)
+     - 0
+     - 0 router markers
+     - not judged
 
 Records: `Placement of the three levels <placement.rst>`_, `Testbench and
 mutants <bench.rst>`_, `Scan, clock trees and routing of the partitions

@@ -23,6 +23,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
 RESULTS = build/$(LEVEL)/results/asap7/$(LEVEL)/$(VARIANT)
+REPORTS = build/$(LEVEL)/reports/asap7/$(LEVEL)/$(VARIANT)
 OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
 
 .PHONY: synth floorplan place cts route finish
@@ -116,7 +117,7 @@ eco:
 	last=$$(ls 5_2_route_eco_*.odb 2>/dev/null | sort -V | tail -n 1); \
 	if [ -n "$(ECO_FORCE)" ] || [ -z "$$last" ] || ! cmp -s 5_2_route.odb $$last; then \
 	  if [ -z "$(ECO_FORCE)" ] || [ ! -f 5_2_route_pre_eco.odb ]; then cp 5_2_route.odb 5_2_route_pre_eco.odb; fi; \
-	  rm -f 5_2_route_eco_*.odb; fi; \
+	  rm -f 5_2_route_eco_*.odb $(CURDIR)/$(REPORTS)/5_route_drc_eco.rpt; fi; \
 	cd $(CURDIR); input=5_2_route_pre_eco.odb; round=0; \
 	for spec in $(ECO_ROUNDS); do \
 	  round=$$((round + 1)); output=5_2_route_eco_$$round.odb; \

@@ -508,6 +508,15 @@ and the DRC deck's markers.
      - 0
      - 0 router markers
      - not judged
+   * - ``ecofix-3``
+     - ``nio_io``
+     - round 4 of ``trial-2`` (``pins-capture`` and ``pins-shift``) again on its round-3 layout with the skip of an unchanged round: 0 nets changed, wires kept, 7 minutes for the round against 29:58 of detailed routing in ``trial-2``
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - 0 router markers (input's report)
+     - not judged
 
 Records: `Placement of the three levels <placement.rst>`_, `Testbench and
 mutants <bench.rst>`_, `Scan, clock trees and routing of the partitions

@@ -313,7 +313,21 @@ append_env_var droute_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 # of the I/O partition, and took longer than the whole block (runs/eco_routing.rst).
 source [file join [file dirname [info script]] eco_route.tcl]
 set whole_block [expr {![info exists ::env(ECO_ROUTE_HELD_WIRES)] || $::env(ECO_ROUTE_HELD_WIRES) != 1}]
-if {$whole_block} {
+
+# A round that changes no net keeps its wires when the last route of its
+# input left no marker: a whole-block route of an unchanged layout took 30
+# minutes in the I/O partition (round 4 of run trial-2).
+set last_markers ""
+foreach report {5_route_drc_eco.rpt 5_route_drc.rpt} {
+  if {[file exists $::env(REPORTS_DIR)/$report]} {
+    set last_markers $::env(REPORTS_DIR)/$report
+    break
+  }
+}
+if {[dict size $touched] == 0 && $last_markers ne "" && [file size $last_markers] == 0
+    && [design_is_routed]} {
+  puts "eco: no net changed and $last_markers is empty, so the wires are kept"
+} elseif {$whole_block} {
   eco_route_whole_block $droute_args
 } else {
   eco_route $touched $droute_args

@@ -170,7 +170,7 @@ installed.
 | `make map`, `make phy-lef` | the MBIST and scan map and the PHY abstract, written again from the final databases |
 | `make phy-timing` | the top timed against the PHY view in `func` at the slow and fast corners |
 | `make picture LEVEL=... STAGE=6_final` | layout picture beside the level's reports |
-| `make eco LEVEL=...` | the timing ECO on a routed layout, in the level's `ECO_ROUNDS`: each round extracts parasitics in a session of its own, lists the endpoints near setup in `func` and `mbist`, repairs hold under its modes' constraints (with the level's own edits first, at the top), or setup by sizing, or hold at single endpoints, then routes the touched nets, or swaps threshold voltages and keeps every wire (`vt`); part of `make layouts`, between `route` and `finish`; a round whose output is kept is skipped (`ECO_FORCE=1` runs them all again), and a round whose router meets a pin without access point runs again in a fresh session with that cell's nets cleared |
+| `make eco LEVEL=...` | the timing ECO on a routed layout, in the level's `ECO_ROUNDS`: each round extracts parasitics in a session of its own, lists the endpoints near setup in `func` and `mbist`, repairs hold under its modes' constraints (with the level's own edits first, at the top), or setup by sizing, or hold at single endpoints, then routes the touched nets, or swaps threshold voltages and keeps every wire (`vt`); part of `make layouts`, between `route` and `finish`; a round whose output is kept is skipped (`ECO_FORCE=1` runs them all again), a round that changes no net keeps its wires, and a round whose router meets a pin without access point runs again in a fresh session with that cell's nets cleared |
 | `python3 scripts/signoff_csv.py` | runs/signoff.csv from each level's last `signoff run` |
 
 A trial run goes under another `VARIANT` beside the main one.

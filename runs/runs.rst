@@ -465,10 +465,10 @@ and the DRC deck's markers.
      - not judged
    * - ``trial-2``
      - all three
-     - ``make signoff`` in a clean clone at ``e2e61cd`` (spares, revision field, trims, slice tree at the centroid); every level's sign-off in the target stopped with SIGNOFF ERROR (``--record`` and ``--release`` in one call, fixed in ``ea49915``); the slice judged by hand: ``signoff run --record`` SIGNOFF PASS (27), ``--release`` SIGNOFF PASS (28), port skew 6.9 ps; the I/O partition's ECO rounds 1 and 2 each met DRT-1231, routed the block again in the same session and ended with 216 and 112 router markers (runs/closure.rst, "Run trial-2")
-     - slice +23.1
+     - ``make signoff`` in a clean clone at ``e2e61cd`` (spares, revision field, trims, slice tree at the centroid); every level's sign-off in the target stopped with SIGNOFF ERROR (``--record`` and ``--release`` in one call, fixed in ``ea49915``); the slice judged by hand: ``signoff run --record`` SIGNOFF PASS (27), ``--release`` SIGNOFF PASS (28), port skew 6.9 ps; the I/O partition's ECO rounds 1 and 2 each met DRT-1231, routed the block again in the same session and ended with 216 and 112 router markers, rounds 3 to 5 ended clean; the I/O partition's ``signoff run --record`` by hand: SIGNOFF FAIL on hold alone, -2.0 ps at ``u_rd_bank1.u_ram/wen_in`` from ``sp_rd_flush_req`` in ``shift`` and ``capture`` at the fast corner, 26 passed (runs/closure.rst, "Run trial-2")
+     - slice +23.1, I/O +17.9
      - 0
-     - slice +5.8
+     - slice +5.8, I/O -2.0
      - 0
      - slice 0 (sign-off); I/O 216 and 112 router markers after rounds 1 and 2
      - not judged

@@ -24,8 +24,8 @@ release 1.1, which readies the layouts for a metal-only change (spare-cell
 islands at every level, a revision byte in `ID` that metal can set, clock
 trims chosen on extracted wires). Release 1.1 has not yet been signed off by
 a complete run: in run `trial-2` (commit `e2e61cd`) the slice reads SIGNOFF
-PASS in `signoff run --record` and `--release`, and the I/O partition and
-the top were not judged. The figures below are release 1.0's. The RTL was
+PASS in `signoff run --record` and `--release`, the I/O partition misses
+hold by 2.0 ps at one path, and the top was not reached. The figures below are release 1.0's. The RTL was
 frozen at commit `ca8ee11`; the one change since, the test clock select
 at the top (commit `ca56725`), has the flat timing report as its reason and
 was reviewed before it was written (doc/design_review.rst, rows T1 to T7).
@@ -106,8 +106,11 @@ Open:
   rounds 1 and 2 met a pin without access point and, routed again in the
   same session, left 216 and 112 router markers; a fresh session with the
   cell's nets cleared routed round 1 clean (`ecofix-1`), and `make eco` now
-  runs such a round again that way. The I/O partition and the top of
-  release 1.1 have not been signed off. The top's threshold-voltage round
+  runs such a round again that way. The I/O partition of `trial-2` misses
+  hold by 2.0 ps at one bank's write enable from `sp_rd_flush_req` in the
+  test modes at the fast corner and passes every other check; the top was
+  not reached. The I/O partition and the top of release 1.1 have not been
+  signed off. The top's threshold-voltage round
   now chooses the slices' trim flavours on its own extracted parasitics; in
   run `top-t1` it brought the four clock pins from 23.9 to 15.1 ps apart,
   on a top that was not signed off.

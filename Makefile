@@ -1,8 +1,11 @@
 LEVEL ?= nio_slice
 STAGE ?= 3_place
 FLOW_HOME ?= /opt/orfs/flow
-# thread counts are pinned, so that runs repeat: the top routes on eight
-override NUM_CORES = $(if $(filter nio_top,$(LEVEL)),8,4)
+# thread counts are pinned, so that runs repeat: the slice routes on four
+# beside the I/O partition on eight (whose ECO rounds, the longest path of a
+# clean run, kept four cores busy for three hours while eleven stood idle in
+# run trial-2), and the top on eight
+override NUM_CORES = $(if $(filter nio_slice,$(LEVEL)),4,8)
 export TMPDIR = /tmp
 
 # DFFHQx4 has no scan twin. The platform assigns DONT_USE_CELLS outright, so

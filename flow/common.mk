@@ -44,6 +44,12 @@ export ECO_ROUNDS = capture+shift
 export ECO_GUARD_SLACK = 0
 # a "pins-MODE" round's margin and delay buffers, the least delay first
 export ECO_PINS_MARGIN = 5
+# the setup that such a round's delay costs at the slow corner, as a multiple
+# of the hold that it gains at the fast one: a BUFx2 before a register file's
+# write enable cost 1.4 to 1.9 times its gain in SLVT, 1.8 to 2.2 in LVT and
+# 2.2 to 2.5 in RVT (I/O partition of run trial-2, u_rd_bank0 and u_rd_bank1,
+# func and mbist, on sign-off's parasitics)
+export ECO_PINS_SLOW_RATIO = 2.5
 export ECO_HOLD_CELLS = BUFx2_ASAP7_75t_R
 # routed slews came out up to 1% over Liberty's 320 ps limit
 export SLEW_MARGIN = 10

@@ -76,6 +76,14 @@ FLOORPLAN_PINS = phy_*:bottom sp_*:top cfg_*:left stat_*:left evt_*:left mbist_*
 # into the macro pin's 9.5 fF: hold +27.5 ps in capture, setup -4.7 ps in
 # mbist. The fifth round sizes the paths that miss setup under mbist again,
 # as the third did, now with that much hold to spend.
+# In run trial-2 the fourth round left both write enables alone, as endpoints
+# within ECO_GUARD_SLACK of setup in func and mbist, and sign-off read -2.0
+# and -0.2 ps of hold there in shift and capture. The round now gives such an
+# endpoint delay within a budget of its setup slack (ECO_PINS_SLOW_RATIO), and
+# the ECO times the clock gates as sign-off does (flow/scripts/eco_liberty.tcl).
+# On trial-2's round-3 layout it put a BUFx2 LVT at u_rd_bank1.u_ram/wen_in
+# and a BUFx2 SLVT at u_rd_bank0.u_ram/wen_in (hold +6.5 and +6.0 ps at the
+# fast corner, global-route trial, runs/closure.rst).
 export ECO_ROUNDS = flow capture+shift:fast setup-mbist pins-capture+pins-shift:fast setup-mbist
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_CELLS = BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R

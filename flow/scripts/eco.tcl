@@ -11,6 +11,8 @@
 # modes' constraints must not sit on top of them, so the layout is read here.
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
+# clock gates timed as sign-off times them (flow/scripts/eco_liberty.tcl)
+source [file join [file dirname [info script]] eco_liberty.tcl]
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -78,6 +80,19 @@ proc guard_lines {stem} {
   return $lines
 }
 
+# {pin slack}: each guarded endpoint with its least setup slack over the
+# guard modes
+proc guard_slacks {} {
+  set slacks {}
+  foreach line [guard_lines 5_eco_guard] {
+    lassign $line name slack
+    if {![dict exists $slacks $name] || $slack < [dict get $slacks $name]} {
+      dict set slacks $name $slack
+    }
+  }
+  return $slacks
+}
+
 proc guard_endpoints {} {
   set count 0
   foreach line [guard_lines 5_eco_guard] {
@@ -98,7 +113,13 @@ proc guard_endpoints {} {
 # fast-corner session does not load. Where even the last falls short, another
 # buffer follows, up to four an endpoint. With one cell of 10 ps margin, two
 # BUFx2 at u_rd_bank0.u_ram/wen_in cost it 93 ps of setup (run eco-6d).
-proc hold_at_endpoints {margin} {
+# An endpoint that func or mbist leave near setup (guards: pin to its setup
+# slack at the slow corner) takes delay only while ECO_PINS_SLOW_RATIO times
+# the hold it gained here stays within that slack; the step that would pass
+# it is undone. Kept out altogether, as the other rounds keep them, such an
+# endpoint was left with the hold miss that the setup round before had made
+# (u_rd_bank1.u_ram/wen_in, -2.0 ps in shift, run trial-2).
+proc hold_at_endpoints {margin guards} {
   set cells $::env(ECO_HOLD_CELLS)
   set added 0
   # the endpoints' names first: a path found before an edit is void after it
@@ -110,34 +131,78 @@ proc hold_at_endpoints {margin} {
       lappend names $name
     }
   }
+  set ratio $::env(ECO_PINS_SLOW_RATIO)
   foreach name $names {
     set pin [get_pins $name]
     set slack [get_property [lindex [find_timing_paths -path_delay min -to $pin] 0] slack]
+    set start $slack
+    set budget ""
+    set note ""
+    if {[dict exists $guards $name]} {
+      set budget [expr {max(0.0, [dict get $guards $name]) / $ratio}]
+      set note [format ", guarded: %.1f ps of setup, %.1f ps of delay allowed" \
+                  [dict get $guards $name] $budget]
+    }
     set db_pin [sta::sta_to_db_pin $pin]
     lassign [[$db_pin getInst] getLocation] x y
     set count 0
     set used {}
-    while {$slack < $margin && $count < 4} {
+    set over 0
+    while {$slack < $margin && $count < 4 && !$over} {
       insert_buffer -load_pins $pin -buffer_cell [lindex $cells 0] \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_hold
       set buffer [[[$db_pin getNet] getFirstOutput] getInst]
       set cell [lindex $cells 0]
       set slack [get_property [lindex [find_timing_paths -path_delay min -to $pin] 0] slack]
+      if {$budget ne "" && $slack - $start > $budget} {
+        remove_hold_buffer $buffer $db_pin
+        set slack [get_property [lindex [find_timing_paths -path_delay min -to $pin] 0] slack]
+        set over 1
+        break
+      }
       foreach next [lrange $cells 1 end] {
         if {$slack >= $margin} {
           break
         }
         $buffer swapMaster [[ord::get_db] findMaster $next]
-        set cell $next
         set slack [get_property [lindex [find_timing_paths -path_delay min -to $pin] 0] slack]
+        if {$budget ne "" && $slack - $start > $budget} {
+          $buffer swapMaster [[ord::get_db] findMaster $cell]
+          set slack [get_property [lindex [find_timing_paths -path_delay min -to $pin] 0] slack]
+          set over 1
+          break
+        }
+        set cell $next
       }
       lappend used $cell
       incr count
       incr added
     }
-    puts [format "eco: %s: %d delay buffers (%s), hold slack %.1f ps" $name $count [join $used " "] $slack]
+    puts [format "eco: %s: %d delay buffers (%s), hold slack %.1f ps%s" $name $count [join $used " "] \
+            $slack $note]
   }
   puts "eco: $added delay buffers at endpoints"
+}
+
+# undoes insert_buffer at one endpoint: the pin goes back to the buffer's
+# input net, and the buffer and its output net are removed. The input net
+# keeps no extracted parasitics after the edits, so the endpoint reads its
+# hold without that net's wire from here on, which errs on the side of hold.
+# The input net is routed again with the touched nets.
+set ::eco_undone_nets {}
+proc remove_hold_buffer {buffer db_pin} {
+  set input [[$buffer findITerm A] getNet]
+  lappend ::eco_undone_nets $input
+  set output [$db_pin getNet]
+  $db_pin disconnect
+  $db_pin connect $input
+  foreach iterm [$buffer getITerms] {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $buffer
+  if {[llength [$output getITerms]] == 0} {
+    odb::dbNet_destroy $output
+  }
 }
 
 set ::clock_tree_built 1
@@ -148,14 +213,15 @@ foreach mode $::env(ECO_MODES) {
   # endpoint's path gets slower
   if {[regexp {^pins-(\w+)$} $mode -> pins_mode]} {
     read_sdc [file join $constraints $pins_mode.sdc]
-    guard_endpoints
+    set guards [guard_slacks]
+    puts "eco: [dict size $guards] guarded endpoints, each with a delay budget"
     if {[info exists ::env(ECO_CONSTRAINTS_TCL)] && $::env(ECO_CONSTRAINTS_TCL) ne ""} {
       source $::env(ECO_CONSTRAINTS_TCL)
     }
     set_propagated_clock [all_clocks]
     puts "eco $mode before repair"
     report_worst_slack -min
-    hold_at_endpoints $::env(ECO_PINS_MARGIN)
+    hold_at_endpoints $::env(ECO_PINS_MARGIN) $guards
     report_worst_slack -min
     continue
   }
@@ -274,6 +340,9 @@ foreach net [$block getNets] {
       && [dict get $net_pins $name] != [llength [$net getITerms]]} {
     dict set touched $name $net
   }
+}
+foreach net $::eco_undone_nets {
+  dict set touched [$net getName] $net
 }
 foreach net [dict values $touched] {
   set wire [$net getWire]

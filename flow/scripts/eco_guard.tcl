@@ -8,6 +8,8 @@
 # repair (flow/scripts/eco.tcl).
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
+# clock gates timed as sign-off times them (flow/scripts/eco_liberty.tcl)
+source [file join [file dirname [info script]] eco_liberty.tcl]
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
 foreach corner $::env(CORNERS) {

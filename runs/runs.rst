@@ -517,6 +517,24 @@ and the DRC deck's markers.
      - 0
      - 0 router markers (input's report)
      - not judged
+   * - ``iohold``
+     - ``nio_io``
+     - timing sessions on ``trial-2``'s final layout with sign-off's parasitics: with the kit's Liberty +4.54 ps of hold at ``u_rd_bank1.u_ram/wen_in`` in ``shift`` at FF, with the clock gates' conditional arc unconditional -2.03 ps as sign-off read; delay at both write enables costs 1.4 to 2.5 times its hold gain in setup at SS (runs/closure.rst, "I/O hold at the register file's write enable")
+     - +38.3 at the pin (func, SS)
+     - not judged
+     - 2 (-2.03, -0.21)
+     - not judged
+     - not judged
+     - not judged
+   * - ``pins-t1``
+     - ``nio_io``
+     - round 4 (``pins-capture``, ``pins-shift``, fast corner) at ``35220de`` on ``trial-2``'s round-3 layout, stopped at global route: BUFx2 LVT at bank 1's write enable (+6.5 ps), BUFx2 SLVT at bank 0's (+6.0 ps), six more at crossings; 8 cells added, 55 nets to route again
+     - not judged
+     - not judged
+     - 0 (+5.22, fast corner, flow's estimate)
+     - not judged
+     - not routed
+     - not judged
 
 Records: `Placement of the three levels <placement.rst>`_, `Testbench and
 mutants <bench.rst>`_, `Scan, clock trees and routing of the partitions

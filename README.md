@@ -109,8 +109,14 @@ Open:
   runs such a round again that way. The I/O partition of `trial-2` misses
   hold by 2.0 ps at one bank's write enable from `sp_rd_flush_req` in the
   test modes at the fast corner and passes every other check; the top was
-  not reached. The I/O partition and the top of release 1.1 have not been
-  signed off. The top's threshold-voltage round
+  not reached. Its cause (runs/closure.rst, section "I/O hold at the
+  register file's write enable"): the ECO timed the clock gates with the
+  kit's conditional arc, which took the port budgets from another register
+  than sign-off did (+4.5 ps against -2.0 ps), and its last hold round left
+  the two write enables alone as near setup. The ECO now times the gates as
+  sign-off does and gives such endpoints delay within a budget of their
+  setup slack; the run after `trial-2` carries both. The I/O partition and
+  the top of release 1.1 have not been signed off. The top's threshold-voltage round
   now chooses the slices' trim flavours on its own extracted parasitics; in
   run `top-t1` it brought the four clock pins from 23.9 to 15.1 ps apart,
   on a top that was not signed off.

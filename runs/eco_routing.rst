@@ -294,3 +294,33 @@ tile (about 3 minutes each) however few nets are open. The step stays
 opt-in with the rule of ``held-2``, and the whole-block route stays the
 default. The target of routing only the changed nets stays open, with
 ``held-2``'s figures as its best.
+
+Rounds of run trial-3
+---------------------
+
+The I/O partition's rounds in run ``trial-3`` (``make signoff`` at
+``35220de``, eight threads, the whole block routed in each round that
+changed a net), from the round logs' times. Nets changed are the nets that
+the round took the wires off; the router then read all 13,499 nets
+of the block again.
+
+===== ======================== ======= ======= =========== ==================================================
+Round Modes                    Cells   Nets    Minutes     Router
+                               added   changed
+===== ======================== ======= ======= =========== ==================================================
+1     ``flow``                 23      187     17 + 25     DRT-1231 at ``u_tx.phy_rd_data[24]``/D in the first
+                                                           session, 0 markers in the second with its nets cleared
+2     ``capture``, ``shift``   184     1,012   20 + 18     DRT-1231 at ``u_tx.read_pointer[3]``/SI in the first,
+                                                           0 markers in the second
+3     ``setup-mbist``          0       51      21          0 markers
+4     ``pins``                 1       6       24          0 markers
+5     ``setup-mbist``          0       0       2           wires kept (no net changed)
+===== ======================== ======= ======= =========== ==================================================
+
+The rounds took 2 h 7 min (06:21 to 08:28 UTC), the partition 3 h 0 min from
+the start of the run, its first detailed route 31 min. A round's route costs
+about 20 minutes however few nets it changed (6 nets in round 4), and each
+first session that met DRT-1231 lost 17 to 20 minutes before its fresh
+session. Against ``trial-2`` (four threads, a DRT-1231 retry in the same
+session): rounds 4 and 5 took 24 and 2 minutes in place of 34 and 36, and
+the partition 3 h 0 min in place of 4 h 49 min.

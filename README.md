@@ -23,9 +23,10 @@ timing ECO on the routed layout in rounds. Release 1.0 is commit `61ba5c7`
 release 1.1, which readies the layouts for a metal-only change (spare-cell
 islands at every level, a revision byte in `ID` that metal can set, clock
 trims chosen on extracted wires). Release 1.1 has not yet been signed off by
-a complete run: in run `trial-2` (commit `e2e61cd`) the slice reads SIGNOFF
-PASS in `signoff run --record` and `--release`, the I/O partition misses
-hold by 2.0 ps at one path, and the top was not reached. The figures below are release 1.0's. The RTL was
+a complete run: in run `trial-3` (`make signoff` in a clean clone of commit
+`35220de`) the slice and the I/O partition read SIGNOFF PASS in `signoff run
+--record` and `--release`, and the top was in its layout at the time of this
+record. The figures below are release 1.0's. The RTL was
 frozen at commit `ca8ee11`; the one change since, the test clock select
 at the top (commit `ca56725`), has the flat timing report as its reason and
 was reviewed before it was written (doc/design_review.rst, rows T1 to T7).
@@ -115,8 +116,11 @@ Open:
   than sign-off did (+4.5 ps against -2.0 ps), and its last hold round left
   the two write enables alone as near setup. The ECO now times the gates as
   sign-off does and gives such endpoints delay within a budget of their
-  setup slack; the run after `trial-2` carries both. The I/O partition and
-  the top of release 1.1 have not been signed off. The top's threshold-voltage round
+  setup slack. In `trial-3`, which carries both, the I/O partition signs off
+  with hold +5.1 ps at that write enable (runs/closure.rst, section "Run
+  trial-3"), and the slice again. The top of release 1.1 has not been signed
+  off, and release 1.1's own figures, draws and checks are not yet in this
+  README. The top's threshold-voltage round
   now chooses the slices' trim flavours on its own extracted parasitics; in
   run `top-t1` it brought the four clock pins from 23.9 to 15.1 ps apart,
   on a top that was not signed off.

@@ -98,6 +98,27 @@ default-seed mutants and caught 30 of 30 (20 of 20
 control), with one more proved equivalent. The I/O partition and the top
 were not judged in that run.
 
+In run ``trial-3`` (commit ``35220de``) the two sign-off runs of each
+partition drew as follows (``mutants.csv`` in each run's folder):
+
+============ ============= ======================= =======================
+Level        Run           All                     Control
+============ ============= ======================= =======================
+nio_slice    ``--record``  30 of 30 (27 failing,   20 of 20 (19 failing,
+                           3 hung; no. 24          1 hung)
+                           equivalent)
+nio_slice    ``--release`` 30 of 30 (27 failing,   20 of 20 (18 failing,
+                           3 hung; no. 24          2 hung)
+                           equivalent)
+nio_io       ``--record``  28 of 30 (11, 25 left)  20 of 20
+nio_io       ``--release`` 28 of 30 (11, 25 left)  20 of 20
+============ ============= ======================= =======================
+
+The slice's hung mutants are 12, 18 and 19 (all) and 90, and in the
+``--release`` run also 97 (control, ``u_repair_load.start`` stuck at 1). The
+I/O partition's survivors are the two of release 1.0, whose reasons stand
+below. The top was not judged at the time of this record.
+
 Survivors of the release run
 ----------------------------
 

@@ -74,6 +74,10 @@ sim-cases: $(SIM_CELLS)
 	must_fail python3 scripts/sim/scan_chains.py --top scan_die --clocks core_clk wstb_clk --resets core_rst_n \
 	  --map $(SIM_CASES)/scan/scan_die_bad_map.rst \
 	  --netlist $(SIM_CASES)/scan/scan_die.v $(SIM_CASES)/scan/scan_demo.v --work $(SIM_DIR)/cases/scan_die_bad_map; \
+	must_pass python3 scripts/sim/scan_chains.py --top scan_demo --clocks core_clk wstb_clk --resets core_rst_n \
+	  --netlist $(SIM_CASES)/scan/scan_demo_spare.v --work $(SIM_DIR)/cases/scan_demo_spare; \
+	must_fail python3 scripts/sim/scan_chains.py --top scan_demo --clocks core_clk wstb_clk --resets core_rst_n \
+	  --netlist $(SIM_CASES)/scan/scan_demo_stray.v --work $(SIM_DIR)/cases/scan_demo_stray; \
 	must_fail python3 scripts/sim/scan_chains.py --top scan_demo --clocks core_clk wstb_clk --resets core_rst_n \
 	  --netlist $(SIM_CASES)/scan/scan_broken.v --work $(SIM_DIR)/cases/scan_broken; \
 	must_fail python3 scripts/sim/scan_chains.py --top scan_demo --clocks core_clk wstb_clk --resets core_rst_n \

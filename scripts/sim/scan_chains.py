@@ -278,13 +278,22 @@ def expected_chains(rows, top, count, path):
     return expected
 
 
+# The spare islands' scan flops (flow/scripts/spares.tcl names them
+# nio_spare_COLUMN_ROW_KIND) stand off the chains, their inputs tied and
+# their outputs open, for a metal-only change; they are counted apart and
+# must stay off the chains.
+SPARE = re.compile(r"^\\?nio_spare_\d+_\d+_")
+
+
 def count_cells(modules, top):
-    counts = {"scan": 0, "plain": 0}
+    counts = {"scan": 0, "plain": 0, "spare": 0}
 
     def walk(name, factor):
-        for cell in modules[name]["cells"].values():
+        for instance, cell in modules[name]["cells"].items():
             kind = cell["type"]
-            if SCAN_FLOP.match(kind):
+            if SCAN_FLOP.match(kind) and SPARE.match(instance):
+                counts["spare"] += factor
+            elif SCAN_FLOP.match(kind):
                 counts["scan"] += factor
             elif PLAIN_FLOP.match(kind):
                 counts["plain"] += factor
@@ -408,12 +417,16 @@ def main():
         on_chains = sum(lengths)
         print(f"traced {len(chains)} chains, {min(lengths)} to {max(lengths)} flops, "
               f"{sum(len(chain['latches']) for chain in chains)} lockup latches; "
-              f"{on_chains} of {counts['scan']} scan flops on chains, {counts['plain']} plain flops")
+              f"{on_chains} of {counts['scan']} scan flops on chains, {counts['spare']} spare scan flops "
+              f"apart, {counts['plain']} plain flops")
         empty = [str(index) for index, length in enumerate(lengths) if length == 0]
         if empty:
             raise CheckFailed(f"chains {' '.join(empty)} hold no flop")
-        if on_chains != counts["scan"]:
+        if on_chains < counts["scan"]:
             raise CheckFailed(f"{counts['scan'] - on_chains} scan flops on no chain")
+        if on_chains > counts["scan"]:
+            raise CheckFailed(f"{on_chains - counts['scan']} more flops on the chains than scan flops "
+                              f"outside the spare islands")
 
         cycles = max(lengths) + EXTRA_CYCLES
         width = len(ports["scan_in"]["bits"])

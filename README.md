@@ -24,9 +24,13 @@ release 1.1, which readies the layouts for a metal-only change (spare-cell
 islands at every level, a revision byte in `ID` that metal can set, clock
 trims chosen on extracted wires). Release 1.1 has not yet been signed off by
 a complete run: in run `trial-3` (`make signoff` in a clean clone of commit
-`35220de`) the slice and the I/O partition read SIGNOFF PASS in `signoff run
---record` and `--release`, and the top was in its layout at the time of this
-record. The figures below are release 1.0's. The RTL was
+`35220de`) all three levels read SIGNOFF PASS in `signoff run --record`
+(the partitions in `--release` too; the top's `--release` had not ended at
+the time of this record), and `make checks` failed on its own scan check
+alone, which counted the spare islands' 102 scan flops as flops off the
+chains. The check is fixed (commit `5dcba2e`), and passes on that run's
+netlists; the release run is still to be made. The figures below are
+release 1.0's. The RTL was
 frozen at commit `ca8ee11`; the one change since, the test clock select
 at the top (commit `ca56725`), has the flat timing report as its reason and
 was reviewed before it was written (doc/design_review.rst, rows T1 to T7).
@@ -118,8 +122,10 @@ Open:
   sign-off does and gives such endpoints delay within a budget of their
   setup slack. In `trial-3`, which carries both, the I/O partition signs off
   with hold +5.1 ps at that write enable (runs/closure.rst, section "Run
-  trial-3"), and the slice again. The top of release 1.1 has not been signed
-  off, and release 1.1's own figures, draws and checks are not yet in this
+  trial-3"), and the slice again. In that run the top too read SIGNOFF
+  PASS in `--record` (setup +59.8 ps, hold +5.3 ps), but the run's `make
+  checks` failed the scan check (above), so release 1.1 is not signed off
+  by a clean run, and its own figures, draws and checks are not yet in this
   README. The top's threshold-voltage round
   now chooses the slices' trim flavours on its own extracted parasitics; in
   run `top-t1` it brought the four clock pins from 23.9 to 15.1 ps apart,

@@ -537,7 +537,7 @@ and the DRC deck's markers.
      - not judged
    * - ``trial-3``
      - all three
-     - ``make signoff`` in a clean clone at ``35220de``, started 05:33 UTC; slice final 06:55, ``signoff run --record`` SIGNOFF PASS (27), ``--release`` SIGNOFF PASS (28); I/O partition final 08:33 after five ECO rounds (rounds 1 and 2 each again in a fresh session after DRT-1231), ``--record`` SIGNOFF PASS (27), ``--release`` SIGNOFF PASS (28); the top started 08:33, ``--record`` SIGNOFF PASS (29); ``make checks`` failed ``sim-scan`` alone, on the spare islands' 102 scan flops (check fixed in ``5dcba2e``, then PASS on these netlists, run ``scanfix-top``), so not the release run (runs/closure.rst, "Run trial-3")
+     - ``make signoff`` in a clean clone at ``35220de``, started 05:33 UTC; slice final 06:55, ``signoff run --record`` SIGNOFF PASS (27), ``--release`` SIGNOFF PASS (28); I/O partition final 08:33 after five ECO rounds (rounds 1 and 2 each again in a fresh session after DRT-1231), ``--record`` SIGNOFF PASS (27), ``--release`` SIGNOFF PASS (28); the top started 08:33, ``--record`` SIGNOFF PASS (29), ``--release`` SIGNOFF PASS (30); the run ended 10:59 UTC; ``make checks`` failed ``sim-scan`` alone, on the spare islands' 102 scan flops (check fixed in ``5dcba2e``, then PASS on these netlists, run ``scanfix-top``), so not the release run (runs/closure.rst, "Run trial-3")
      - 0 (slice +23.0, I/O +8.1, top +59.8)
      - 0
      - 0 (slice +5.1, I/O +5.1, top +5.3)

@@ -544,6 +544,15 @@ and the DRC deck's markers.
      - 0
      - 0 (all three)
      - slice 2,738.4, I/O 1,833.3, top 1,378.5 (cells)
+   * - ``cases-t3``
+     - all three
+     - ``make check-cases`` at ``5c04220`` on ``trial-3``'s layouts: 17 of 17 cases as they must (5 static, 12 simulation, the two new scan cases among them) in 11 min 44 s; ``make handoff`` built 38 files and the manifest in 3 min 6 s; ``make phy-timing`` PASS (163 PHY inputs and 74 outputs, slow +664.8/+85.2 ps into the die, fast +997.6/+17.3 ps)
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
 
 Records: `Placement of the three levels <placement.rst>`_, `Testbench and
 mutants <bench.rst>`_, `Scan, clock trees and routing of the partitions

@@ -117,10 +117,36 @@ nio_io       ``--release`` 28 of 30 (11, 25 left)  20 of 20
 The slice's hung mutants are 12, 18 and 19 (all) and 90, and in the
 ``--release`` run also 97 (control, ``u_repair_load.start`` stuck at 1). The
 I/O partition's survivors are the two of release 1.0, whose reasons stand
-below. The top was not judged at the time of this record.
+below. The top's draws in ``trial-3`` (both runs: 27 of 30, 17 of 20
+control) were the same as in the release run below.
 
-Survivors of the release run
-----------------------------
+In the release run ``release-1.1`` (commit ``5c04220``) the two sign-off
+runs of each level drew as follows (``mutants.csv`` in each run's folder):
+
+============ ============= ======================= =======================
+Level        Run           All                     Control
+============ ============= ======================= =======================
+nio_slice    ``--record``  30 of 30 (28 failing,   20 of 20
+                           2 hung; no. 24
+                           equivalent)
+nio_slice    ``--release`` 30 of 30 (28 failing,   20 of 20
+                           2 hung; no. 24
+                           equivalent)
+nio_io       ``--record``  28 of 30 (11, 25 left)  20 of 20
+nio_io       ``--release`` 28 of 30 (11, 25 left)  20 of 20
+nio_top      ``--record``  27 of 30 (0, 20, 24     17 of 20 (91, 98, 101
+                           left; two equivalent)   left)
+nio_top      ``--release`` 27 of 30 (0, 20, 24     17 of 20 (91, 98, 101
+                           left; two equivalent)   left)
+============ ============= ======================= =======================
+
+The slice's hung mutants are 12 and 18 in both runs; 19, 90 and 97, which
+hung in ``trial-3``, were caught by a failing run in these draws. The survivors are the eight of release 1.0,
+whose reasons stand below; the table below lists the release 1.0 run's
+survivors and the tests that killed the others.
+
+Survivors of the release 1.0 run
+--------------------------------
 
 ============ ===== =============================================== =====================================
 Level        No.   Change                                          Outcome

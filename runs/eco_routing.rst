@@ -324,3 +324,31 @@ first session that met DRT-1231 lost 17 to 20 minutes before its fresh
 session. Against ``trial-2`` (four threads, a DRT-1231 retry in the same
 session): rounds 4 and 5 took 24 and 2 minutes in place of 34 and 36, and
 the partition 3 h 0 min in place of 4 h 49 min.
+
+Rounds of the release run
+-------------------------
+
+The I/O partition's rounds in run ``release-1.1`` (``make signoff`` at
+``5c04220``, eight threads), from the times of the round logs. Each round
+changed the same cells and nets as in ``trial-3``, whose flow inputs are the
+same, and met DRT-1231 at the same pins.
+
+===== ======================== ======= ======= =========== ==================================================
+Round Modes                    Cells   Nets    Minutes     Router
+                               added   changed
+===== ======================== ======= ======= =========== ==================================================
+1     ``flow``                 23      187     13 + 20     DRT-1231 at ``u_tx.phy_rd_data[24]``/D in the first
+                                                           session, 0 markers in the second with its nets cleared
+2     ``capture``, ``shift``   184     1,012   17 + 20     DRT-1231 at ``u_tx.read_pointer[3]``/SI in the first,
+                                                           0 markers in the second
+3     ``setup-mbist``          0       51      18          0 markers
+4     ``pins``                 1       6       20          0 markers
+5     ``setup-mbist``          0       0       1           wires kept (no net changed)
+===== ======================== ======= ======= =========== ==================================================
+
+The rounds took 1 h 50 min (11:47 to 13:37 UTC), the partition 2 h 24 min
+from the start of the run (abstracts written at 13:40), its first detailed
+route 22 min. A round that routes again costs 18 to 20 minutes however few nets
+it changed, and the two first sessions that met DRT-1231 lost 13 and 17
+minutes. The target of routing only the changed nets stays open (section
+above).

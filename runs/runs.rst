@@ -553,6 +553,15 @@ and the DRC deck's markers.
      - not judged
      - not judged
      - not judged
+   * - ``release-1.1``
+     - all three
+     - the release run: ``make signoff`` in a clean clone at ``5c04220``, build/ empty, the locked limits beside it so that ``lock`` applies, started 2026-12-23 11:15:50 UTC, not stopped or resumed; slice final 12:08, ``signoff run --record`` SIGNOFF PASS (27), ``--release`` SIGNOFF PASS (28); I/O partition final 13:38 after five ECO rounds (rounds 1 and 2 again in a fresh session after DRT-1231), ``--record`` SIGNOFF PASS (27), ``--release`` SIGNOFF PASS (28); top started 13:40, final 14:54, ``--record`` SIGNOFF PASS (29), ``--release`` SIGNOFF PASS (30); ``make checks`` passed every check; the run ended 16:02 (runs/closure.rst, "The release run release-1.1"); afterwards in the same clone ``make phy-timing`` PASS, ``make handoff`` 38 files and the manifest, ``make check-cases`` 17 of 17 cases as they must
+     - 0 (slice +23.0, I/O +8.1, top +59.8; flat +8.3)
+     - 0
+     - 0 (slice +5.1, I/O +5.1, top +5.3; flat +4.9)
+     - 0
+     - 0 (all three)
+     - slice 2,738.4, I/O 1,833.3, top 1,378.5 (cells); die 82,366.5
 
 Records: `Placement of the three levels <placement.rst>`_, `Testbench and
 mutants <bench.rst>`_, `Scan, clock trees and routing of the partitions

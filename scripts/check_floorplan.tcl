@@ -18,12 +18,12 @@ proc give_up {message} {
 }
 
 proc finish {} {
-  global misses design
+  global misses where
   if {$misses > 0} {
-    puts "check_floorplan: $design misses $misses targets"
+    puts "check_floorplan: $where misses $misses targets"
     exit 1
   }
-  puts "check_floorplan: $design meets its floorplan targets"
+  puts "check_floorplan: $where meets its floorplan targets"
   exit 0
 }
 
@@ -73,12 +73,24 @@ if {$netlist_only} {
     give_up "netlist $::env(FLOORPLAN_NETLIST): $message"
   }
   set stage netlist
+  set where "$design netlist"
 } else {
   if {![file readable $::env(FLOORPLAN_ODB)]} {
     give_up "no database $::env(FLOORPLAN_ODB)"
   }
   read_db $::env(FLOORPLAN_ODB)
   set stage [file rootname [file tail $::env(FLOORPLAN_ODB)]]
+  set variant [file tail [file dirname [file normalize $::env(FLOORPLAN_ODB)]]]
+  set where "$design $variant $stage"
+  puts "check_floorplan: $where from $::env(FLOORPLAN_ODB)"
+}
+
+# Chain records of each level, kept apart for each layout variant of the
+# die; the die's check names its folder.
+if {[info exists ::env(FLOORPLAN_RECORDS)] && $::env(FLOORPLAN_RECORDS) ne ""} {
+  set record_folder [file normalize $::env(FLOORPLAN_RECORDS)]
+} elseif {!$netlist_only} {
+  set record_folder [file join $root build static $variant chains]
 }
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -244,12 +256,16 @@ proc first_stage {inst} {
 # chain records of the partitions, written by their own checks
 set records [dict create]
 proc partition_record {master} {
-  global records root stage
+  global records record_folder stage
   if {[dict exists $records $master]} {
     return [dict get $records $master]
   }
   set record {}
-  set file [file join $root build static chains $master.$stage.txt]
+  if {![info exists record_folder]} {
+    dict set records $master $record
+    return $record
+  }
+  set file [file join $record_folder $master.$stage.txt]
   if {![catch {open $file} stream]} {
     set text [read $stream]
     close $stream
@@ -479,9 +495,8 @@ if {[llength $own] < [llength $chains] || ([dict size $partitions] > 0 && !$netl
 
 # this level's record for the top's die figures
 if {!$netlist_only} {
-  set folder [file join $root build static chains]
-  file mkdir $folder
-  set stream [open [file join $folder $design.$stage.txt] w]
+  file mkdir $record_folder
+  set stream [open [file join $record_folder $design.$stage.txt] w]
   puts $stream [list source [file normalize $::env(FLOORPLAN_ODB)] [file mtime $::env(FLOORPLAN_ODB)]]
   puts $stream [list cells $standard $slvt]
   foreach chain $chains {

@@ -78,6 +78,36 @@ if {[dict size $cells] == 0} {
 set tie_cell [config_value SPARE_TIE_CELL]
 set free_kinds [config_value SPARE_FREE_KINDS]
 
+# Spares used by a metal-only ECO, as its list gives them: instance, cell,
+# lower-left corner in um and function, after a header line.
+set eco_list [expr {[info exists ::env(SPARES_ECO_LIST)] ? $::env(SPARES_ECO_LIST) : ""}]
+set listed [dict create]
+set misses {}
+if {$eco_list ne ""} {
+  if {[catch {open $eco_list} stream]} {
+    give_up "no ECO list $eco_list"
+  }
+  set lines [split [string trimright [read $stream] "\n"] "\n"]
+  close $stream
+  if {[lindex $lines 0] ne [join {instance cell x_um y_um function} "\t"]} {
+    give_up "$eco_list does not begin with the header instance, cell, x_um, y_um, function"
+  }
+  set number 1
+  foreach line [lrange $lines 1 end] {
+    incr number
+    set fields [split $line "\t"]
+    lassign $fields name cell x y function
+    if {[llength $fields] != 5 || $name eq "" || $cell eq "" || $function eq "" ||
+        ![string is double -strict $x] || ![string is double -strict $y]} {
+      give_up "line $number of $eco_list is not instance, cell, x_um, y_um, function"
+    }
+    if {[dict exists $listed $name]} {
+      lappend misses "$name is listed twice in $eco_list"
+    }
+    dict set listed $name [list $cell $x $y]
+  }
+}
+
 if {![file readable $::env(SPARES_ODB)]} {
   give_up "no database $::env(SPARES_ODB)"
 }
@@ -98,7 +128,6 @@ proc centre {inst} {
 }
 
 # spares, tie cells and registers
-set misses {}
 set spares [dict create]
 set ties [dict create]
 set registers {}
@@ -143,14 +172,85 @@ proc check_supply {inst} {
   }
 }
 
+# pins of a spare that have left its tie net: inputs on another net or
+# none, and outputs that drive a net
+proc used_pins {inst tie_net} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set net [$iterm getNet]
+    set net_name [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+    if {[$mterm getIoType] eq "INPUT" && $net_name ne $tie_net} {
+      lappend pins "[$mterm getName] on $net_name"
+    } elseif {[$mterm getIoType] ne "INPUT" && $net ne "NULL"} {
+      lappend pins "[$mterm getName] drives $net_name"
+    }
+  }
+  return $pins
+}
+
+# A spare in the ECO's list must be there with its master at its place, and
+# used: off its tie net with no input left open. It may be cleared of
+# dont_touch.
+proc check_used {inst kind tie_net} {
+  global misses listed cells eco_list
+  set name [$inst getName]
+  lassign [dict get $listed $name] cell x y
+  set master [[$inst getMaster] getName]
+  if {$master ne $cell} {
+    lappend misses "$name is $master, $eco_list gives $cell"
+  }
+  if {$master ne [dict get $cells $kind]} {
+    lappend misses "$name is $master, not [dict get $cells $kind]"
+  }
+  if {![$inst isPlaced]} {
+    lappend misses "$name is not placed"
+  }
+  set box [$inst getBBox]
+  set place_x [ord::dbu_to_microns [$box xMin]]
+  set place_y [ord::dbu_to_microns [$box yMin]]
+  if {abs($place_x - $x) > 0.0005 || abs($place_y - $y) > 0.0005} {
+    lappend misses [format "%s is at (%.3f, %.3f), %s gives (%s, %s)" $name $place_x $place_y $eco_list $x $y]
+  }
+  set pins [used_pins $inst $tie_net]
+  if {[llength $pins] == 0} {
+    lappend misses "$name is listed in $eco_list but still on $tie_net"
+  }
+  foreach pin $pins {
+    if {[string match "* on no net" $pin]} {
+      lappend misses "$name/[lindex $pin 0] is open"
+    }
+  }
+  check_supply $inst
+}
+
 # cell, place, dont_touch and pins of every spare
 set wired 0
+set used 0
 foreach kind [dict keys $cells] {
   foreach inst [dict get $spares $kind] {
     set name [$inst getName]
     set island [regsub {^nio_spare_(\d+_\d+)_\w+$} $name {\1}]
     set tie_net nio_spare_${island}_low
     set before [llength $misses]
+    if {[dict exists $listed $name]} {
+      check_used $inst $kind $tie_net
+      dict unset listed $name
+      if {[llength $misses] == $before} {
+        incr used
+      }
+      continue
+    }
+    if {$eco_list ne ""} {
+      set pins [used_pins $inst $tie_net]
+      if {[llength $pins] > 0} {
+        lappend misses "$name is off $tie_net ([join $pins {, }]) but not in $eco_list"
+        continue
+      }
+    }
     if {[[$inst getMaster] getName] ne [dict get $cells $kind]} {
       lappend misses "$name is [[$inst getMaster] getName], not [dict get $cells $kind]"
     }
@@ -178,6 +278,14 @@ foreach kind [dict keys $cells] {
     if {[llength $misses] == $before} {
       incr wired
     }
+  }
+}
+
+foreach name [dict keys $listed] {
+  if {[$block findInst $name] eq "NULL"} {
+    lappend misses "$name of $eco_list is not in $design"
+  } else {
+    lappend misses "$name of $eco_list is no spare of SPARE_CELLS"
   }
 }
 
@@ -306,9 +414,15 @@ if {$distance < 0} {
 }
 set counts [expr {[llength $short] == 0 ? "$islands of each of [dict size $cells] kinds" \
   : "[llength $short] kinds short of $islands"}]
-puts [format "%s spares %s at %s: %d islands (%d x %d), %s, %d of %d spares and %d of %d tie cells wired, %d registers, %s, %d misses" \
-  $verdict $design [file rootname [file tail $::env(SPARES_ODB)]] $islands $columns $rows $counts \
-  $wired $spare_count $tied $islands [llength $registers] $reach [llength $misses]]
+set source [file normalize $::env(SPARES_ODB)]
+set stage "[file tail [file dirname $source]]/[file rootname [file tail $source]]"
+set wiring [format "%d of %d spares" $wired $spare_count]
+if {$eco_list ne ""} {
+  append wiring [format " (%d used as %s lists)" $used [file tail $eco_list]]
+}
+puts [format "%s spares %s at %s: %d islands (%d x %d), %s, %s and %d of %d tie cells wired, %d registers, %s, %d misses" \
+  $verdict $design $stage $islands $columns $rows $counts \
+  $wiring $tied $islands [llength $registers] $reach [llength $misses]]
 foreach item [lrange $misses 0 19] {
   puts "  miss: $item"
 }

@@ -35,6 +35,9 @@ if {$netlist ne ""} {
 }
 set block [ord::get_db_block]
 set label [$block getName]
+if {$netlist eq ""} {
+  append label " [file tail [file dirname [file normalize $source]]]"
+}
 
 # The MBIST engine's registers are found by this instance prefix. Of those,
 # the ones that reach every input of a macro are its collar selects.

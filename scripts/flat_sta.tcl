@@ -9,7 +9,8 @@ foreach name {FLAT_MODE FLAT_CORNER FLAT_LIBS FLAT_NETLISTS FLAT_REPORT} {
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set trial [expr {[info exists ::env(FLAT_TRIAL)] && $::env(FLAT_TRIAL) == 1}]
-set label "$mode $corner"
+set variant [expr {[info exists ::env(FLAT_VARIANT)] && $::env(FLAT_VARIANT) ne "" ? $::env(FLAT_VARIANT) : "base"}]
+set label "$mode $corner, nio_top $variant"
 if {$trial} {
   append label " (trial, not a sign-off result)"
 }
@@ -18,6 +19,12 @@ proc give_up {message} {
   global label
   puts "FAIL flat timing $label: cannot run: $message"
   exit 1
+}
+puts "netlists: $::env(FLAT_NETLISTS)"
+foreach variable {FLAT_TOP_SPEF FLAT_SLICE_SPEF FLAT_IO_SPEF} {
+  if {[info exists ::env($variable)]} {
+    puts "[string tolower [string range $variable 5 end]]: $::env($variable)"
+  }
 }
 
 # liberty of the one corner

@@ -1,14 +1,17 @@
 # hand-off views of the three levels with their spare lists, the PHY view and
 # the MBIST and scan map
 
+# VARIANT names the top's layout variant (refused for release 1.2), over the
+# partitions' base layouts
 HANDOFF_VARIANT ?= base
 HANDOFF_SLICE ?= build/nio_slice/results/asap7/nio_slice/$(HANDOFF_VARIANT)
 HANDOFF_IO ?= build/nio_io/results/asap7/nio_io/$(HANDOFF_VARIANT)
-HANDOFF_TOP ?= build/nio_top/results/asap7/nio_top/$(HANDOFF_VARIANT)
-HANDOFF_DIR = build/handoff
-HANDOFF_WORK = build/handoff_work
+HANDOFF_TOP ?= build/nio_top/results/asap7/nio_top/$(if $(filter-out base,$(VARIANT)),$(VARIANT),$(HANDOFF_VARIANT))
+HANDOFF_DIR = build/handoff$(if $(filter-out base,$(VARIANT)),_$(VARIANT))
+HANDOFF_WORK = build/handoff_work$(if $(filter-out base,$(VARIANT)),_$(VARIANT))
 HANDOFF_MODES = func shift capture mbist
-HANDOFF_MAP = doc/mbist_scan_map.rst
+HANDOFF_MAP = doc/mbist_scan_map$(if $(filter-out base,$(VARIANT)),_$(VARIANT)).rst
+HANDOFF_DESIGN = designs/nio_top$(if $(filter-out base,$(VARIANT)),_$(VARIANT)).json
 PHY_VIEW = views/phy
 
 results_of_nio_slice = $(HANDOFF_SLICE)
@@ -89,6 +92,7 @@ $(HANDOFF_DIR)/$(1)/$(1).v: $(results_of_$(1))/6_final.v
 $(HANDOFF_DIR)/$(1)/$(1)_spares.tsv: $(results_of_$(1))/6_final.odb
 	@mkdir -p $$(@D) $(HANDOFF_WORK)/$(1)
 	@HANDOFF_ODB=$$< HANDOFF_OUT=$(HANDOFF_WORK)/$(1)/spares.tsv \
+	  HANDOFF_ECO_SPARES=$(wildcard $(results_of_$(1))/eco_spares.tsv) \
 	  $(HANDOFF_OPENROAD) scripts/handoff/spare_list.tcl > $(HANDOFF_WORK)/$(1)/spares.log 2>&1 \
 	  || { echo "handoff: $(1) spare list not written, see $(HANDOFF_WORK)/$(1)/spares.log"; exit 1; }
 	cp $(HANDOFF_WORK)/$(1)/spares.tsv $$@
@@ -151,7 +155,7 @@ endef
 $(foreach level,nio_slice nio_io nio_top,$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(level),$(mode)))))
 
 # The committed map and PHY abstract must be those the final databases give.
-MAP_ARGS = --top $(HANDOFF_TOP) --slice $(HANDOFF_SLICE) --io $(HANDOFF_IO) --cells $(SIM_CELLS)
+MAP_ARGS = --top $(HANDOFF_TOP) --slice $(HANDOFF_SLICE) --io $(HANDOFF_IO) --design $(HANDOFF_DESIGN) --cells $(SIM_CELLS)
 $(HANDOFF_DIR)/nio_top/mbist_scan_map.rst: $(HANDOFF_MAP) $(SIM_CELLS) \
   $(foreach results,$(HANDOFF_SLICE) $(HANDOFF_IO) $(HANDOFF_TOP),$(results)/6_final.v $(results)/6_final.odb)
 	@mkdir -p $(@D) $(HANDOFF_WORK)/map

@@ -1,12 +1,16 @@
-STATIC = build/static
-level_results = build/$(1)/results/asap7/$(1)/base
+# The die's checks read the top's layout variant VARIANT over the partitions'
+# base layouts, and each variant works in a folder of its own.
+VARIANT ?= base
+STATIC = build/static/$(VARIANT)
+level_variant = $(if $(filter nio_top,$(1)),$(VARIANT),base)
+level_results = build/$(1)/results/asap7/$(1)/$(call level_variant,$(1))
 
 # flat timing over the final netlists and parasitics of all levels
 FLAT_STAGE ?= 6_final
 FLAT_TRIAL ?= 0
 FLAT_MODES ?= func shift capture mbist
 FLAT_CORNERS ?= slow fast
-FLAT_DIR = $(STATIC)/flat/$(FLAT_STAGE)
+FLAT_DIR ?= $(STATIC)/flat/$(FLAT_STAGE)
 FLAT_SLICE_SPEF ?= $(call level_results,nio_slice)/$(FLAT_STAGE).spef
 FLAT_IO_SPEF ?= $(call level_results,nio_io)/$(FLAT_STAGE).spef
 FLAT_TOP_SPEF ?= $(call level_results,nio_top)/$(FLAT_STAGE).spef
@@ -39,7 +43,7 @@ $(FLAT_RUNS): $(FLAT_NETLISTS) FORCE
 	FLAT_LIBS="$(call FLOW_LIBS,$(if $(filter %_slow.log,$@),SLOW,FAST))" \
 	FLAT_NETLISTS="$(FLAT_NETLISTS)" \
 	FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) FLAT_IO_SPEF=$(FLAT_IO_SPEF) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
-	FLAT_TRIAL=$(FLAT_TRIAL) FLAT_REPORT=$(@:.log=.rpt) \
+	FLAT_TRIAL=$(FLAT_TRIAL) FLAT_REPORT=$(@:.log=.rpt) FLAT_VARIANT=$(VARIANT) \
 	  sta -no_init -exit -threads 1 scripts/flat_sta.tcl > $@ 2>&1 || true
 
 .PHONY: flat-sta FORCE
@@ -64,7 +68,7 @@ flat-sta:
 	  worst_hold=$$(printf '%s\n' $$worst_hold $$hold | sort -g | head -n 1); \
 	done; \
 	runs=$(words $(FLAT_RUNS)); \
-	note="$(FLAT_STAGE)$(if $(filter 1,$(FLAT_TRIAL)), trial: ideal clocks and missing parasitics allowed$(comma) not a sign-off result)"; \
+	note="$(FLAT_STAGE) of nio_top $(VARIANT)$(comma) partitions base$(if $(filter 1,$(FLAT_TRIAL)),; trial: ideal clocks and missing parasitics allowed$(comma) not a sign-off result)"; \
 	if [ $$failed -eq 0 ]; then verdict=PASS; else verdict=FAIL; fi; \
 	echo "$$verdict flat timing: $$((runs - failed)) of $$runs mode-corners pass, worst setup $${worst_setup:-none} ps, worst hold $${worst_hold:-none} ps ($$note)"; \
 	[ $$failed -eq 0 ]
@@ -75,6 +79,7 @@ comma = ,
 COLLAR_STAGE ?= 6_final
 COLLAR = openroad -exit -no_init -threads 1 scripts/collar_mux.tcl
 
+# the partitions are base in every variant of the die
 .PHONY: check-collar
 check-collar:
 	@mkdir -p $(STATIC); failed=0; \
@@ -87,33 +92,46 @@ check-collar:
 	[ $$failed -eq 0 ]
 
 # The top's die figures read the partitions' chain records, which their own
-# checks write from the same stage.
+# checks write from the same stage into the variant's folder. A partition's
+# misses are its own and do not fail the die.
+FLOORPLAN_DIE = openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
+floorplan_level = FLOORPLAN_ODB=$(call level_results,$(1))/$(STAGE).odb FLOORPLAN_CONFIG=flow/$(1)/config.mk \
+  FLOORPLAN_RECORDS=$(STATIC)/chains $(FLOORPLAN_DIE)
+
 .PHONY: check-floorplan-die
 check-floorplan-die:
-	-$(MAKE) --no-print-directory check-floorplan LEVEL=nio_slice STAGE=$(STAGE)
-	-$(MAKE) --no-print-directory check-floorplan LEVEL=nio_io STAGE=$(STAGE)
-	$(MAKE) --no-print-directory check-floorplan LEVEL=nio_top STAGE=$(STAGE)
+	-$(call floorplan_level,nio_slice)
+	-$(call floorplan_level,nio_io)
+	$(call floorplan_level,nio_top)
 
-# Spare islands of one level or of all three. These read the final database
-# unless STAGE is given on the command line, since the Makefile's own default
-# is 3_place.
+# Spare islands of one level (LEVEL's layout variant VARIANT) or of the die's
+# three levels. These read the final database unless STAGE is given on the
+# command line, since the Makefile's own default is 3_place. A layout made by
+# a metal-only ECO lists the spares that it used in eco_spares.tsv beside its
+# database, and the check holds those spares to the list.
 SPARES_CONFIG ?= flow/$(LEVEL)/config.mk
 SPARES_ODB ?= $(RESULTS)/$(STAGE).odb
 SPARES = openroad -exit -no_init -threads 1 scripts/check_spares.tcl
 
+# level, database, configuration
+define spares_run
+log=$(STATIC)/spares_$(1).log; \
+SPARES_ODB=$(2) SPARES_CONFIG=$(3) SPARES_ECO_LIST=$(wildcard $(dir $(2))eco_spares.tsv) \
+  $(SPARES) > $$log 2>&1; status=$$?; \
+grep -E '^(PASS|FAIL) |^  ' $$log || echo "FAIL spares $(1): no verdict, see $$log"; \
+[ $$status -eq 0 ] && grep -q '^PASS spares' $$log
+endef
+
 .PHONY: check-spares check-spares-all
 check-spares check-spares-all: STAGE = 6_final
 check-spares:
-	@mkdir -p $(STATIC); log=$(STATIC)/spares_$(LEVEL).log; \
-	SPARES_ODB=$(SPARES_ODB) SPARES_CONFIG=$(SPARES_CONFIG) $(SPARES) > $$log 2>&1; status=$$?; \
-	grep -E '^(PASS|FAIL) |^  ' $$log || echo "FAIL spares $(LEVEL): no verdict, see $$log"; \
-	[ $$status -eq 0 ] && grep -q '^PASS spares' $$log
+	@mkdir -p $(STATIC); $(call spares_run,$(LEVEL),$(SPARES_ODB),$(SPARES_CONFIG))
 
 check-spares-all:
-	@failed=0; \
-	for level in nio_slice nio_io nio_top; do \
-	  $(MAKE) --no-print-directory check-spares LEVEL=$$level STAGE=$(STAGE) || failed=1; \
-	done; \
+	@mkdir -p $(STATIC); failed=0; \
+	{ $(call spares_run,nio_slice,$(call level_results,nio_slice)/$(STAGE).odb,flow/nio_slice/config.mk); } || failed=1; \
+	{ $(call spares_run,nio_io,$(call level_results,nio_io)/$(STAGE).odb,flow/nio_io/config.mk); } || failed=1; \
+	{ $(call spares_run,nio_top,$(call level_results,nio_top)/$(STAGE).odb,flow/nio_top/config.mk); } || failed=1; \
 	[ $$failed -eq 0 ]
 
 # Every bad case must fail its check, and the good scan case must pass. The
@@ -124,8 +142,11 @@ CASE_LEFS = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_LEF)/fakeram_256x64.lef
 
-# the spare case reads a good nio_io database with spares
-SPARES_CASE_ODB ?= $(call level_results,nio_io)/6_final.odb
+# The spare cases read a good nio_io database with spares, whose ECO list
+# names a spare that is still on its tie net, and the ECO'd top of release
+# 1.2, whose list leaves out the flag register's spare flop.
+SPARES_CASE_ODB ?= build/nio_io/results/asap7/nio_io/base/6_final.odb
+SPARES_ECO_CASE_ODB ?= build/nio_top/results/asap7/nio_top/refused/6_final.odb
 
 .PHONY: static-cases
 static-cases:
@@ -139,6 +160,7 @@ static-cases:
 	  else echo "MISS $$name: $$got, expected $$want"; failed=1; fi; \
 	}; \
 	expect flat_heavy_port fail 'setup WNS -' $(MAKE) --no-print-directory flat-sta -f $(firstword $(MAKEFILE_LIST)) \
+	  VARIANT=base FLAT_DIR=$(STATIC)/cases/flat_heavy_port \
 	  FLAT_STAGE=$(FLAT_CASE_STAGE) FLAT_TRIAL=1 FLAT_MODES=func FLAT_CORNERS=slow \
 	  FLAT_TOP_SPEF=tests/cases/flat_sta/heavy_port.spef; \
 	expect collar_double fail 'addr_in\[0\] \(test_mode' env COLLAR_LEFS="$(CASE_LEFS)" COLLAR_TOP=collar_double \
@@ -151,5 +173,11 @@ static-cases:
 	done; \
 	expect spares_tight fail 'kinds short of 12, .* beyond the limit of 2 um' env SPARES_ODB=$(SPARES_CASE_ODB) \
 	  SPARES_CONFIG=tests/cases/check_spares/nio_io_tight.mk $(SPARES); \
+	expect spares_eco_unused fail 'nio_spare_2_1_inv is listed in .* but still on nio_spare_2_1_low' \
+	  env SPARES_ODB=$(SPARES_CASE_ODB) SPARES_CONFIG=flow/nio_io/config.mk \
+	  SPARES_ECO_LIST=tests/cases/check_spares/eco_unused.tsv $(SPARES); \
+	expect spares_eco_short fail 'nio_spare_3_0_sdff is off nio_spare_3_0_low .* but not in' \
+	  env SPARES_ODB=$(SPARES_ECO_CASE_ODB) SPARES_CONFIG=flow/nio_top/config.mk \
+	  SPARES_ECO_LIST=tests/cases/check_spares/eco_short.tsv $(SPARES); \
 	[ $$failed -eq 0 ]
 

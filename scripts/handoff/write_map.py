@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import os
 import re
 import subprocess
@@ -224,7 +225,8 @@ def main():
     parser.add_argument("--top", required=True, help="results folder of nio_top")
     parser.add_argument("--slice", required=True, help="results folder of nio_slice")
     parser.add_argument("--io", required=True, help="results folder of nio_io")
-    parser.add_argument("--regs", default="rtl/top/nio_ahb_regs.sv")
+    parser.add_argument("--regs", help="RTL of the register file, by default that of --design")
+    parser.add_argument("--design", default="designs/nio_top.json", help="design json of the top")
     parser.add_argument("--cells", default="build/sim/cells/asap7_cells.v")
     parser.add_argument("--work", default="build/handoff_work/map")
     parser.add_argument("--out", required=True)
@@ -235,6 +237,12 @@ def main():
     odbs = {level: os.path.join(folders[level], "6_final.odb") for level in folders}
     os.makedirs(args.work, exist_ok=True)
     try:
+        if not args.regs:
+            with open(args.design) as handle:
+                found = [path for path in json.load(handle)["files"] if os.path.basename(path) == "nio_ahb_regs.sv"]
+            if len(found) != 1:
+                raise CheckFailed(f"{args.design} lists {len(found)} files nio_ahb_regs.sv")
+            args.regs = found[0]
         require_files(netlists + list(odbs.values()) + [args.regs, args.cells])
         modules, _ = read_json(netlists, "nio_top", args.work, args.cells)
         top = modules["nio_top"]

@@ -14,7 +14,7 @@ MIN_WORDS = 1000
 
 
 def build(args, work):
-    with open("designs/nio_top.json") as handle:
+    with open(args.design) as handle:
         design = json.load(handle)
     replacements = {os.path.basename(path): path for path in args.replace}
     files = [replacements.pop(os.path.basename(path), path) for path in design["files"]]
@@ -52,11 +52,15 @@ def main():
     parser.add_argument("--tests", nargs="+", default=["workload", "random"])
     parser.add_argument("--replace", nargs="*", default=[], help="RTL files that replace those of the same name")
     parser.add_argument("--cells", default="build/sim/cells/asap7_cells.v")
+    parser.add_argument("--design", default="designs/nio_top.json", help="design json giving the RTL and the bench")
+    parser.add_argument("--variant", help="layout variant of the top level, for the log")
     parser.add_argument("--work", default="build/sim/latency")
     parser.add_argument("--timeout", type=int, default=600)
     args = parser.parse_args()
 
+    label = f"bank-latency nio_top {args.variant}" if args.variant else "bank-latency"
     os.makedirs(args.work, exist_ok=True)
+    print(f"design: {args.design}")
     start = time.time()
     histogram = {}
     try:
@@ -100,9 +104,9 @@ def main():
         if bench_failures:
             raise CheckFailed(f"{figure}, but bench run {' '.join(bench_failures)} failed")
     except (CheckFailed, OSError, ValueError, KeyError) as error:
-        print(f"FAIL bank-latency: {error}")
+        print(f"FAIL {label}: {error}")
         sys.exit(1)
-    print(f"PASS bank-latency: {figure}")
+    print(f"PASS {label}: {figure}")
 
 
 if __name__ == "__main__":

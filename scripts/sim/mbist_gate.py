@@ -14,13 +14,15 @@ FAULT_RESULTS = {"00200": "u_slice2.u_bank1 bit 5", "40000": "u_io.u_rd_bank0 bi
 
 
 def build(args, work):
-    with open("designs/nio_top.json") as handle:
-        bench_files = json.load(handle)["bench"]["files"]
+    with open(args.design) as handle:
+        design = json.load(handle)
+    bench_files = design["bench"]["files"]
+    package = [path for path in design["files"] if os.path.basename(path) == "nio_pkg.sv"]
     netlists = [args.top, args.slice, args.io]
-    require_files(netlists + args.models + [args.cells] + bench_files)
+    require_files(netlists + args.models + [args.cells] + bench_files + package)
     stubs = physical_stubs(netlists, [args.cells] + args.models, os.path.join(work, "physical_cells.v"))
     monitor = os.path.join(os.path.dirname(os.path.abspath(__file__)), "nio_mbist_monitor.sv")
-    sources = (["rtl/common/nio_pkg.sv", "models/nio_macro_fault_pkg.sv"] + args.models
+    sources = (package + ["models/nio_macro_fault_pkg.sv"] + args.models
                + [args.cells, stubs] + netlists
                + [path for path in bench_files if path != "models/nio_macro_fault_pkg.sv"] + [monitor])
 
@@ -71,14 +73,18 @@ def main():
     parser.add_argument("--slice", required=True)
     parser.add_argument("--io", required=True)
     parser.add_argument("--models", nargs="+", default=["models/fakeram_256x64.v", "models/fakeregfile_64x64.v"])
+    parser.add_argument("--design", default="designs/nio_top.json", help="design json giving the bench")
+    parser.add_argument("--variant", help="layout variant of the top level, for the log")
     parser.add_argument("--cells", default="build/sim/cells/asap7_cells.v")
     parser.add_argument("--work", default="build/sim/mbist_gate")
     parser.add_argument("--build-timeout", type=int, default=1800)
     parser.add_argument("--run-timeout", type=int, default=600)
     args = parser.parse_args()
 
+    label = f"mbist-gate nio_top {args.variant}" if args.variant else "mbist-gate"
     os.makedirs(args.work, exist_ok=True)
     print(f"netlists: {args.top}, {args.slice} (u_slice0 to u_slice3), {args.io} (u_io)")
+    print(f"bench: {args.design}")
     print(f"macro models: {', '.join(args.models)}")
     try:
         binary, build_seconds = build(args, args.work)
@@ -113,10 +119,10 @@ def main():
             raise CheckFailed(f"the forced faults did not fail MBIST as expected: "
                               f"{', '.join(missed) or 'bench run failed'}, see {fault_log}")
     except (CheckFailed, OSError, ValueError, KeyError) as error:
-        print(f"FAIL mbist-gate: {error}")
+        print(f"FAIL {label}: {error}")
         sys.exit(1)
 
-    print("PASS mbist-gate: 20 of 20 macros pass March C- on the flat netlist; each forced bit "
+    print(f"PASS {label}: 20 of 20 macros pass March C- on the flat netlist; each forced bit "
           f"({', '.join(f'{name} -> MBIST_FAIL {value}' for value, name in FAULT_RESULTS.items())}) "
           "fails only its macro")
 

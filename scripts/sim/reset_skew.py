@@ -17,7 +17,7 @@ PERIOD_NS = 0.8888
 
 
 def build(args, work):
-    with open("designs/nio_top.json") as handle:
+    with open(args.design) as handle:
         design = json.load(handle)
     forces = os.path.join(os.path.dirname(os.path.abspath(__file__)), "nio_reset_skew.sv")
     sources = (["models/nio_macro_fault_pkg.sv", "models/fakeram_256x64.v", "models/fakeregfile_64x64.v",
@@ -67,11 +67,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--step", type=int, default=1, help="core cycles between release offsets")
     parser.add_argument("--cells", default="build/sim/cells/asap7_cells.v")
+    parser.add_argument("--design", default="designs/nio_top.json", help="design json giving the RTL and the bench")
+    parser.add_argument("--variant", help="layout variant of the top level, for the log")
     parser.add_argument("--work", default="build/sim/reset_skew")
     parser.add_argument("--timeout", type=int, default=600)
     args = parser.parse_args()
 
+    label = f"reset-skew nio_top {args.variant}" if args.variant else "reset-skew"
     os.makedirs(args.work, exist_ok=True)
+    print(f"design: {args.design}")
     start = time.time()
     try:
         if args.step < 1:
@@ -99,9 +103,9 @@ def main():
         if trouble:
             raise CheckFailed(f"{figure}; {trouble}, see {log}")
     except (CheckFailed, OSError, ValueError, KeyError) as error:
-        print(f"FAIL reset-skew: {error}")
+        print(f"FAIL {label}: {error}")
         sys.exit(1)
-    print(f"PASS reset-skew: {figure}, no word lost, repeated or accepted in reset ({time.time() - start:.0f} s)")
+    print(f"PASS {label}: {figure}, no word lost, repeated or accepted in reset ({time.time() - start:.0f} s)")
 
 
 if __name__ == "__main__":

@@ -105,7 +105,7 @@ def check(args):
         design = json.load(handle)
     top = design["top"]
     view = "gate" if args.netlist is not None else "rtl"
-    label = f"{top} {view}"
+    label = f"{top} {args.variant} {view}" if args.variant else f"{top} {view}"
     work = os.path.join(args.work, f"{top}_{view}")
     os.makedirs(work, exist_ok=True)
 
@@ -120,6 +120,7 @@ def check(args):
         if not args.netlist:
             raise CheckFailed("no netlist given")
         require_files(args.netlist + [args.cells])
+        print(f"{label}: netlists {' '.join(args.netlist)}")
         stubs = physical_stubs(args.netlist, [args.cells] + MACRO_MODELS, os.path.join(work, "physical_cells.v"))
         sources = [args.cells, stubs] + MACRO_MODELS + args.netlist
     else:
@@ -175,6 +176,7 @@ def main():
     parser.add_argument("--cells", default="build/sim/cells/asap7_cells.v")
     parser.add_argument("--work", default="build/sim/reset_x")
     parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--variant", help="layout variant of the netlist, for the log")
     args = parser.parse_args()
     label = f"{os.path.basename(args.design).split('.')[0]} {'gate' if args.netlist is not None else 'rtl'}"
     try:

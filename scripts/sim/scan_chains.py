@@ -151,6 +151,7 @@ class Tracer:
         latches = []
         stages = []
         segments = []
+        spares = []
         where = f"{name}.scan_out[{index}]"
         seen = set()
         while True:
@@ -164,7 +165,7 @@ class Tracer:
                 if port != "scan_in":
                     raise CheckFailed(f"{where} reaches input {port}[{start}] after {flops} flops")
                 result = {"start": start, "flops": flops, "inversions": inversions, "latches": latches[::-1],
-                          "stages": stages[::-1], "segments": segments[::-1]}
+                          "stages": stages[::-1], "segments": segments[::-1], "spares": spares}
                 self.chains[key] = result
                 return result
             if bit not in drivers:
@@ -176,6 +177,8 @@ class Tracer:
             if SCAN_FLOP.match(kind):
                 flops += 1
                 inversions += pin == "QN"
+                if SPARE.match(cell_name):
+                    spares.append(cell_name.lstrip("\\"))
                 stages.append(("flop", self.domain(name, pins["CLK"][0])))
                 if segments and segments[-1]["instance"] is None:
                     segments[-1]["flops"] += 1
@@ -196,6 +199,7 @@ class Tracer:
                 flops += inner["flops"]
                 inversions += inner["inversions"]
                 latches += [f"{cell_name}/{latch}" for latch in inner["latches"][::-1]]
+                spares += [f"{cell_name}/{spare}" for spare in inner["spares"]]
                 stages += inner["stages"][::-1]
                 segments.append({"instance": cell_name, "level": kind, "in": inner["start"], "out": pin_index,
                                  "flops": inner["flops"]})
@@ -279,29 +283,50 @@ def expected_chains(rows, top, count, path):
 
 
 # The spare islands' scan flops (flow/scripts/spares.tcl names them
-# nio_spare_COLUMN_ROW_KIND) stand off the chains, their inputs tied and
-# their outputs open, for a metal-only change; they are counted apart and
-# must stay off the chains.
-SPARE = re.compile(r"^\\?nio_spare_\d+_\d+_")
+# nio_spare_COLUMN_ROW_KIND) stand off the chains, their inputs on the
+# island's tie net and their outputs open, for a metal-only change; they are
+# counted apart and must stay off the chains. A metal-only change that gives
+# one a clock takes it into a chain, so a spare flop whose clock has left
+# the tie net counts as a chain flop.
+SPARE = re.compile(r"^\\?nio_spare_(\d+)_(\d+)_")
 
 
-def count_cells(modules, top):
+def clock_tied(tracer, module, instance, cell):
+    """Whether a spare flop's clock is still its island's tie net, driven by
+    the island's tie cell nio_spare_COLUMN_ROW_tie."""
+    column, row = SPARE.match(instance).groups()
+    bit = cell["connections"].get("CLK", [None])[0]
+    drivers, _ = tracer.module_drivers(module)
+    driver = drivers.get(bit) if not isinstance(bit, str) else None
+    return driver is not None and driver[0].lstrip("\\") == f"nio_spare_{column}_{row}_tie"
+
+
+def count_cells(modules, top, tracer):
+    """Counts of chain, spare and plain flops, and the spare flops clocked off
+    their tie net by hierarchical name, each copy of a partition apart."""
     counts = {"scan": 0, "plain": 0, "spare": 0}
+    live = {}
 
-    def walk(name, factor):
+    def walk(name, prefix):
         for instance, cell in modules[name]["cells"].items():
             kind = cell["type"]
-            if SCAN_FLOP.match(kind) and SPARE.match(instance):
-                counts["spare"] += factor
+            if SCAN_FLOP.match(kind) and SPARE.match(instance) and clock_tied(tracer, name, instance, cell):
+                counts["spare"] += 1
             elif SCAN_FLOP.match(kind):
-                counts["scan"] += factor
+                counts["scan"] += 1
+                if SPARE.match(instance):
+                    try:
+                        domain = tracer.domain(name, cell["connections"]["CLK"][0])
+                    except CheckFailed:
+                        domain = "no clock port"
+                    live[prefix + instance.lstrip("\\")] = domain
             elif PLAIN_FLOP.match(kind):
-                counts["plain"] += factor
+                counts["plain"] += 1
             elif kind in modules and modules[kind]["cells"]:
-                walk(kind, factor)
+                walk(kind, f"{prefix}{instance}/")
 
-    walk(top, 1)
-    return counts
+    walk(top, "")
+    return counts, live
 
 
 def write_bench(path, pattern_path, top, ports, clocks, resets, cycles):
@@ -353,6 +378,7 @@ def main():
     parser.add_argument("--work", default="build/sim/scan")
     parser.add_argument("--timeout", type=int, default=1200)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--variant", help="layout variant of the top level, for the log")
     args = parser.parse_args()
     if args.design:
         with open(args.design) as handle:
@@ -363,9 +389,12 @@ def main():
     if not args.top or not args.clocks:
         parser.error("give --design or --top and --clocks")
 
+    label = f"{args.top} {args.variant}" if args.variant else args.top
     work = os.path.join(args.work, args.top)
     os.makedirs(work, exist_ok=True)
     print(f"netlists: {' '.join(args.netlist)}")
+    if args.map:
+        print(f"map: {args.map}")
     start = time.time()
     try:
         require_files(args.netlist + [args.cells] + ([args.map] if args.map else []))
@@ -377,11 +406,11 @@ def main():
         for name in ["test_mode", "scan_en", "scan_in", "scan_out"] + args.clocks:
             if name not in ports:
                 raise CheckFailed(f"{args.top} has no port {name}")
-        counts = count_cells(modules, args.top)
+        tracer = Tracer(modules)
+        counts, live = count_cells(modules, args.top, tracer)
         if counts["scan"] == 0:
             raise CheckFailed(f"no scan flops in the netlist ({counts['plain']} plain flops), chains not stitched")
 
-        tracer = Tracer(modules)
         chains = []
         for index in range(len(ports["scan_out"]["bits"])):
             chain = tracer.chain(args.top, index)
@@ -415,18 +444,29 @@ def main():
         else:
             lengths = [chain["flops"] for chain in chains]
         on_chains = sum(lengths)
+        chained = {spare: index for index, chain in enumerate(chains) for spare in chain["spares"]}
+        taken = "".join(f", spare {spare} ({live.get(spare, 'clock tied')}) on chain {index}"
+                        for spare, index in sorted(chained.items()))
         print(f"traced {len(chains)} chains, {min(lengths)} to {max(lengths)} flops, "
               f"{sum(len(chain['latches']) for chain in chains)} lockup latches; "
               f"{on_chains} of {counts['scan']} scan flops on chains, {counts['spare']} spare scan flops "
-              f"apart, {counts['plain']} plain flops")
+              f"apart, {counts['plain']} plain flops{taken}")
         empty = [str(index) for index, length in enumerate(lengths) if length == 0]
         if empty:
             raise CheckFailed(f"chains {' '.join(empty)} hold no flop")
+        loose = sorted(set(live) - set(chained))
+        if loose:
+            raise CheckFailed(f"{len(loose)} spare scan flops clocked off their tie net on no chain: "
+                              + ", ".join(f"{spare} ({live[spare]})" for spare in loose[:8]))
+        tied = sorted(set(chained) - set(live))
+        if tied:
+            raise CheckFailed(f"{len(tied)} spare scan flops on chains with their clock on the tie net: "
+                              + ", ".join(f"{spare} (chain {chained[spare]})" for spare in tied[:8]))
         if on_chains < counts["scan"]:
             raise CheckFailed(f"{counts['scan'] - on_chains} scan flops on no chain")
         if on_chains > counts["scan"]:
             raise CheckFailed(f"{on_chains - counts['scan']} more flops on the chains than scan flops "
-                              f"outside the spare islands")
+                              f"with a live clock")
 
         cycles = max(lengths) + EXTRA_CYCLES
         width = len(ports["scan_in"]["bits"])
@@ -485,10 +525,10 @@ def main():
         if wrong:
             raise CheckFailed(f"{len(wrong)} of {len(chains)} chains wrong at scan_out ({seconds:.0f} s)")
     except (CheckFailed, OSError, ValueError, KeyError) as error:
-        print(f"FAIL scan-shift {args.top}: {error}")
+        print(f"FAIL scan-shift {label}: {error}")
         sys.exit(1)
 
-    print(f"PASS scan-shift {args.top}: {len(chains)} chains of {min(lengths)} to {max(lengths)} flops "
+    print(f"PASS scan-shift {label}: {len(chains)} chains of {min(lengths)} to {max(lengths)} flops "
           f"shift {cycles} bits each with {'the length the map gives' if args.map else 'their traced length'} "
           f"and contents ({seconds:.0f} s)")
 

@@ -1,9 +1,11 @@
 #!/usr/bin/env bash
-# the level's netlist with scan: 6_final.v, else one written from 3_place.odb
+# the netlist with scan of a level's layout variant: 6_final.v, else one
+# written from 3_place.odb
 set -euo pipefail
 level="$1"
 out_dir="$2"
-results="build/${level}/results/asap7/${level}/base"
+variant="${3:-base}"
+results="build/${level}/results/asap7/${level}/${variant}"
 if [ -f "${results}/6_final.v" ]; then
   echo "${results}/6_final.v"
   exit 0

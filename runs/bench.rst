@@ -283,6 +283,49 @@ the first repair word can return, and every map loads. At the slice's own
 ports a repair load may follow an end three cycles after it, which would drop
 map words, but the sequencer never drives a slice that way.
 
+Release 1.2 draw
+----------------
+
+The configuration ``nio_top_refused`` (the patched register file with the
+patched bench and its tenth run, ``refused``) was drawn as ``signoff run
+signoff/nio_top_refused.toml --only lock,design,bench,mutants`` on four cores
+with the default seed. It drew the same 50 mutants with the same numbers and
+changes as the base top, drawn again beside it. Only mutants 4, 31 and 93 in
+``nio_ahb_regs.sv`` moved, by the five lines that the patch adds above them.
+The draw caught 27 of 30 (12 and 15 proved equivalent) and 17 of 20 control
+mutants, and the survivors are the six of the base top (0, 20, 24, 91, 98 and
+101), whose reasons above stand.
+
+No mutant of the draw lies in the changed logic, so the mutations below were
+applied to it by hand. Each fails the ``refused`` run.
+
+================================================ ==========================================
+Change in ``nio_ahb_regs.sv``                    First failing check of ``refused``
+================================================ ==========================================
+flag set from ``error_first``, a cycle late      refused read of ``ERRORS`` shows bit 4
+                                                 clear in its first ERROR cycle
+flag set without the synchronized reset term     refusal in the second cycle after AHB reset
+                                                 sets the flag
+clear wins over a refusal on the same edge       flag held through a clear on that edge
+bit 4 not in the clear                           write of one leaves the flag set
+bit 4 kept through the AHB reset                 ``ERRORS`` in the first cycle after reset
+``error_start`` without the synchronized reset   lone ERROR cycle behind a refusal in the
+                                                 first cycle after AHB reset
+flag set by refused writes only                  byte read leaves the flag clear
+flag set without ``ahb_hready``                  refusal dropped behind another slave's
+                                                 wait sets the flag
+================================================ ==========================================
+
+The break-before-make check of the clock switches (``make sim-switch``) runs
+every run of the top's bench on the RTL. It does not catch ``nio_top`` 20
+either, applied by hand to the write switch alone. The mutated strobe leg
+ignores only the core enable, so it could open beside the core leg only when
+the core leg closes later than the strobe leg opens. The select falls on a
+``core_clk`` edge, the core leg closes two ``core_clk`` edges later (1.78 ns)
+and the strobe leg opens at the second ``wstb_clk`` edge at the earliest
+(more than 2.22 ns). Outside test mode the strobe domain is also still held in
+reset then. The two enables therefore never overlap at the signed-off periods.
+
 Coverage
 --------
 

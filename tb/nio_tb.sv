@@ -2596,6 +2596,10 @@ module nio_tb;
       default: fail($sformatf("no test named %s", test_name));
     endcase
     repeat (10) @(negedge core_clk);
+    if (switch_checks > 0) begin
+      $display("break-before-make checked at %0d clock switches, %0d handovers to core_clk", switch_checks,
+               switch_handovers);
+    end
     if (errors == 0) begin
       $display("%s done at %0.1f ns", test_name, $realtime);
       $display("BENCH PASS");

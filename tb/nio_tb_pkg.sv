@@ -38,6 +38,10 @@ package nio_tb_pkg;
 
   int errors = 0;
 
+  // clock switches under the break-before-make check, and their handovers
+  int switch_checks = 0;
+  int switch_handovers = 0;
+
   function automatic void fail(string message);
     errors++;
     if (errors <= 20) begin

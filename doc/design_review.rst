@@ -8,7 +8,9 @@ specification, and the test or run that covers it. Rows R1 to R8 come from the
 first review of the plan, C1 to C6 from a second review of the plan, and T1
 to T7 from a review of the test clock select, a change of the clock structure
 after RTL freeze whose reason is the flat timing report of the die (hold down
-to -131.3 ps inside ``u_io`` in ``shift`` and ``capture``).
+to -131.3 ps inside ``u_io`` in ``shift`` and ``capture``). Rows E1 to E5
+come from the review of the plan's section "Release 1.2", the refused-access
+flag made in metal on the top's layout of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -199,3 +201,62 @@ to -131.3 ps inside ``u_io`` in ``shift`` and ``capture``).
      - The documents described the old clocking in the test modes.
      - Clocking and Modes describe the select.
      - This document and the specification.
+   * - E1
+     - high
+     - The release run's path (I/O partition 2 h 24 min to 3 h 0 min, top
+       1 h 14 min, ECO about 34 min, sign-off and checks of the ECO'd top
+       about 1 h 8 min) leaves no room to try the ECO inside the release
+       run.
+     - The ECO's script, patches and configuration are proved on a kept top
+       database of release 1.1 first. The release run starts within the
+       first quarter hour of a session, keeps the base top's sign-off off its
+       path, and its timeline is recorded stage by stage.
+     - The proof run of the ECO on release 1.1's kept top database, and the
+       release run's record (neither run yet).
+   * - E2
+     - medium
+     - A refused access sampled in the first cycle after ``ahb_rst_n`` rises,
+       before the synchronized reset has released, is answered OKAY, and the
+       next transfer gets a lone ERROR cycle with ``ahb_hreadyout`` high. The
+       flag would be cleared at that edge and read 0.
+     - The D input of the response's first flop (``error_first``) takes the
+       synchronized reset as one more term, so the access is answered OKAY,
+       changes nothing and sets no flag.
+     - Patched bench, a refused access in the first cycle after an AHB reset
+       alone, followed at once by a legal write, with both responses and
+       ``ERRORS[4]`` checked (not yet run).
+   * - E3
+     - medium
+     - The flag flop's scan enable and scan input were left tied, against
+       the rule that scan replaces every flop but the synchronizer stages.
+       The scan check counted every spare scan flop apart by its name, so it
+       could not see the flop missing from the chains.
+     - The flag flop joins the chain that passes the register file's error
+       flops, with its scan enable on the scan-enable net. The chain stays
+       within 350 flops and the die's chains within 10%, and the MBIST and
+       scan map gives the new order. The scan check counts a spare flop whose
+       clock is off its tie net as a chain flop.
+     - ``make sim-scan`` on the ECO'd top through all 52 chains with the flag
+       flop counted, and a case in ``tests/cases`` with the flop left off its
+       chain, which the check must fail (not yet built or run).
+   * - E4
+     - medium
+     - The project's checks read the base layout variant by its path and
+       share work folders, so a check of the ECO's layout would read the
+       base one.
+     - Every check takes the layout variant as a parameter and works in that
+       variant's own folder.
+     - The ECO's checks, with the variant named in their logs, and one check
+       run on the base and on the ECO side by side (not yet run).
+   * - E5
+     - medium
+     - A fallback to routing the whole top again moves the slices' trimmed
+       clock pins and the wires beside them, against margins of +5.3 ps (top
+       hold) and +8.3 ps (flat setup).
+     - Clock nets are always held. Where the route of the changed nets
+       leaves router markers, only the nets at the failing pins are cleared
+       and routed again, and the whole block only after three well-founded
+       attempts have failed.
+     - The ECO's record (nets changed, nets routed again, layers changed,
+       markers per iteration), ``signoff run`` of the ECO's configuration and
+       flat timing (not yet run).

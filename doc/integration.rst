@@ -174,7 +174,8 @@ n accepted, or ``STATUS[8+n]`` shows it rejected, and a rejected plane
 transfers with no column skip.
 
 Errors. ``ERRORS`` holds the read abort, write abort, write overflow and read
-underrun flags. They are cleared by writing ones.
+underrun flags, and from release 1.2 the refused flag, set by every access
+that gets the ERROR response. They are cleared by writing ones.
 
 Resets
 ------
@@ -182,7 +183,9 @@ Resets
 The four resets are independent, and each one alone has the outcome given in
 the manual's section "Resets of one domain". A reset is asserted
 asynchronously and may be released in any order, and an access in the first
-cycle after release is served normally. The order below brings the die up
+cycle after release is served normally. An access that would be refused is
+the exception after an AHB reset, where release 1.1 has an erratum (the
+manual's section "AHB-Lite slave (west)"). The order below brings the die up
 with the fewest steps.
 
 1. Assert all four resets. Start ``core_clk`` and ``ahb_clk``. The strobe
@@ -482,21 +485,23 @@ A change is made as follows:
    that the function does not use is tied to the level it needs, low from
    the tie net or high from the island's tiehi spare. Every cell keeps its
    place, the fill included, so the base layers stay as they are.
-3. The edit is made in the ECO stage on the level's routed database
-   (``5_2_route.odb``), with the connections edited between
-   ``global_route -start_incremental`` and ``-end_incremental`` and the
-   changed nets then routed by ``detailed_route``, as in
-   ``flow/scripts/eco.tcl``. No repair step may run in that session, because
-   repair adds and resizes cells. ``make finish`` then writes the fill,
-   reports and GDS again.
+3. The edit is made on the level's final database (``6_final.odb``), fill
+   included. The changed nets are routed with every other wire held, clock
+   nets among them apart from a leaf net that gains a spare flop's clock
+   pin. No repair, sizing or placement step may run, because each of them
+   changes cells. Reports and GDS are then written from the edited
+   database, with no new fill. The top's change of release 1.2 is made so
+   ("NAND I/O data path specification", section "Release 1.2").
 
 openroad refuses to connect or disconnect a pin of a dont_touch instance or
 on a dont_touch net, so dont_touch is cleared on the spare and on the
 island's tie net before the pins are moved, and set again afterwards. A spare flop has its clock pin on the tie net and must be
 connected to the local clock leaf, the tree net that clocks the registers
 next to the island, since the clock tree is not built again. Its scan enable
-and scan input can stay on the tie net, which leaves the flop out of the scan
-chains.
+goes to the scan-enable net, and its scan input and output are stitched into
+the chain that passes the registers beside it, because scan replaces every
+flop but the synchronizer stages. ``make map`` then writes the MBIST and scan
+map again.
 
 Every metal-only release must read a revision of its own in ``ID[7:0]`` (see
 "NAND I/O data path interfaces", section "Registers"). Each revision bit comes
@@ -511,14 +516,39 @@ Open items
 
 Each level reads SIGNOFF PASS, in ``signoff run`` and with the release bars
 (``signoff run --release``), on the layouts of one ``make signoff`` from a
-clean checkout (run ``clean-1``, release 1.0), and the project's own checks
-pass on them, flat timing of the die included. The views under
-``build/handoff`` are built from those layouts. Open:
+clean checkout of commit ``5c04220`` (run ``release-1.1``, release 1.1), and
+the project's own checks pass on them, flat timing of the die included. The
+views under ``build/handoff`` are built from those layouts. The run is
+recorded in "Closure after RTL freeze", section "The release run
+release-1.1".
 
-- The die's page-buffer read-valid inputs are its tightest setup paths
-  (+2.1 ps flat at ``u_slice0/u_pb_port.discard[2]``), flat hold in
-  ``shift`` and ``capture`` is met by +1.5 ps at
-  ``u_regs.u_io_status_sync.stage1[0]``, and the top's hold by +5.0 ps at
-  ``u_slice0/scan_in[6]``: little margin at the slow and fast corners.
-- The top's threshold-voltage ECO round names slice 3's two clock trim
-  buffers of the ``clean-1`` layout, and stops on a layout without them.
+=============== =========== ==========
+Level           Setup (ps)  Hold (ps)
+=============== =========== ==========
+``nio_slice``   +23.0       +5.1
+``nio_io``      +8.1        +5.1
+``nio_top``     +59.8       +5.3
+die, flat       +8.3        +4.9
+=============== =========== ==========
+
+Open:
+
+- The smallest margins are at the fast corner. Flat hold is met by +4.9 ps
+  at the slices' ``u_bank1.u_ram/addr_in[5]``, and the top's hold by
+  +5.3 ps at the scan input of ``u_station0.xbar_rd_tag[0]`` (from
+  ``u_sequencer.slice_cmd_len[4]``).
+- The detailed route of the timing ECO passes over the whole block in every
+  round, however few nets change. In ``release-1.1`` each routing session of
+  the I/O partition's rounds took 13 to 20 minutes, for 6 to 1,012 changed
+  nets. Routing only the changed nets with every other wire held did not
+  pass sign-off in three attempts and is not the default ("Routing of the
+  timing ECO", section "Second and third attempts").
+- Eight mutants stand, each with a written reason: I/O 11 and 25, top 0,
+  20, 24, 91, 98 and 101 ("Testbench and mutants", section "Mutants left
+  standing").
+
+Under way:
+
+- Release 1.2 adds the refused-access flag ``ERRORS[4]`` as a metal-only
+  change on the top's layout of release 1.1 ("NAND I/O data path
+  specification", section "Release 1.2"). It has not been signed off yet.

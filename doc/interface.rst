@@ -386,13 +386,29 @@ AHB-Lite slave (west)
 ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``,
 ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``, ``ahb_hreadyout``,
 ``ahb_hrdata[31:0]``, ``ahb_hresp``. The slave follows AHB-Lite with zero wait
-states. Only word accesses (``hsize`` 2) to listed addresses are legal; any
-other access, a write to a read-only register, an access to a core-domain
-register while ``core_rst_n`` is asserted (as seen through its synchronizer
-in the AHB domain), and a write to ``CMD`` while ``CMD_FULL`` is set get the
-two-cycle ERROR response and change nothing. ``ahb_hreadyout`` is high and the
-response OKAY from the moment ``ahb_rst_n`` is asserted, which cuts short an
-ERROR response in progress.
+states. These accesses are refused:
+
+1. a size other than a word (``hsize`` 2),
+2. an address that is not listed under "Registers",
+3. a write to a read-only register,
+4. an access to a core-domain register while ``core_rst_n`` is asserted (as
+   seen through its synchronizer in the AHB domain),
+5. a write to ``CMD`` while ``CMD_FULL`` is set.
+
+A refused access gets the two-cycle ERROR response. It changes no register,
+except that from release 1.2 it sets ``ERRORS[4]``. ``ahb_hreadyout`` is high
+and the response OKAY from the moment ``ahb_rst_n`` is asserted, which cuts
+short an ERROR response in progress.
+
+After an AHB reset. The register file leaves reset when the synchronized
+``ahb_rst_n`` releases, two or three ``ahb_clk`` cycles after the pin rises.
+A legal access in those cycles is served as in normal operation. From
+release 1.2 an access that would be refused, sampled before the synchronized
+reset has released, is answered OKAY, changes nothing and sets no flag.
+
+Erratum of release 1.1. Release 1.1 answers such an access OKAY and then
+gives the next transfer a lone ERROR cycle with ``ahb_hreadyout`` high, which
+AHB-Lite does not allow ("Design review", finding E2). Release 1.2 mends it.
 
 Registers
 ^^^^^^^^^
@@ -400,7 +416,7 @@ Registers
 ====== ================ ====== ==========================================================
 Offset Name             Access Fields
 ====== ================ ====== ==========================================================
-0x000  ``ID``           RO     [31:8] 0x4E494F, [7:0] revision (0x02)
+0x000  ``ID``           RO     [31:8] 0x4E494F, [7:0] revision (0x03 from release 1.2)
 0x004  ``CMD``          WO     [1:0] op (0 read, 1 write, 2 end, 3 repair load), [3:2]
                                plane, [4] chain, [15:5] start word, [27:16] word count (1
                                to 2048). Core domain.
@@ -409,7 +425,7 @@ Offset Name             Access Fields
                                error per plane, [12] update pending, [13] write capture
                                done
 0x00C  ``ERRORS``       W1C    [0] read abort, [1] write abort, [2] write overflow, [3]
-                               read underrun
+                               read underrun, [4] refused (from release 1.2)
 0x010  ``TX_SLIP``      RW     [26:0] 3 bits a lane, lane 8 at [26:24]
 0x014  ``RX_SLIP``      RW     [26:0]
 0x018  ``IO_CFG``       RW     [0] receive DBI, [1] transmit DBI, [3:2] training mode,
@@ -429,7 +445,16 @@ Offset Name             Access Fields
 ====== ================ ====== ==========================================================
 
 Reset values are zero. ``CMD``, ``MBIST_CTRL``, ``MBIST_STATUS`` and
-``MBIST_FAIL`` are core-domain registers.
+``MBIST_FAIL`` are core-domain registers. The revision in ``ID[7:0]`` names
+the release:
+
+======= =========== ==========
+Release ``ID[7:0]`` ``ID``
+======= =========== ==========
+1.0     0x01        0x4E494F01
+1.1     0x02        0x4E494F02
+1.2     0x03        0x4E494F03
+======= =========== ==========
 
 Commands. A write to ``CMD`` passes the command to the core domain by a
 four-phase handshake, and ``CMD_FULL`` is set until the sequencer has taken it
@@ -456,14 +481,33 @@ reset or an abort. MBIST stops the sequencer and drops its queue, and
 ``mbist_run`` reaches the partitions six cycles later, once the spine has
 drained. An MBIST run raises no abort flag.
 
-Status. Sticky errors are held in the AHB domain and cleared by writing ones.
-A read abort is set when a reset of ``rden_rst_n`` ends an active read, and a
-write abort when ``wstb_rst_n`` ends an active write. An abort ends the
-transfer in the slice: received write words are committed, prefetched read
-words are discarded. ``STATUS[3]`` is ``stat_rd_ready`` through a synchronizer;
-the host's controller starts ``phy_rd_en`` only once it is set. ``STATUS[2]``
-stays set until every slice given a command is idle again, so a finished write
-has been committed to the page buffer.
+Errors. The flags in ``ERRORS`` are sticky, held in the AHB domain and
+cleared by writing ones. An event in the ``ahb_clk`` cycle of its flag's clear
+leaves the flag set. An AHB reset clears every flag as it clears the other
+registers. An abort also ends the transfer in the slice: received write words
+are committed, prefetched read words are discarded.
+
+=== ============== ================================================= ============
+Bit Flag           Set when                                          From release
+=== ============== ================================================= ============
+0   read abort     a reset of ``rden_rst_n`` ends an active read     1.0
+1   write abort    a reset of ``wstb_rst_n`` ends an active write    1.0
+2   write overflow a write word is dropped (``evt_wr_overflow``)     1.0
+3   read underrun  a read enable finds no word (``evt_rd_underrun``) 1.0
+4   refused        the slave refuses an access                       1.2
+=== ============== ================================================= ============
+
+``ERRORS[4]`` is set by each of the five causes of refusal listed under
+"AHB-Lite slave (west)", at the ``ahb_clk`` edge that samples the refused
+address phase, where the ERROR response begins. A refused access to
+``ERRORS`` itself sets it too, and a refused write there clears nothing. A
+write of one to bit 4 followed at once by a refused access leaves the bit
+set. Releases 1.1 and earlier read bit 4 as 0.
+
+Status. ``STATUS[3]`` is ``stat_rd_ready`` through a synchronizer; the host's
+controller starts ``phy_rd_en`` only once it is set. ``STATUS[2]`` stays set
+until every slice given a command is idle again, so a finished write has been
+committed to the page buffer.
 
 Update. Writing ``UPDATE`` raises ``cfg_update`` and lowers it again once both
 strobe sides have acknowledged, so every request loads each shadow twice with
@@ -472,8 +516,7 @@ the same values. A strobe side held in reset counts as having acknowledged. An
 
 AHB write against core update. Register fields written over AHB are held in
 the AHB domain; the core and strobe domains only take copies. Error events
-from other domains arrive as toggles; an event and a write of one to the same
-bit in one ``ahb_clk`` cycle leave the bit set.
+from other domains arrive as toggles.
 
 MBIST. Writing ``MBIST_CTRL[0]`` = 1 raises ``mbist_run`` to every slice and
 to ``u_io``. ``MBIST_STATUS[0]`` is set when all five engines are done.
@@ -521,4 +564,5 @@ Reset          Outcome
 ============== ================================================================
 
 After any reset is released, the first access in the following cycle is
-served as in normal operation.
+served as in normal operation, apart from a refused access after an AHB reset
+(section "AHB-Lite slave (west)").

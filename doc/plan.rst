@@ -480,7 +480,8 @@ read-enable reset does the same for the read side, discards the prefetched
 words and holds ``phy_rd_valid`` low. An AHB reset returns the registers to
 zero and changes nothing in flight, because the settings that reach the PHY
 are shadowed in the domains that use them. After any reset is released, an
-access in the next cycle is served as in normal operation.
+access in the next cycle is served as in normal operation, apart from a
+refused access after an AHB reset (section `Release 1.2`_).
 
 Modes
 -----
@@ -946,3 +947,131 @@ more width at its core height, rounded up to the 0.432 um grid that keeps
 its pins on the top's tracks. It still fits under the middle of the slice
 row, so the die outline that 56% in both partitions gives with this
 floorplan is the present one, 586.656 x 140.4 um (82,366 um2).
+
+Release 1.2
+-----------
+
+Release 1.2 adds the refused-access flag ``ERRORS[4]``, answers OKAY to a
+refused access sampled before the synchronized AHB reset has released, and
+reads 0x03 in ``ID[7:0]``. The manual "NAND I/O data path interfaces" gives
+the behaviour in its sections "AHB-Lite slave (west)" and "Registers". The
+change is made in metal on the top's final layout of release 1.1. Every cell
+keeps its master, place and orientation, only the top's metal and via shapes
+change, and the partitions are not touched.
+
+The change arrives after the base layers are fixed, which is why it is made
+in metal. Only the top's metal and via masks are made again, and the
+partitions keep the layouts and views of release 1.1.
+
+Logic
+^^^^^
+
+The patch ``eco/refused/rtl.patch`` changes the top's register file
+(``nio_ahb_regs``) alone:
+
+- ``ERRORS`` gains bit 4, set by a refused access sampled after the
+  synchronized AHB reset has released. Like bits 0 to 3 it is sticky and
+  cleared by a write of one and by the AHB reset.
+- The same term, with the synchronized reset in it, drives the D input of
+  the response's first flop (``error_first``). A refused access sampled in
+  reset then gets OKAY with no lone ERROR cycle after it.
+- The read multiplexer returns the flag on ``ahb_hrdata[4]`` for ``ERRORS``.
+- The revision reads 0x03.
+
+The frozen RTL and scripts stay as they are. ``make refused-sources`` copies
+``rtl/`` and ``tb/`` to ``build/refused/`` and applies the patches there, and
+the flow's own synthesis script turns the patched copy into a netlist
+(``make refused-synth``). That netlist is the ECO's reference for
+equivalence. The bench copy is patched as well
+(``eco/refused/bench.patch``), and it checks ``ERRORS[4]``
+for each cause of refusal and a refused access in the first cycle after an
+AHB reset alone, followed at once by a legal write.
+
+Layout
+^^^^^^
+
+The base is the top's final layout of release 1.1 (variant ``base``),
+rebuilt by make from the unchanged RTL and scripts of release 1.1. A scripted
+ECO (``eco/refused/``) edits that database and writes the top's variant
+``refused``. It uses only spare cells of the islands nearest the register
+file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 28 44
+
+   * - Logic
+     - Cells
+     - Connections
+   * - flag register
+     - the spare scan flop nearest the register file's error flops
+     - clock from the ``ahb_clk`` leaf net of the error flops, scan input
+       and output stitched into the chain that passes them, scan enable on
+       the scan-enable net
+   * - next-state logic of the flag, reset term of ``error_first``, read
+       multiplexer term of ``ahb_hrdata[4]``
+     - about 16 spare gates of three islands
+     - spare inputs taken off their tie nets and connected to the register
+       file's nets
+   * - revision bit 0
+     - none
+     - moved from its tie-low cell to the tie-high net of bit 1
+
+No cell is added, removed, moved or resized, and no repair, sizing or
+placement step runs, because each of them changes cells. The router touches
+the changed nets with every other wire held. Clock nets are among the held
+nets, apart from the one ``ahb_clk`` leaf net that gains the flag's clock
+pin. Where the route of the changed nets leaves router markers, only the
+nets at the failing pins are cleared and routed again. The whole block is
+routed again only after three well-founded attempts have failed, because a
+whole-block route moves the slices' trimmed clock pins and the wires beside
+them, where the margins are smallest.
+
+The flag flop joins the scan chains, since scan replaces every flop but the
+synchronizer stages. Its chain and the die's 52 chains still meet the chain
+rules of section `Scan and MBIST`_, and the MBIST and scan map gives the new
+order. The die then has 16,882 chain flops and 101 spare scan flops off the
+chains. The scan check counts a spare flop whose clock is off its tie net as
+a chain flop.
+
+Sign-off and checks
+^^^^^^^^^^^^^^^^^^^
+
+The ECO is signed off with the configuration
+``signoff/nio_top_refused.toml`` and the design
+``designs/nio_top_refused.json``. It shares with the base top every setting
+that does not name a layout (``signoff/nio_top_common.toml``).
+
+=================== ===============================================================
+Setting             Value
+=================== ===============================================================
+limits              the locked ``nio_top`` limits, unchanged
+results             the top's variant ``refused``
+``[frozen]`` start  the base top's final database (``6_final.odb`` of ``base``)
+``[frozen]`` keep   ``base_layers``, ``ports``, ``pins``, ``outline``
+goals               zero cells added, removed, moved and resized
+=================== ===============================================================
+
+Every check of the project takes the layout variant as a parameter, works in
+a folder of that variant's own and names the variant in its log, so that the
+base and the ECO can be checked side by side.
+
+The ECO's script, patches and configuration are proved first on a kept top
+database of release 1.1. The release run of release 1.2 then starts within
+the first quarter hour of a session, keeps the base top's sign-off off its
+path and records the time of each stage.
+
+ECO figures
+^^^^^^^^^^^
+
+================================ ==============================
+Figure                           Value
+================================ ==============================
+nets changed                     to be filled from the ECO run
+nets routed again                to be filled from the ECO run
+layers changed                   to be filled from the ECO run
+router markers per iteration     to be filled from the ECO run
+ECO run time (minutes)           to be filled from the ECO run
+top setup and hold slack (ps)    to be filled from the ECO run
+flat setup and hold slack (ps)   to be filled from the ECO run
+================================ ==============================

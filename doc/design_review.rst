@@ -211,8 +211,9 @@ flag made in metal on the top's layout of release 1.1.
        database of release 1.1 first. The release run starts within the
        first quarter hour of a session, keeps the base top's sign-off off its
        path, and its timeline is recorded stage by stage.
-     - The proof run of the ECO on release 1.1's kept top database, and the
-       release run's record (neither run yet).
+     - The proof run of the ECO on release 1.1's kept top database
+       (``refused-proof-3``, runs/eco_refused.rst), and the release run's
+       record (not yet run).
    * - E2
      - medium
      - A refused access sampled in the first cycle after ``ahb_rst_n`` rises,
@@ -224,7 +225,8 @@ flag made in metal on the top's layout of release 1.1.
        changes nothing and sets no flag.
      - Patched bench, a refused access in the first cycle after an AHB reset
        alone, followed at once by a legal write, with both responses and
-       ``ERRORS[4]`` checked (not yet run).
+       ``ERRORS[4]`` checked (run ``refused``, which fails on release 1.1's
+       register file, runs/bench.rst).
    * - E3
      - medium
      - The flag flop's scan enable and scan input were left tied, against
@@ -238,7 +240,9 @@ flag made in metal on the top's layout of release 1.1.
        clock is off its tie net as a chain flop.
      - ``make sim-scan`` on the ECO'd top through all 52 chains with the flag
        flop counted, and a case in ``tests/cases`` with the flop left off its
-       chain, which the check must fail (not yet built or run).
+       chain, which the check must fail (``scan_demo_spare_loose`` in
+       ``make sim-cases``); on ``refused-proof-3`` all 16,882 chain flops
+       shift, the flag flop on chain 49.
    * - E4
      - medium
      - The project's checks read the base layout variant by its path and
@@ -247,7 +251,9 @@ flag made in metal on the top's layout of release 1.1.
      - Every check takes the layout variant as a parameter and works in that
        variant's own folder.
      - The ECO's checks, with the variant named in their logs, and one check
-       run on the base and on the ECO side by side (not yet run).
+       run on the base and on a second variant side by side (flat timing,
+       ``func`` at the slow corner, each in its own folder with its own
+       figures); ``make checks VARIANT=refused`` on ``refused-proof-3``.
    * - E5
      - medium
      - A fallback to routing the whole top again moves the slices' trimmed
@@ -258,5 +264,5 @@ flag made in metal on the top's layout of release 1.1.
        and routed again, and the whole block only after three well-founded
        attempts have failed.
      - The ECO's record (nets changed, nets routed again, layers changed,
-       markers per iteration), ``signoff run`` of the ECO's configuration and
-       flat timing (not yet run).
+       markers per iteration, runs/eco_refused.rst), ``signoff run`` of the
+       ECO's configuration and flat timing on ``refused-proof-3``.

@@ -501,7 +501,8 @@ next to the island, since the clock tree is not built again. Its scan enable
 goes to the scan-enable net, and its scan input and output are stitched into
 the chain that passes the registers beside it, because scan replaces every
 flop but the synchronizer stages. ``make map`` then writes the MBIST and scan
-map again.
+map again (``make sim-scan-map VARIANT=NAME`` for a layout variant of the
+top, such as release 1.2's ``refused``).
 
 Every metal-only release must read a revision of its own in ``ID[7:0]`` (see
 "NAND I/O data path interfaces", section "Registers"). Each revision bit comes

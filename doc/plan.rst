@@ -1010,7 +1010,7 @@ file.
        the scan-enable net
    * - next-state logic of the flag, reset term of ``error_first``, read
        multiplexer term of ``ahb_hrdata[4]``
-     - about 16 spare gates of three islands
+     - 16 spare gates and 4 spare buffers of four islands
      - spare inputs taken off their tie nets and connected to the register
        file's nets
    * - revision bit 0
@@ -1064,14 +1064,23 @@ path and records the time of each stage.
 ECO figures
 ^^^^^^^^^^^
 
-================================ ==============================
+Proof run ``refused-proof-3`` on the kept top database of run
+``release-1.1`` (runs/eco_refused.rst):
+
+================================ =================================================
 Figure                           Value
-================================ ==============================
-nets changed                     to be filled from the ECO run
-nets routed again                to be filled from the ECO run
-layers changed                   to be filled from the ECO run
-router markers per iteration     to be filled from the ECO run
-ECO run time (minutes)           to be filled from the ECO run
-top setup and hold slack (ps)    to be filled from the ECO run
-flat setup and hold slack (ps)   to be filled from the ECO run
-================================ ==============================
+================================ =================================================
+cells added, removed, moved,     0, 0, 0, 0
+resized
+spare cells used                 16 gates, 4 buffers and 1 scan flop of islands
+                                 1_0 to 4_0
+nets routed again                43 (39 whose pin count changed, 3 whose pins
+                                 were swapped one for one, 1 held net released
+                                 at a router marker)
+layers of the routed wires       M1 to M7, V1 to V6
+router markers by iteration      56, 13, 10, 1, 0 in each of two sessions
+ECO run time                     19 min, then 7 min for the flow's report and
+                                 under 1 min for the GDS
+top setup and hold slack         +58.6 ps and +5.3 ps (release 1.1: +59.8 and +5.3)
+flat setup and hold slack        +8.3 ps and +4.9 ps
+================================ =================================================

@@ -563,6 +563,61 @@ and the DRC deck's markers.
      - 0 (all three)
      - slice 2,738.4, I/O 1,833.3, top 1,378.5 (cells); die 82,366.5
 
+   * - ``refused-try-a``
+     - ``nio_top`` (ECO)
+     - release 1.2's ECO on ``release-1.1``'s kept top database with the held-wires rule of the timing ECO: 16 spare gates and the flag flop, 34 nets changed; the router's check after the first scratch session released two ``ahb_clk`` tree nets, so the run was stopped (runs/eco_refused.rst)
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+   * - ``refused-proof-1``
+     - ``nio_top`` (ECO)
+     - clock nets held, markers' places blocked: two scratch sessions, 39 nets routed, 7 markers left; ``signoff run`` of ``nio_top_refused``: ``frozen``, ``equiv``, ``slack``, LVS, bench and gate-level simulation pass, ``electrical`` fails (slew at 10 pins, worst 361 ps against 320), ``routing`` fails (5 markers with held clock nets on M4); stopped before DRC
+     - 0
+     - 0
+     - 0
+     - not judged
+     - 5 routing markers
+     - cells unchanged
+   * - ``refused-proof-2``
+     - ``nio_top`` (ECO)
+     - gates in groups, 3 spare buffers, held clock wires widened in the scratch session: 41 nets routed; ``routing`` PASS, ``electrical`` fails (slew at 3 pins, worst 531 ps at the OR's input from the old read gate); stopped before DRC
+     - 0
+     - 0
+     - 0
+     - not judged
+     - 0 routing markers
+     - cells unchanged
+   * - ``refused-try-b``
+     - ``nio_top`` (ECO)
+     - groups placed by the cells they connect to, the flag's group on island 2_0: the router left one M2 spacing marker between an index net and ``u_io`` through 40 iterations; stopped after the ECO step
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 1 router marker
+     - not judged
+   * - ``refused-proof-3``
+     - ``nio_top`` (ECO)
+     - the proof of release 1.2's ECO: ``make refused-eco`` 21:42 to 22:08 UTC, 16 gates, 4 buffers and the flag flop of four islands, 43 nets routed in two scratch sessions, 10,286 held wires unchanged; ``signoff run`` of ``nio_top_refused``: SIGNOFF PASS nio_top_refused: 30 passed; not applicable: antenna, rebuilt, faults, record; ``make checks VARIANT=refused`` passed every check (flat +8.3/+4.9 ps, 16,882 chain flops shift, MBIST 20 of 20)
+     - 0 (+58.6)
+     - 0
+     - 0 (+5.3)
+     - not judged
+     - 0 (routing, DRC and LVS pass)
+     - cells unchanged; die 82,366.5
+   * - ``ci-r12``
+     - all three
+     - ``.ci/run`` on a clean clone with an empty HOME at ``4f66622``: 12 passed, 0 failed in 21 min (22:14 to 22:36 UTC), the patched bench of release 1.2 in 159 s and the clock switch check in 158 s among them
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+
 Records: `Placement of the three levels <placement.rst>`_, `Testbench and
 mutants <bench.rst>`_, `Scan, clock trees and routing of the partitions
 <routing.rst>`_ and `Closure after RTL freeze <closure.rst>`_. The ``route`` runs give sign-off's figures (setup at the slow

@@ -47,3 +47,19 @@ nio_top,setup_slack_ns,0.059834
 nio_top,synth_cells,5594
 nio_top,timed_endpoints,18944
 nio_top,wire_length_um,210089
+nio_top_refused,bench_read_latency_cycles,3
+nio_top_refused,bench_read_throughput_pct,100
+nio_top_refused,bench_write_throughput_pct,100
+nio_top_refused,cell_area_um2,1378.54
+nio_top_refused,core_area_um2,80741
+nio_top_refused,die_area_um2,82366.5
+nio_top_refused,excepted_endpoints,1586
+nio_top_refused,exceptions,18
+nio_top_refused,hold_slack_ns,0.005344
+nio_top_refused,max_delays_ns,18.8886
+nio_top_refused,period_ns,0.8888
+nio_top_refused,power_mw,156.86
+nio_top_refused,setup_slack_ns,0.058576
+nio_top_refused,synth_cells,5597
+nio_top_refused,timed_endpoints,18952
+nio_top_refused,wire_length_um,211739

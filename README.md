@@ -16,6 +16,21 @@ STAGE=6_final`, which the table's SLVT row uses too).
 
 ![nio_top routed: four slices along the north edge, u_io on the south edge (blue), the top's logic in the strip between them, port buffers along both edges](runs/nio_top_route.png)
 
+Release 1.2 adds the refused-access flag `ERRORS[4]`, answers OKAY to a
+refused access sampled before the synchronized AHB reset has released (the
+lone ERROR cycle of release 1.1, listed under [Releases](#releases)), and
+reads `0x4E494F03` in `ID`. It is made in metal on the top's final layout of
+release 1.1: 16 spare gates, 4 spare buffers and one spare scan flop of four
+spare islands are wired in, revision bit 0 moves to a tie-high net, and no
+cell is added, removed, moved or resized (`eco/refused/`, section "Release
+1.2" of [doc/plan.rst](doc/plan.rst)). The ECO is proved on the kept top
+database of run `release-1.1` (run `refused-proof-3`, see
+[The metal ECO of release 1.2](#the-metal-eco-of-release-12)): `signoff run --record`
+of its own configuration reads SIGNOFF PASS, `frozen` and `equiv` among its
+checks, and `make checks VARIANT=refused` passes. Release 1.2 is
+not yet signed off: its release run, one `make signoff` from a clean
+checkout, has not been made.
+
 Release 1.1 is commit `5c04220`. At every level it reads **SIGNOFF PASS** in
 `signoff run` and in `signoff run --release`, and every one of the
 project's own checks passes, flat timing of the die included, on the
@@ -64,6 +79,35 @@ release-1.1".
 Power at the typical corner on the bench's workload: slice 31.0 mW, I/O partition 27.8 mW, die 156.9 mW (`signoff run`,
 `power`).
 
+## The metal ECO of release 1.2
+
+Run `refused-proof-3`: `make refused-eco` with the scripts of commit `38ac0a5` on the
+kept layouts of run `release-1.1` (copied into build/), 2026-12-23, 21:42 to
+22:08 UTC (ECO script 19 min, the flow's report 7 min, GDS under 1 min). Its
+first `signoff run signoff/nio_top_refused.toml` (22:09 to 23:02 UTC) passed
+every check but `record`, since runs/signoff.csv had no row for the new
+configuration; `signoff run --record` then printed (23:05 to 23:47 UTC):
+
+```
+SIGNOFF PASS nio_top_refused: 30 passed; not applicable: antenna, rebuilt, faults, record
+```
+
+`make checks VARIANT=refused` ran beside the first. The record of this run
+and of the runs before it is [runs/eco_refused.rst](runs/eco_refused.rst).
+
+| Item | Required | Measured | Where from |
+|---|---|---|---|
+| cells added, removed, moved, resized | 0 each | 0, 0, 0, 0 (`frozen` 4 of 4: base layers, ports, pins, outline) | `signoff run` |
+| function | `equiv` against the patched RTL's synthesis | proved, 6 of 6 items; bench 16 of 16 and gate-level simulation 20 of 20 on the patched RTL and the ECO's netlist | `signoff run` |
+| spares used | spares only, listed | 16 gates, 4 buffers and 1 scan flop of islands 1_0 to 4_0 (`eco_spares.tsv`); every other spare still on its tie net | `make check-spares-all VARIANT=refused` |
+| nets | the changed nets only, clock nets held | 43 nets routed: 39 whose pin count changed, 3 whose pins were swapped one for one, and 1 held net released at a router marker; the flag's `ahb_clk` leaf is the one clock net routed again; 10,286 held wires unchanged | ECO record |
+| layers | metal only | wires and vias of the routed nets on M1 to M7 and V1 to V6 | ECO record |
+| top timing | as release 1.1 | setup +58.6 ps, hold +5.3 ps, every mode and corner | `signoff run` |
+| flat timing | all 8 mode-corners | setup +8.3 ps, hold +4.9 ps | `make flat-sta VARIANT=refused` |
+| scan | 52 chains, at most 350 flops, within 10% | 16,882 of 16,882 chain flops shift, the flag flop on chain 49 (301 flops); 101 spare scan flops apart; die spread 9.6% | `make sim-scan LEVEL=nio_top VARIANT=refused` |
+| MBIST | 20 of 20 | 20 of 20 on the final netlists | `make sim-mbist-gate VARIANT=refused` |
+| routing, DRC, LVS | clean | routing 6 of 6 (0 router markers), DRC 3 of 3, LVS 7 of 7 | `signoff run` |
+
 ## What is closed and what is open
 
 Closed: the specification ([doc/plan.rst](doc/plan.rst)), the port and register
@@ -89,12 +133,34 @@ islands, flat timing in all 8 mode-corners, the four-state reset runs, bank
 latency, the proof of the top's two-cycle core reset bound, MBIST on the
 final netlists, scan shift through all 52 chains with the spare scan flops
 off them), each seen to fail on a bad input in `tests/cases` (`make
-check-cases`: 17 of 17 cases fail or pass as they must, on the layouts of `release-1.1`); the top's PHY timing (`make phy-timing`); the
-hand-off views with the spare-cell lists (`make handoff` built 38 files and the manifest
-from the layouts of `release-1.1`).
+check-cases`: 17 of 17 cases fail or pass as they must, on the layouts of `release-1.1`; with
+release 1.2's cases, 22 of 22 on the layouts of `refused-proof-3`); the top's PHY timing (`make
+phy-timing`); the hand-off views with the spare-cell lists (`make handoff` built 38 files and
+the manifest from the layouts of `release-1.1`, and `make handoff VARIANT=refused` 38 files and
+the manifest with the ECO'd top of `refused-proof-3`, its spare list marking the 21 used spares).
+
+Closed for release 1.2, on the proof run `refused-proof-3`: the change in
+the specification, the RTL and bench patches (`eco/refused/`, applied to a
+copy under build/), the patched bench (run `refused`, with each new check
+seen to fail on release 1.1's register file), the ECO script on the base
+top's final database with its routing of the changed nets, its own sign-off
+configuration, and every own check run on the ECO'd top in its own folder
+(`make checks VARIANT=refused`).
 
 Open:
 
+- Release 1.2's release run: one `make signoff` from a clean checkout at one
+  commit, build/ empty, not stopped or resumed. Its path is about 5.75 hours,
+  so it must start at the beginning of a session; until it has passed,
+  release 1.2 is not signed off.
+- The break-before-make check of the two FIFO clock switches runs in the
+  project's own simulation of the bench (`make sim-switch`, nine runs, and
+  `make bench-cases` on a make-before-break switch), not in the sign-off
+  bench, because the sign-off bench may not reach inside the design. It does
+  not catch top mutant 20, whose reason stands (runs/bench.rst).
+- The flag's `ahb_clk` leaf net (`clknet_leaf_11_ahb_clk`) is routed again by
+  the ECO, since it gains the flag's clock pin; every other clock net keeps
+  its wires.
 - Small margins: flat setup +8.3 ps at the page-buffer read-valid path into `u_slice2/u_pb_port.discard[2]`, flat hold +4.9 ps at the slices' `u_bank1.u_ram/addr_in[5]` (fast corner); alone, the slice's hold +5.1 ps at the same pin, the I/O partition's hold +5.1 ps at `u_rd_bank0.u_ram/wen_in` from `sp_rd_flush_req` (shift and capture), the top's hold +5.3 ps at `u_station0.xbar_rd_tag[0]` (scan input).
 - The flow's detailed router passes over the whole block in every ECO
   round, however few nets change: in `release-1.1` the I/O partition's rounds
@@ -122,7 +188,17 @@ Each release is rebuilt by checking out its commit and running `make
 signoff` in a clean checkout with build/ empty; `make handoff` then writes
 its views.
 
-Release 1.1 is commit `5c04220`, the layouts of run `release-1.1`.
+Release 1.2 (the refused-access flag, made in metal on release 1.1's top
+layout) has no release commit yet: its release run has not been made. Its
+sign-off is `signoff run signoff/nio_top_refused.toml`, with the partitions'
+sign-offs of release 1.1 unchanged.
+
+Release 1.1 is commit `5c04220`, the layouts of run `release-1.1`. Its
+known erratum, mended by release 1.2: an access that is refused and sampled
+in the first cycle after `ahb_rst_n` rises, before the synchronized reset
+has released, is answered OKAY, and the next transfer then gets a lone ERROR
+cycle with `ahb_hreadyout` high, which AHB-Lite does not allow (finding E2
+of doc/design_review.rst). `ID` reads `0x4E494F02` and `ERRORS` has no bit 4.
 `signoff run --release` at each level, inside that run, printed:
 
 ```
@@ -157,12 +233,14 @@ installed.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the landing checks: lock, design, bench, mutants and coverage at every level, the slice through global placement with its checks, early constraint checks at every level |
+| `bash .ci/run` | the landing checks: lock, design, bench, mutants and coverage at every level, the patched bench of release 1.2 on the patched RTL, the clock switch check, the slice through global placement with its checks, early constraint checks at every level |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` with `LEVEL=nio_slice`, `nio_io` or `nio_top` | a flow stage, results in `build/LEVEL/` |
 | `make abstracts` | partition LEF and Liberty views for the top, one corner per session |
 | `make pin-table LEVEL=...` | a partition's pin table from its finished layout, which its later placements keep |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run --record` and `signoff run --release` at each level (the partitions while the top is built) and `make checks` beside the top's |
-| `make checks` | the project's own checks on the final databases and netlists |
+| `make signoff` | every level from a clean checkout to GDS and release 1.2's ECO, then `signoff run --record` and `signoff run --release` of the partitions (while the top is built) and of the ECO'd top, and `make checks VARIANT=refused` beside it; `make signoff-nio_top` signs off the base top |
+| `make refused-eco` | release 1.2's metal ECO on the base top's final database: the patched sources under build/refused, their synthesis, `eco/refused/eco.tcl`, the flow's report and GDS steps, in the top's variant `refused` |
+| `make checks` | the project's own checks on the final databases and netlists; `VARIANT=refused` takes the ECO'd top over the partitions' base layouts, in folders of its own |
+| `make sim-switch`, `make bench-cases` | the bench's nine runs with the clock switches' break-before-make check bound in, and that check on a make-before-break switch, which it must fail |
 | `make check-cases` | each own check on its bad inputs, which it must fail |
 | `make check-spares-all` | the spare islands of every level against their counts, wiring and register distances (part of `make checks`) |
 | `make handoff` | the hand-off views of every level and the PHY view under `build/handoff/`, with a manifest |

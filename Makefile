@@ -155,26 +155,23 @@ eco:
 	  input=$$output; \
 	done
 
-# Sign-off of release 1.2 and the project's own checks, from a clean
-# checkout: each partition is signed off as soon as its layout is final,
-# while the top is built; the ECO (eco/refused/refused.mk) then runs on the
-# top's final layout, and the ECO'd top's sign-off (which reads the
-# partitions' reports) and the own checks on it run side by side. The base
-# top's sign-off, which release 1.1 gave, is left off this path
-# (make signoff-nio_top). Each run writes its figures to runs/signoff.csv
-# (--record), so that the record and the README's table come from this run.
-# The release bars are then applied in a second run of each configuration
-# (--release, which compares the figures with the record and cannot write
-# it), under build/signoff-release/. A failing configuration or check is
-# listed in build/signoff.failed, and the target fails after all have run.
+# Sign-off and the project's own checks, from a clean checkout: each
+# partition is signed off as soon as its layout is final, while the top is
+# built; the top's sign-off (which reads the partitions' reports) and the own
+# checks on it then run side by side. Each run writes its figures to
+# runs/signoff.csv (--record), so that the record and the README's table come
+# from this run. The release bars are then applied in a second run of each
+# configuration (--release, which compares the figures with the record and
+# cannot write it), under build/signoff-release/. A failing configuration or
+# check is listed in build/signoff.failed, and the target fails after all have
+# run.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_RELEASE = signoff run --release --out build/signoff-release/$(1) signoff/$(1).toml \
   || echo $(1)-release >> build/signoff.failed
-.PHONY: signoff signoff-nio_slice signoff-nio_io signoff-nio_top signoff-nio_top_refused
-.PHONY: checks-final checks-refused refused-release
+.PHONY: signoff signoff-nio_slice signoff-nio_io signoff-nio_top checks-final
 signoff:
 	mkdir -p build; rm -f build/signoff.failed
-	$(MAKE) -j4 signoff-nio_top_refused checks-refused
+	$(MAKE) -j4 signoff-nio_top checks-final
 	@if [ -s build/signoff.failed ]; then \
 	  echo "signoff: failed: $$(cat build/signoff.failed | tr '\n' ' ')"; exit 1; fi
 
@@ -186,25 +183,14 @@ signoff-nio_top: layout-nio_top signoff-nio_slice signoff-nio_io
 	signoff run $(SIGNOFF_FLAGS) signoff/nio_top.toml || echo nio_top >> build/signoff.failed
 	$(call SIGNOFF_RELEASE,nio_top)
 
-signoff-nio_top_refused: refused-release signoff-nio_slice signoff-nio_io
-	signoff run $(SIGNOFF_FLAGS) signoff/nio_top_refused.toml || echo nio_top_refused >> build/signoff.failed
-	$(call SIGNOFF_RELEASE,nio_top_refused)
-
-refused-release: layout-nio_top
-	$(MAKE) refused-eco
-
 checks-final: layout-nio_top
 	$(MAKE) -j1 checks || echo checks >> build/signoff.failed
-
-checks-refused: refused-release
-	$(MAKE) -j1 checks VARIANT=refused || echo checks-refused >> build/signoff.failed
 
 # the project's own checks on the final databases and netlists
 include scripts/static.mk
 include scripts/sim/checks.mk
 include scripts/sim/bench_cases.mk
 include scripts/handoff.mk
-include eco/refused/refused.mk
 
 .PHONY: checks check-cases
 checks:

@@ -91,7 +91,9 @@
       "tb/nio_tb_ahb.sv",
       "tb/nio_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "plusargs": [
       "+test=workload",
@@ -102,7 +104,12 @@
       "+test=mbist_fault",
       "+test=training",
       "+test=repair",
-      "+test=errors"
+      "+test=errors",
+      "+test=refused",
+      "+test=ports_ctrl",
+      "+test=ports_slice",
+      "+test=ports_io",
+      "+test=ports_regs"
     ]
   },
   "spec": "doc/plan.rst",

@@ -40,6 +40,10 @@ module nio_tb_ahb (
   bit checking = 1'b0;
   bit other_slave_wait = 1'b0;
 
+  // ERRORS[4] as the slave must hold it: set by an ERROR response, cleared by
+  // an OKAY write of one to it and by the AHB reset
+  bit refused_flag = 1'b0;
+
   // Pins change only here. Tasks queue whole programs of cycles, so no pin
   // is written from the caller's process.
   bus_cycle_t program_cycles[$];
@@ -79,6 +83,9 @@ module nio_tb_ahb (
     end
     if (checking && !next.data_phase && ahb_rst_n && (hreadyout !== 1'b1 || hresp !== 1'b0)) begin
       nio_tb_pkg::fail($sformatf("AHB slave not in a data phase: hreadyout %b hresp %b", hreadyout, hresp));
+    end
+    if (!ahb_rst_n) begin
+      refused_flag = 1'b0;
     end
 
     if (program_running) begin
@@ -148,6 +155,14 @@ module nio_tb_ahb (
     return 1'b1;
   endfunction
 
+  function automatic void follow_errors(bit write, logic [11:0] address, logic [31:0] wdata, bit error);
+    if (error) begin
+      refused_flag = 1'b1;
+    end else if (write && address == nio_tb_pkg::REG_ERRORS && wdata[nio_tb_pkg::ERROR_REFUSED]) begin
+      refused_flag = 1'b0;
+    end
+  endfunction
+
   // one transfer with idle cycles around it
   task automatic access(input bit write, input logic [11:0] address, input logic [2:0] size, input logic [31:0] wdata,
                         output logic [31:0] rdata, output bit error);
@@ -159,6 +174,7 @@ module nio_tb_ahb (
     run(cycles, samples);
     error = response(address, samples[0], samples[1]);
     rdata = samples[0].rdata;
+    follow_errors(write, address, wdata, error);
   endtask
 
   // two transfers back to back, the second address phase in the first data phase
@@ -179,6 +195,67 @@ module nio_tb_ahb (
     end
     first_rdata = samples[0].rdata;
     second_rdata = samples[1].rdata;
+    follow_errors(first_write, first_address, first_wdata, 1'b0);
+    follow_errors(second_write, second_address, second_wdata, 1'b0);
+  endtask
+
+  // Transfers back to back, each address phase in the data phase of the one
+  // before. Behind an ERROR the next address phase is held through the
+  // response's first cycle, where hready is low. The response is checked in
+  // every cycle up to two idle cycles after the last transfer, so a lone
+  // ERROR cycle fails.
+  task automatic back_to_back(input nio_tb_pkg::transfer_t transfers[$], input string what,
+                              output logic [31:0] rdata[$]);
+    bus_cycle_t cycles[$];
+    bus_sample_t samples[$];
+    bus_cycle_t cycle;
+    bit ready[$];
+    bit error[$];
+    int taken[$];
+    logic [31:0] wdata;
+    wdata = 32'($urandom);
+    foreach (transfers[index]) begin
+      cycle = address_cycle(transfers[index].write, transfers[index].address, transfers[index].size, wdata);
+      cycle.data_phase = index > 0;
+      if (index > 0 && transfers[index - 1].error) begin
+        cycles.push_back(cycle);
+        ready.push_back(1'b1);
+        error.push_back(1'b1);
+        cycle.wdata = 32'($urandom);
+      end
+      taken.push_back(cycles.size());
+      cycles.push_back(cycle);
+      ready.push_back(!transfers[index].error);
+      error.push_back(transfers[index].error);
+      wdata = transfers[index].write && !transfers[index].error ? transfers[index].wdata : 32'($urandom);
+    end
+    if (transfers[transfers.size() - 1].error) begin
+      cycles.push_back(idle_cycle(wdata, 1'b1));
+      ready.push_back(1'b1);
+      error.push_back(1'b1);
+      wdata = 32'($urandom);
+    end
+    repeat (2) begin
+      cycles.push_back(idle_cycle(wdata, 1'b1));
+      ready.push_back(1'b1);
+      error.push_back(1'b0);
+      wdata = 32'($urandom);
+    end
+    run(cycles, samples);
+    foreach (cycles[index]) begin
+      if (samples[index].ready !== ready[index] || samples[index].error !== error[index]) begin
+        nio_tb_pkg::fail($sformatf("%s: bus cycle %0d of %0d has hreadyout %b hresp %b, expected %b %b", what,
+                                   index, cycles.size(), samples[index].ready, samples[index].error, ready[index],
+                                   error[index]));
+        break;
+      end
+    end
+    rdata.delete();
+    foreach (transfers[index]) begin
+      rdata.push_back(samples[taken[index]].rdata);
+      follow_errors(transfers[index].write, transfers[index].address, transfers[index].wdata,
+                    transfers[index].error);
+    end
   endtask
 
   // Our address phase is held while another slave's data phase waits, so
@@ -203,6 +280,21 @@ module nio_tb_ahb (
     end
     error = response(address, samples[waits], samples[waits + 1]);
     rdata = samples[waits].rdata;
+    follow_errors(write, address, wdata, error);
+  endtask
+
+  // Our address phase waits behind another slave's data phase and is then
+  // dropped, as a master may do behind an ERROR. The slave must not answer.
+  task automatic cancelled_behind_wait(input bit write, input logic [11:0] address, input logic [2:0] size,
+                                       input int waits);
+    bus_cycle_t cycles[$];
+    bus_sample_t samples[$];
+    bus_cycle_t cycle;
+    cycle = address_cycle(write, address, size, 32'($urandom));
+    cycle.other_wait = 1'b1;
+    repeat (waits) cycles.push_back(cycle);
+    repeat (2) cycles.push_back(idle_cycle(32'($urandom), 1'b0));
+    run(cycles, samples);
   endtask
 
   // a transfer addressed to another slave, or an idle transfer to this one

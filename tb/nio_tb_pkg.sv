@@ -20,7 +20,7 @@ package nio_tb_pkg;
   localparam logic [11:0] REG_MBIST_FAIL = 12'h040;
   localparam logic [11:0] REG_WCAP = 12'h080;
 
-  localparam logic [31:0] ID_VALUE = 32'h4E49_4F02;
+  localparam logic [31:0] ID_VALUE = 32'h4E49_4F03;
 
   // STATUS fields
   localparam int STATUS_CORE_RESET = 0;
@@ -35,6 +35,27 @@ package nio_tb_pkg;
   localparam int ERROR_WRITE_ABORT = 1;
   localparam int ERROR_OVERFLOW = 2;
   localparam int ERROR_UNDERRUN = 3;
+  localparam int ERROR_REFUSED = 4;
+
+  // one transfer of a back-to-back program, with the response it must get
+  typedef struct {
+    bit          write;
+    logic [11:0] address;
+    logic [2:0]  size;
+    logic [31:0] wdata;
+    bit          error;
+  } transfer_t;
+
+  function automatic transfer_t transfer(bit write, logic [11:0] address, logic [2:0] size, logic [31:0] wdata,
+                                         bit error);
+    transfer_t result;
+    result.write = write;
+    result.address = address;
+    result.size = size;
+    result.wdata = wdata;
+    result.error = error;
+    return result;
+  endfunction
 
   int errors = 0;
 

@@ -36,7 +36,8 @@ def build(args, design):
         os.remove(binary)
     command = ["verilator", "--binary", "--timing", "-j", "4", "--build-jobs", "4", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "--timescale", "1ns/1ps", "--top-module", "nio_tb",
-               "-Mdir", os.path.join(args.work, "obj"), "-o", "nio_tb"] + sources
+               "-Mdir", os.path.join(args.work, "obj"), "-o", "nio_tb"] + \
+              [f"-I{path}" for path in design["bench"]["inc"]] + sources
     log = os.path.join(args.work, "build.log")
     if run_logged(command, log, 1800) != 0 or not os.path.isfile(binary):
         raise SystemExit(f"FAIL {args.name}: the bench did not build, see {log}")

@@ -1,8 +1,7 @@
 # hand-off views of the three levels with their spare lists, the PHY view and
 # the MBIST and scan map
 
-# VARIANT names the top's layout variant (refused for release 1.2), over the
-# partitions' base layouts
+# VARIANT names the top's layout variant, over the partitions' base layouts
 HANDOFF_VARIANT ?= base
 HANDOFF_SLICE ?= build/nio_slice/results/asap7/nio_slice/$(HANDOFF_VARIANT)
 HANDOFF_IO ?= build/nio_io/results/asap7/nio_io/$(HANDOFF_VARIANT)

@@ -92,17 +92,21 @@ check-collar:
 	[ $$failed -eq 0 ]
 
 # The top's die figures read the partitions' chain records, which their own
-# checks write from the same stage into the variant's folder. A partition's
-# misses are its own and do not fail the die.
+# checks write from the same stage into the variant's folder, so the
+# partitions run first. Every level's misses fail the target.
+# FLOORPLAN_CONFIG_LEVEL replaces a level's flow settings (for the bad cases).
 FLOORPLAN_DIE = openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
-floorplan_level = FLOORPLAN_ODB=$(call level_results,$(1))/$(STAGE).odb FLOORPLAN_CONFIG=flow/$(1)/config.mk \
+floorplan_level = FLOORPLAN_ODB=$(call level_results,$(1))/$(STAGE).odb \
+  FLOORPLAN_CONFIG=$(or $(FLOORPLAN_CONFIG_$(1)),flow/$(1)/config.mk) \
   FLOORPLAN_RECORDS=$(STATIC)/chains $(FLOORPLAN_DIE)
 
 .PHONY: check-floorplan-die
 check-floorplan-die:
-	-$(call floorplan_level,nio_slice)
-	-$(call floorplan_level,nio_io)
-	$(call floorplan_level,nio_top)
+	status=0; \
+	$(call floorplan_level,nio_slice) || status=1; \
+	$(call floorplan_level,nio_io) || status=1; \
+	$(call floorplan_level,nio_top) || status=1; \
+	exit $$status
 
 # Spare islands of one level (LEVEL's layout variant VARIANT) or of the die's
 # three levels. These read the final database unless STAGE is given on the
@@ -142,11 +146,11 @@ CASE_LEFS = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_LEF)/fakeram_256x64.lef
 
-# The spare cases read a good nio_io database with spares, whose ECO list
-# names a spare that is still on its tie net, and the ECO'd top of release
-# 1.2, whose list leaves out the flag register's spare flop.
+# The spare cases read a good nio_io database with spares, once with an ECO
+# list that names a spare still on its tie net, and once with one spare
+# taken off its tie net and a list that leaves it out.
 SPARES_CASE_ODB ?= build/nio_io/results/asap7/nio_io/base/6_final.odb
-SPARES_ECO_CASE_ODB ?= build/nio_top/results/asap7/nio_top/refused/6_final.odb
+SPARES_USED_ODB = $(STATIC)/cases/spares_used.odb
 
 .PHONY: static-cases
 static-cases:
@@ -165,6 +169,9 @@ static-cases:
 	  FLAT_TOP_SPEF=tests/cases/flat_sta/heavy_port.spef; \
 	expect collar_double fail 'addr_in\[0\] \(test_mode' env COLLAR_LEFS="$(CASE_LEFS)" COLLAR_TOP=collar_double \
 	  COLLAR_NETLIST=tests/cases/collar_mux/collar_double.v $(COLLAR); \
+	expect floorplan_die_slice_turned fail 'nio_slice base 6_final misses 2 targets' \
+	  $(MAKE) --no-print-directory check-floorplan-die -f $(firstword $(MAKEFILE_LIST)) STAGE=6_final \
+	  STATIC=$(STATIC)/cases/floorplan_die FLOORPLAN_CONFIG_nio_slice=tests/cases/check_floorplan/nio_slice_turned.mk; \
 	for name in scan_good:pass scan_bad:fail; do \
 	  expect $${name%:*} $${name#*:} 'scan chains stitched' env FLOORPLAN_LEFS="$(CASE_LEFS)" \
 	    FLOORPLAN_CONFIG=tests/cases/check_floorplan/scan_case.mk \
@@ -176,8 +183,10 @@ static-cases:
 	expect spares_eco_unused fail 'nio_spare_2_1_inv is listed in .* but still on nio_spare_2_1_low' \
 	  env SPARES_ODB=$(SPARES_CASE_ODB) SPARES_CONFIG=flow/nio_io/config.mk \
 	  SPARES_ECO_LIST=tests/cases/check_spares/eco_unused.tsv $(SPARES); \
-	expect spares_eco_short fail 'nio_spare_3_0_sdff is off nio_spare_3_0_low .* but not in' \
-	  env SPARES_ODB=$(SPARES_ECO_CASE_ODB) SPARES_CONFIG=flow/nio_top/config.mk \
+	SPARES_CASE_IN=$(SPARES_CASE_ODB) SPARES_CASE_OUT=$(SPARES_USED_ODB) \
+	  openroad -exit -no_init -threads 1 tests/cases/check_spares/used_spare.tcl > $(STATIC)/cases/spares_used.log 2>&1; \
+	expect spares_eco_short fail 'nio_spare_2_1_inv is off nio_spare_2_1_low \(A on spare_case_used\) but not in' \
+	  env SPARES_ODB=$(SPARES_USED_ODB) SPARES_CONFIG=flow/nio_io/config.mk \
 	  SPARES_ECO_LIST=tests/cases/check_spares/eco_short.tsv $(SPARES); \
 	[ $$failed -eq 0 ]
 

@@ -72,7 +72,8 @@
       "+test=mbist_fault",
       "+test=training",
       "+test=repair",
-      "+test=errors"
+      "+test=errors",
+      "+test=ports_slice"
     ],
     "instance": "dut.u_slice0"
   },

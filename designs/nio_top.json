@@ -106,10 +106,8 @@
       "+test=repair",
       "+test=errors",
       "+test=refused",
-      "+test=ports_ctrl",
-      "+test=ports_slice",
-      "+test=ports_io",
-      "+test=ports_regs"
+      "+test=ports",
+      "+test=ports_io"
     ]
   },
   "spec": "doc/plan.rst",

@@ -78,7 +78,9 @@ PHY contract
        ``rden_clk``), 5 bits a lane, with lane 8 the DBI lane. A code changes
        only after the controller writes ``UPDATE`` and while its path is idle
        (no ``phy_wr_valid`` in the current or the two previous cycles for the
-       write side, no ``phy_rd_en`` or ``phy_rd_valid`` for the read side). A
+       write side, no ``phy_rd_en`` in the current cycle and no word of an
+       earlier ``phy_rd_en``, the trailing word included, on its way to
+       ``phy_rd_valid`` or on it, for the read side). A
        code returns to zero with the reset of its domain and keeps its value
        through an AHB reset.
 
@@ -133,7 +135,10 @@ Commands. Before each write to ``CMD`` the controller checks that
 ``STATUS[1]`` (``CMD_FULL``) is clear, because a write to a full queue gets
 the AHB ERROR response and is lost. A read or write with chain clear replaces
 the active and queued transfers. With chain set it follows the active transfer
-on another plane without a gap.
+on another plane without a gap. A chained write to the plane of the active
+transfer keeps ``CMD_FULL`` set until that transfer has completed by its
+count, so it is written only when the active transfer will run to its full
+count.
 
 Reads.
 
@@ -146,12 +151,14 @@ Reads.
 Writes.
 
 1. Write ``CMD`` with op 1, the plane, the start word and the word count.
-2. The host sends the burst. A write of the full count ends by itself once
-   the last segment has gone to the page buffer.
-3. An end (op 2), or a read or write with chain clear, may be written only
-   after ``phy_wr_valid`` has been low for at least 8 write-strobe cycles. By
-   then all words of the burst are in the write FIFO and belong to the
-   transfer being ended, and the design delivers and commits all of them.
+2. Wait for ``STATUS[1]`` (``CMD_FULL``) to clear, then the host sends the
+   burst. ``CMD_FULL`` clears once the slice has taken the write, after any
+   earlier transfer, write commit or repair load on that plane. A write of the
+   full count ends by itself once the last segment has gone to the page
+   buffer.
+3. An end (op 2), or a read or write with chain clear, may be written once
+   the last word of the burst has been delivered; every word delivered before
+   the ``CMD`` write began is committed.
 
 Settings. ``TX_SLIP``, ``RX_SLIP``, ``IO_CFG``, ``TRAIN_PAT_LO``,
 ``TRAIN_PAT_HI`` and the four delay-code registers are written first and take
@@ -164,8 +171,9 @@ Training. For read training the controller sets the training mode in
 host then trains on the words it reads. For write training the controller
 arms the capture (``IO_CFG[4]``) and updates, the host writes a burst, and the
 controller reads the eight captured words at ``WCAP`` once ``STATUS[13]`` is
-set. It then sets the receive slips and delay codes, returns the training mode
-to 0 and updates again.
+set. It then sets the receive slips and delay codes, clears ``IO_CFG[4]`` and
+updates again. The training burst never enters the write FIFO, so it needs no
+open write and the next write holds only its own words.
 
 Repair load. At power-up, for each plane, the controller reads the ROM block
 into that plane's page buffer and writes ``CMD`` with op 3 and the plane. The
@@ -185,7 +193,9 @@ the manual's section "Resets of one domain". A reset is asserted
 asynchronously and may be released in any order, and an access in the first
 cycle after release is served normally. An access that would be refused is
 the exception after an AHB reset, where release 1.1 has an erratum (the
-manual's section "AHB-Lite slave (west)"). The order below brings the die up
+manual's section "AHB-Lite slave (west)"), and so are write words that arrive
+just after ``core_rst_n`` rises (the manual's ``core_rst_n`` row). The order
+below brings the die up
 with the fewest steps.
 
 1. Assert all four resets. Start ``core_clk`` and ``ahb_clk``. The strobe
@@ -206,16 +216,18 @@ Later resets of one domain need the following from the controller.
 Reset alone     Controller action afterwards
 =============== ================================================================
 ``core_rst_n``  Reload the repair maps of all planes and restart the transfer.
-                MBIST results are lost.
+                MBIST results are lost, a run in progress ends and
+                ``MBIST_CTRL`` reads zero.
 ``wstb_rst_n``  An active write was aborted (``ERRORS[1]``). The write-side
                 slips, DBI setting and ``phy_wr_dly`` are zero. Write
                 ``UPDATE`` before the next burst.
 ``rden_rst_n``  An active read was aborted (``ERRORS[0]``). The read-side
                 settings and ``phy_rd_dly`` are zero. Write ``UPDATE`` before
                 the next read.
-``ahb_rst_n``   The PHY keeps its settings, but the registers read zero. Write
-                all settings again before the next ``UPDATE``, or the update
-                loads zeros.
+``ahb_rst_n``   The PHY keeps its settings, and the setting registers keep the
+                values last written. An update in flight completes, and
+                ``UPDATE`` is polled until it reads zero as after any update.
+                An MBIST run continues to done.
 =============== ================================================================
 
 For a PHY power-down, the strobe resets are asserted before the strobe clocks
@@ -237,7 +249,9 @@ MBIST
 -----
 
 MBIST runs only while no transfer is active and the PHY is idle, because it
-takes the cache banks and holds both strobe domains in reset.
+takes the cache banks and holds both strobe domains in reset. A command
+written during a run waits in ``CMD``, with ``CMD_FULL`` set, until
+``MBIST_CTRL`` is written 0.
 
 1. Write ``MBIST_CTRL`` with one.
 2. Poll ``MBIST_STATUS[0]`` until it is set. A run takes about 2,600 core

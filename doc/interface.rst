@@ -96,9 +96,9 @@ Port                     Direction Meaning
 ``sp_cmd_col[10:0]``     in        logical start word address
 ``sp_cmd_len[11:0]``     in        word count, 1 to 2048
 ``sp_cmd_ready``         out       the slice accepts a command of any op
-``sp_credit_valid``      out       a half is ready for the host side, one cycle
-``sp_credit_words[9:0]`` out       words in that half, 1 to 512
-``sp_rd_req``            in        read the next word of the host half
+``sp_credit_valid``      out       words are ready for the host side, one cycle
+``sp_credit_words[9:0]`` out       number of words, 1 to 512 (1 in a read)
+``sp_rd_req``            in        read the host side's next word      
 ``sp_rd_req_tag[1:0]``   in        transfer tag carried with the request
 ``sp_rd_valid``          out       read word valid
 ``sp_rd_data[63:0]``     out       read word
@@ -127,8 +127,10 @@ Read transfer. The page-buffer side fills the segments of the transfer in
 turn: segment k holds logical words ``col + 512k`` to
 ``col + 512k + 511``, clipped to ``col + len``. Segments are counted from the
 start word, so the first half is full unless the transfer is shorter. Even
-segments go to half 0 and odd segments to half 1. When a segment is complete,
-the slice pulses ``sp_credit_valid`` with its word count. The host side reads
+segments go to half 0 and odd segments to half 1. The slice pulses
+``sp_credit_valid`` with a count of one for each word as it is written into
+the cache, so the host side can read a segment while it is still being
+filled. The host side reads
 the words in order, one for each ``sp_rd_req``; the sequencer never requests
 more words than it has been credited. ``sp_rd_valid`` follows the request by
 exactly ``SLICE_RD_LATENCY`` (3) cycles, with ``sp_rd_tag`` equal to the
@@ -155,7 +157,9 @@ Bad-column skip. With a valid map loaded, logical column L is the physical
 column p that is good and has exactly L good columns below it. Reads drop bad
 bytes and pack good ones into full logical words; writes put 0xFF with its
 byte enable at each bad column inside the written range and disable the bytes
-outside it. Up to eight bad bytes may fall in one physical word, and the skip
+outside it. The written range runs from the physical column of the
+transfer's first byte to that of its last byte. Up to eight bad bytes may
+fall in one physical word, and the skip
 unit passes one physical word a cycle in either direction. Without a valid
 map, logical and physical columns are equal. A transfer must end at or before
 logical word 2048 minus the number of bad columns divided by 8, rounded up; the
@@ -246,9 +250,12 @@ training pattern. With ``train_mode`` 2 the first word is the pattern and
 each later word is the previous one stepped once through the 64-bit LFSR
 ``x^64 + x^63 + x^61 + x^60 + 1`` (shift left, new bit 0 is the XOR of bits
 63, 62, 60 and 59). The FIFO is not read in training, and the latency is the
-same. Write training: with ``wcap_en`` set, the first eight words after
-receive gearbox and DBI decode of the next burst are kept in the capture
-buffer and ``wcap_done`` is set. The burst also enters the write FIFO. The
+same. Write training: with ``wcap_en`` set, the first eight words after the
+update that armed it, over as many bursts as it takes, are kept in the
+capture buffer as they leave receive gearbox and DBI decode, and
+``wcap_done`` is set. Every word that arrives while ``wcap_en`` is set, the
+eighth and later included, goes to the capture alone. It never enters the
+write FIFO and does not count as an overflow. The
 buffer stays full until ``wcap_en`` is loaded low, so a new capture needs one
 update with ``wcap_en`` clear and another with it set.
 
@@ -299,9 +306,14 @@ strobe sides then drop arriving words and read empty.
 Errors. A ``phy_wr_valid`` word that finds the write FIFO full, flushing or
 held in reset is dropped and toggles ``evt_wr_overflow``. A ``phy_rd_en`` that
 finds the flop head empty outside training sends a zero word with
-``phy_rd_valid`` high and toggles ``evt_rd_underrun``. Each event output
+``phy_rd_valid`` high and toggles ``evt_rd_underrun``. The zero word takes
+the path of a data word, DBI encode and transmit gearbox included. Each
+event output
 toggles at most once in four strobe cycles, and events in between are merged
 into the next toggle, so that the 250 MHz register file sees every toggle.
+The event outputs return to zero only with their reset pins (``wstb_rst_n``,
+``rden_rst_n``). They keep their level while MBIST holds the strobe domains,
+and no event is raised during the hold.
 ``sp_wstb_down`` and ``sp_rden_down`` are also high while MBIST holds the strobe
 domains. ``cfg_wcap_word`` follows ``cfg_wcap_sel`` through a multiplexer, with
 no register, and is static once ``cfg_wcap_done`` is set. Training words are
@@ -347,14 +359,20 @@ that uses it (receive settings, ``wcap_en`` and ``phy_wr_dly`` in the
 write-strobe domain, transmit and training settings and ``phy_rd_dly`` in the
 read-enable domain). A shadow loads only when a toggle of ``cfg_update`` has
 been seen and its path is idle: no ``phy_wr_valid`` in the current or the two
-previous cycles for the write side, and no ``phy_rd_en`` or ``phy_rd_valid``
-for the read side. Each side acknowledges with a toggle. Shadows reset to
+previous cycles for the write side, and no ``phy_rd_en`` in the current
+cycle and no word of an earlier ``phy_rd_en``, the trailing word included, on
+its way to ``phy_rd_valid`` or on it, for the read side. Each side
+acknowledges with a toggle. Shadows reset to
 zero with their own domain's reset only, so a reset of the AHB domain changes
 nothing on the PHY. A strobe-domain reset, and MBIST, which holds both strobe
 domains in reset, clear that side's shadows and drop an update that was
-pending there. The side acknowledges the toggle level it finds when leaving
+pending there. ``phy_wr_dly``, ``phy_rd_dly`` and ``phy_rd_valid`` are zero
+from the moment their domain's reset asserts, whether or not its strobe clock
+runs. The side acknowledges the toggle level it finds when leaving
 reset, so ``UPDATE`` then reads not pending, and the controller writes
-``UPDATE`` again to reload the settings. ``stat_rd_ready`` is high while the flop head holds four
+``UPDATE`` again to reload the settings. An update written shortly before a
+strobe reset may load after the reset or be dropped. ``stat_rd_ready`` is
+high while the flop head holds four
 words, or holds at least one with the FIFO empty and ``sp_rd_done`` seen.
 
 MBIST. The rising edge of ``mbist_run`` first holds the write-strobe and
@@ -444,8 +462,12 @@ Offset Name             Access Fields
 0x080  ``WCAP``         RO     0x080 + 8w: word w [31:0]; 0x084 + 8w: word w [63:32]
 ====== ================ ====== ==========================================================
 
-Reset values are zero. ``CMD``, ``MBIST_CTRL``, ``MBIST_STATUS`` and
-``MBIST_FAIL`` are core-domain registers. The revision in ``ID[7:0]`` names
+Reset values are zero. Bits that the table does not list read zero, and
+writes to them are ignored. ``CMD``, ``MBIST_CTRL``, ``MBIST_STATUS`` and
+``MBIST_FAIL`` are core-domain registers, reset by ``core_rst_n`` only. The
+setting registers (``TX_SLIP`` to ``TX_DLY_HI``) and a pending update are
+reset by ``ahb_rst_n`` only while ``wstb_rst_n`` and ``rden_rst_n`` are
+asserted too, as at power-up. The revision in ``ID[7:0]`` names
 the release:
 
 ======= =========== ==========
@@ -458,14 +480,24 @@ Release ``ID[7:0]`` ``ID``
 
 Commands. A write to ``CMD`` passes the command to the core domain by a
 four-phase handshake, and ``CMD_FULL`` is set until the sequencer has taken it
-into its queue of two (about seven AHB cycles when the queue has room). A
-chained command or repair load that finds the queue full waits in ``CMD``. A
+into its queue of two (about seven AHB cycles when the queue has room). The
+queue holds the active transfer and one waiting command. A write leaves
+``CMD`` only once it has been passed to its slice, which happens when that
+slice has finished its previous transfer, the commit of a write or a repair
+load included. A command that stops a read leaves ``CMD`` only once the read
+FIFO and the flop head have been flushed. A chained command
+or repair load that finds the queue full waits in ``CMD``. A
 read or write with a word count of zero is taken and ignored. A read of
 ``CMD`` returns zero. A read or write with chain clear ends the active and queued
 transfers at once (a retarget) and starts the new one. With chain set it
 waits behind the active transfer, and its prefetch starts as soon as its
-slice is idle, so a burst that crosses planes has no gap. End stops every
-transfer. Repair load runs on the named plane when that slice is idle.
+slice is idle, so a burst that crosses planes has no gap. A chained write to
+the plane of the active transfer holds ``CMD_FULL`` until that transfer has
+run to its full count and been committed, so no end can be written in the
+meantime. End stops every
+transfer. Repair load runs on the named plane when that slice is idle. An
+end or a retarget also drops a repair load that has not started; the
+controller writes it again.
 Transfers of one direction and on one plane follow in order. A read end or
 read retarget drops the words in flight by their tag, flushes the read FIFO
 and restarts prefetch at the new start word. A write end or write retarget
@@ -473,9 +505,11 @@ first sends every word already in the write FIFO to the slice, then ends the
 slice's transfer so that the received words are committed. Every word that
 the PHY delivered before the ``CMD`` write of the end or retarget began is
 committed, because the sequencer waits 16 core cycles after taking the command
-before it counts the words to drain. The words of the next burst must not
-arrive before ``CMD_FULL`` has cleared. Words that arrive while no write is
-active stay in the write FIFO, up to its 128 words, and are taken by the next
+before it counts the words to drain. The words of a write's burst must not
+arrive before ``CMD_FULL`` has cleared after that write. From then on they
+are taken at one word per strobe cycle, whatever its plane was doing when the
+write was given. Words that arrive while no write is active and the write
+capture is not armed stay in the write FIFO, up to its 128 words, and are taken by the next
 write. The write FIFO is flushed only on a
 reset or an abort. MBIST stops the sequencer and drops its queue, and
 ``mbist_run`` reaches the partitions six cycles later, once the spine has
@@ -483,8 +517,7 @@ drained. An MBIST run raises no abort flag.
 
 Errors. The flags in ``ERRORS`` are sticky, held in the AHB domain and
 cleared by writing ones. An event in the ``ahb_clk`` cycle of its flag's clear
-leaves the flag set. An AHB reset clears every flag as it clears the other
-registers. An abort also ends the transfer in the slice: received write words
+leaves the flag set. An AHB reset clears every flag. An abort also ends the transfer in the slice: received write words
 are committed, prefetched read words are discarded.
 
 === ============== ================================================= ============
@@ -497,6 +530,10 @@ Bit Flag           Set when                                          From releas
 4   refused        the slave refuses an access                       1.2
 === ============== ================================================= ============
 
+A read is active until its last word has been requested from its slice, a
+write until its last word has left the write FIFO; a write that is only being
+committed raises no abort flag.
+
 ``ERRORS[4]`` is set by each of the five causes of refusal listed under
 "AHB-Lite slave (west)", at the ``ahb_clk`` edge that samples the refused
 address phase, where the ERROR response begins. A refused access to
@@ -504,15 +541,23 @@ address phase, where the ERROR response begins. A refused access to
 write of one to bit 4 followed at once by a refused access leaves the bit
 set. Releases 1.1 and earlier read bit 4 as 0.
 
-Status. ``STATUS[3]`` is ``stat_rd_ready`` through a synchronizer; the host's
-controller starts ``phy_rd_en`` only once it is set. ``STATUS[2]`` stays set
+Status. ``STATUS[3]`` is ``stat_rd_ready`` through a synchronizer, and the
+host's controller starts ``phy_rd_en`` only once it is set. It reads zero
+while an end, or a read or write with chain clear, is in ``CMD``, so once the
+``CMD`` write of an end or a retarget has completed, ``STATUS[3]`` shows only
+the words of the next read. ``STATUS[3]`` reads zero while ``rden_rst_n`` is
+asserted, and ``STATUS[13]`` while ``wstb_rst_n`` is asserted, whether or not
+the strobe clock runs. ``STATUS[2]`` stays set
 until every slice given a command is idle again, so a finished write has been
 committed to the page buffer.
 
 Update. Writing ``UPDATE`` raises ``cfg_update`` and lowers it again once both
 strobe sides have acknowledged, so every request loads each shadow twice with
 the same values. A strobe side held in reset counts as having acknowledged. An
-``UPDATE`` written while one is pending is kept and runs afterwards.
+``UPDATE`` written while one is pending is kept and runs afterwards. A
+setting written while ``UPDATE`` reads pending may be taken by that update;
+write ``UPDATE`` again after it. An AHB reset alone lets a pending update
+complete with the values written.
 
 AHB write against core update. Register fields written over AHB are held in
 the AHB domain; the core and strobe domains only take copies. Error events
@@ -521,7 +566,8 @@ from other domains arrive as toggles.
 MBIST. Writing ``MBIST_CTRL[0]`` = 1 raises ``mbist_run`` to every slice and
 to ``u_io``. ``MBIST_STATUS[0]`` is set when all five engines are done.
 Writing 0 ends the run and clears done. ``MBIST_FAIL`` holds a fail bit for
-each of the 20 macros until the next run.
+each of the 20 macros until the next run. A command written during a run
+waits in ``CMD``, with ``CMD_FULL`` set, until ``MBIST_CTRL`` is written 0.
 
 Macro instances
 ---------------
@@ -538,8 +584,8 @@ Wrapper instances                   Macro                   Fail bits in ``MBIST
 ``u_io/u_rd_bank0``, ``u_rd_bank1`` ``fakeregfile_64x64``   18, 19
 =================================== ======================= ===========================
 
-Bank b of a slice is half ``b / 2``; banks 0 and 2 hold the lower 256 words
-of their half.
+Bank b of a slice is half ``b / 2``; banks 0 and 2 hold the even words of
+their half.
 
 Resets of one domain
 --------------------
@@ -547,22 +593,33 @@ Resets of one domain
 ============== ================================================================
 Reset          Outcome
 ============== ================================================================
-``core_rst_n`` Transfers, queue, maps and MBIST results clear. Both FIFOs are
+``core_rst_n`` Transfers, queue, maps, ``MBIST_CTRL`` and MBIST results clear,
+               and a run in progress ends. A command still
+               in ``CMD`` is dropped and ``CMD_FULL`` clears. Both FIFOs are
                held flushed; arriving write words are dropped with
                ``evt_wr_overflow`` and read enables get underruns. AHB accesses
                to core-domain registers get ERROR. No spine or page-buffer port
-               is driven.
+               is driven. Write words that arrive within 3 ``wstb_clk`` cycles
+               after ``core_rst_n`` rises can still be dropped, with
+               ``evt_wr_overflow``.
 ``wstb_rst_n`` The write FIFO is held flushed and an active write is aborted
                (write abort). Write-side shadows and ``phy_wr_dly`` return to
                zero.
 ``rden_rst_n`` The read FIFO and flop head are held flushed, an active read is
                aborted (read abort) and ``phy_rd_valid`` is low. Read-side
-               shadows and ``phy_rd_dly`` return to zero.
-``ahb_rst_n``  AHB registers return to zero, the slave answers with
-               ``ahb_hreadyout`` high and OKAY, and nothing in flight changes:
-               shadows keep their values until the next update.
+               shadows and ``phy_rd_dly`` return to zero. A read, or the end of
+               a read, written while ``rden_rst_n`` is asserted completes only
+               once the read side is out of reset, and ``STATUS[2]`` stays set
+               until then.
+``ahb_rst_n``  The AHB-domain registers other than the settings return to
+               zero, and the slave answers with ``ahb_hreadyout`` high and
+               OKAY. Nothing in flight changes. The setting registers keep
+               their values, a pending update completes with them, an MBIST
+               run continues, and shadows keep their values until the next
+               update.
 ============== ================================================================
 
 After any reset is released, the first access in the following cycle is
 served as in normal operation, apart from a refused access after an AHB reset
-(section "AHB-Lite slave (west)").
+(section "AHB-Lite slave (west)") and the write words that a core reset can
+still drop (``core_rst_n`` above).

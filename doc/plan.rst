@@ -90,9 +90,9 @@ Plane slice
 ^^^^^^^^^^^
 
 Column cache. Each slice holds 8 KB in four banks, used as two halves of 512
-words. Half 0 is banks 0 and 1, half 1 is banks 2 and 3, and the MSB of the
-word address within a half selects the bank. Banks 0 and 2 hold the lower
-256 words of their half. A page is 16 KB of user data per plane (2,048 words)
+words. Half 0 is banks 0 and 1, half 1 is banks 2 and 3, and the LSB of the
+word address selects the bank within a half. Banks 0 and 2 hold the even
+words of their half. A page is 16 KB of user data per plane (2,048 words)
 and passes through the cache as four segments.
 
 Segments. Segments are counted from the start word of a transfer. Segment k
@@ -105,6 +105,10 @@ because a single-port bank can serve only one request a cycle. Ownership
 passes at a segment end and also at a transfer end, which lets a transfer that
 stops inside a segment (a random column access) release its half. While the
 host side streams one half, the page-buffer side fills or drains the other.
+In a read the host side may also read the half that is being filled, up to
+the last word written. A fill word whose bank the host side reads in the same
+cycle is written one cycle later, and that bank is then free because
+consecutive words alternate between the two banks of a half.
 
 Skip unit. A column is one byte, as in the NAND column address. The page
 buffer holds 16,384 user columns and 128 spare columns (16,512 in all). A
@@ -150,8 +154,8 @@ no skip.
 
 Host side. The slice answers each ``sp_rd_req`` with a word exactly
 ``SLICE_RD_LATENCY`` (3) core cycles later, takes write words with
-``sp_wr_valid``, and gives a credit for each segment that is ready for the host
-side.
+``sp_wr_valid``, and gives credits, one for each read word written into the
+cache and one for each write segment that the host side may fill.
 
 I/O partition
 ^^^^^^^^^^^^^
@@ -209,11 +213,16 @@ Top
 ^^^
 
 Sequencer. Commands written to ``CMD`` pass to the core domain by a handshake
-and wait in a queue of two (``CMD_FULL`` while it is full). A command with
+and wait in a queue of two (``CMD_FULL`` while it is full). The queue holds
+the active transfer and one waiting command. A command with
 chain clear ends the active and queued transfers and starts at once (a
 retarget). A command with
 chain set waits behind the active transfer, and its prefetch starts as soon as
-its slice is idle. A burst that crosses planes therefore has no gap.
+its slice is idle. A burst that crosses planes therefore has no gap when the
+read before the crossing has at least 11 words or fewer than 4. After a read
+of 4 to 10 words the next plane's first word can come up to 7 words late,
+because that slice takes about 100 core cycles to find its start column in
+the repair map.
 
 Transfer tags. Each read transfer gets a 2-bit tag, which travels with each
 request and word on the spine. ``u_io`` drops words whose tag is not the live
@@ -277,7 +286,8 @@ Write path
 The write side registers the PHY word, applies the receive gearbox and DBI
 decode, and writes the word into the write FIFO. A word must be visible to the
 core side (as an ``sp_wr_avail`` pulse) at most 8 write-strobe cycles after
-its ``phy_wr_valid`` cycle. The controller's rule for a write end rests on
+its ``phy_wr_valid`` cycle. The manual's promise that every word delivered
+before the ``CMD`` write of an end or retarget began is committed rests on
 this bound. On the core side ``sp_wr_valid`` follows ``sp_wr_pop`` by
 ``IO_WR_POP_LATENCY`` (3) cycles. A word that arrives while the write FIFO is
 full, flushing or in reset is dropped and reported (``evt_wr_overflow``).
@@ -471,15 +481,18 @@ while the logic behind it is in reset.
 
 A reset of one domain alone has the outcome given in the manual "NAND I/O data
 path interfaces", section "Resets of one domain". In short, a core reset
-clears transfers, the command queue, the repair maps and the MBIST results,
+clears transfers, the command queue, the repair maps, the MBIST run request
+and the MBIST results,
 holds both FIFOs flushed and stops the spine and page-buffer ports, while AHB
 accesses to core registers get ERROR. A write-strobe reset holds the write
 FIFO flushed, aborts an active write (the words the slice has received are
 committed) and returns the write-side shadows and ``phy_wr_dly`` to zero. A
 read-enable reset does the same for the read side, discards the prefetched
-words and holds ``phy_rd_valid`` low. An AHB reset returns the registers to
-zero and changes nothing in flight, because the settings that reach the PHY
-are shadowed in the domains that use them. After any reset is released, an
+words and holds ``phy_rd_valid`` low. An AHB reset returns the AHB-domain
+registers other than the settings to zero and changes nothing in flight. The
+settings and a pending update are kept, so an update in flight completes,
+and the settings that reach the PHY are shadowed in the domains that use
+them. After any reset is released, an
 access in the next cycle is served as in normal operation, apart from a
 refused access after an AHB reset (section `Release 1.2`_).
 
@@ -953,134 +966,54 @@ Release 1.2
 
 Release 1.2 adds the refused-access flag ``ERRORS[4]``, answers OKAY to a
 refused access sampled before the synchronized AHB reset has released, and
-reads 0x03 in ``ID[7:0]``. The manual "NAND I/O data path interfaces" gives
-the behaviour in its sections "AHB-Lite slave (west)" and "Registers". The
-change is made in metal on the top's final layout of release 1.1. Every cell
-keeps its master, place and orientation, only the top's metal and via shapes
-change, and the partitions are not touched.
-
-The change arrives after the base layers are fixed, which is why it is made
-in metal. Only the top's metal and via masks are made again, and the
-partitions keep the layouts and views of release 1.1.
-
-Logic
-^^^^^
-
-The patch ``eco/refused/rtl.patch`` changes the top's register file
-(``nio_ahb_regs``) alone:
-
-- ``ERRORS`` gains bit 4, set by a refused access sampled after the
-  synchronized AHB reset has released. Like bits 0 to 3 it is sticky and
-  cleared by a write of one and by the AHB reset.
-- The same term, with the synchronized reset in it, drives the D input of
-  the response's first flop (``error_first``). A refused access sampled in
-  reset then gets OKAY with no lone ERROR cycle after it.
-- The read multiplexer returns the flag on ``ahb_hrdata[4]`` for ``ERRORS``.
-- The revision reads 0x03.
-
-The frozen RTL and scripts stay as they are. ``make refused-sources`` copies
-``rtl/`` and ``tb/`` to ``build/refused/`` and applies the patches there, and
-the flow's own synthesis script turns the patched copy into a netlist
-(``make refused-synth``). That netlist is the ECO's reference for
-equivalence. The bench copy is patched as well
-(``eco/refused/bench.patch``), and it checks ``ERRORS[4]``
-for each cause of refusal and a refused access in the first cycle after an
-AHB reset alone, followed at once by a legal write.
-
-Layout
-^^^^^^
-
-The base is the top's final layout of release 1.1 (variant ``base``),
-rebuilt by make from the unchanged RTL and scripts of release 1.1. A scripted
-ECO (``eco/refused/``) edits that database and writes the top's variant
-``refused``. It uses only spare cells of the islands nearest the register
-file.
+reads 0x03 in ``ID[7:0]``. It also repairs the port behaviour of release 1.1
+listed below. The manual "NAND I/O data path interfaces" gives the behaviour.
+The repairs change the RTL of all three levels, so every level is laid out
+again from ``rtl/`` and no part of the release is made in metal.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 28 44
+   :widths: 34 44 22
 
-   * - Logic
-     - Cells
-     - Connections
-   * - flag register
-     - the spare scan flop nearest the register file's error flops
-     - clock from the ``ahb_clk`` leaf net of the error flops, scan input
-       and output stitched into the chain that passes them, scan enable on
-       the scan-enable net
-   * - next-state logic of the flag, reset term of ``error_first``, read
-       multiplexer term of ``ahb_hrdata[4]``
-     - 16 spare gates and 4 spare buffers of four islands
-     - spare inputs taken off their tie nets and connected to the register
-       file's nets
-   * - revision bit 0
-     - none
-     - moved from its tie-low cell to the tie-high net of bit 1
+   * - Behaviour of release 1.2
+     - Design
+     - Bench case
+   * - ``STATUS[3]`` never shows a read that an end or a retarget has ended
+     - the sequencer answers such a command only after the read flush, and
+       the register file masks ``STATUS[3]`` while it is in ``CMD``
+     - ``ports``, ctrl case 1
+   * - an end or a retarget drains and commits a write that waits for its
+       plane
+     - the sequencer sends an unsent active write before it drains
+     - ``ports``, ctrl case 2
+   * - no write word is lost whatever the state of its plane
+     - a write leaves ``CMD`` only once its slice has taken it
+     - ``ports``, ctrl case 3
+   * - a chained read across planes starts without underrun
+     - the slice credits each read word as it is filled, and words of a half
+       alternate between its two banks
+     - ``ports``, slice cases
+   * - an AHB reset keeps the settings and an update in flight
+     - the setting registers are reset with the AHB reset only while both
+       strobe resets are asserted
+     - ``ports``, regs case 1
+   * - a core reset clears ``MBIST_CTRL``, an AHB reset leaves a run going
+     - the run request follows the register file's view of ``core_rst_n``
+     - ``ports``, regs case 2
+   * - the training burst stays out of the write FIFO
+     - words that arrive with the capture armed go to the capture alone
+     - ``ports_io``
+   * - an MBIST run raises no error flag
+     - the event toggles are reset by the strobe reset pins alone
+     - ``ports_io``
+   * - delay codes, ``phy_rd_valid``, ``STATUS[3]`` and ``STATUS[13]`` are
+       zero while their domain is held in reset, with or without its clock
+     - outputs gated by the domain's reset synchronizer, status
+       synchronizers reset by the register file's view of the domain's reset
+     - ``ports_io``
 
-No cell is added, removed, moved or resized, and no repair, sizing or
-placement step runs, because each of them changes cells. The router touches
-the changed nets with every other wire held. Clock nets are among the held
-nets, apart from the one ``ahb_clk`` leaf net that gains the flag's clock
-pin. Where the route of the changed nets leaves router markers, only the
-nets at the failing pins are cleared and routed again. The whole block is
-routed again only after three well-founded attempts have failed, because a
-whole-block route moves the slices' trimmed clock pins and the wires beside
-them, where the margins are smallest.
-
-The flag flop joins the scan chains, since scan replaces every flop but the
-synchronizer stages. Its chain and the die's 52 chains still meet the chain
-rules of section `Scan and MBIST`_, and the MBIST and scan map gives the new
-order. The die then has 16,882 chain flops and 101 spare scan flops off the
-chains. The scan check counts a spare flop whose clock is off its tie net as
-a chain flop.
-
-Sign-off and checks
-^^^^^^^^^^^^^^^^^^^
-
-The ECO is signed off with the configuration
-``signoff/nio_top_refused.toml`` and the design
-``designs/nio_top_refused.json``. It shares with the base top every setting
-that does not name a layout (``signoff/nio_top_common.toml``).
-
-=================== ===============================================================
-Setting             Value
-=================== ===============================================================
-limits              the locked ``nio_top`` limits, unchanged
-results             the top's variant ``refused``
-``[frozen]`` start  the base top's final database (``6_final.odb`` of ``base``)
-``[frozen]`` keep   ``base_layers``, ``ports``, ``pins``, ``outline``
-goals               zero cells added, removed, moved and resized
-=================== ===============================================================
-
-Every check of the project takes the layout variant as a parameter, works in
-a folder of that variant's own and names the variant in its log, so that the
-base and the ECO can be checked side by side.
-
-The ECO's script, patches and configuration are proved first on a kept top
-database of release 1.1. The release run of release 1.2 then starts within
-the first quarter hour of a session, keeps the base top's sign-off off its
-path and records the time of each stage.
-
-ECO figures
-^^^^^^^^^^^
-
-Proof run ``refused-proof-3`` on the kept top database of run
-``release-1.1`` (runs/eco_refused.rst):
-
-================================ =================================================
-Figure                           Value
-================================ =================================================
-cells added, removed, moved,     0, 0, 0, 0
-resized
-spare cells used                 16 gates, 4 buffers and 1 scan flop of islands
-                                 1_0 to 4_0
-nets routed again                43 (39 whose pin count changed, 3 whose pins
-                                 were swapped one for one, 1 held net released
-                                 at a router marker)
-layers of the routed wires       M1 to M7, V1 to V6
-router markers by iteration      56, 13, 10, 1, 0 in each of two sessions
-ECO run time                     19 min, then 7 min for the flow's report and
-                                 under 1 min for the GDS
-top setup and hold slack         +58.6 ps and +5.3 ps (release 1.1: +59.8 and +5.3)
-flat setup and hold slack        +8.3 ps and +4.9 ps
-================================ =================================================
+The same flag was first made in metal on the top's final layout of release
+1.1, with spare cells alone. That ECO (``eco/refused/``,
+``signoff/nio_top_refused.toml``, ``designs/nio_top_refused.json``) stays in
+the tree outside the build and CI, and it runs at commit ``6919389``, where
+its proof run is recorded (runs/eco_refused.rst).

@@ -589,8 +589,7 @@ module nio_tb;
       wait_status(STATUS_CMD_FULL, 1'b0, 20000.0, "command taken");
     endtask
 
-    // Ready after a new read. STATUS[3] may still show words of the transfer
-    // just ended, so a fall is awaited first, or 200 ns for the flush.
+    // ready after a new read, looked for after a fall or 200 ns
     task automatic wait_read_ready();
       logic [31:0] status;
       realtime start;
@@ -1285,11 +1284,11 @@ module nio_tb;
             end
             expect_reg(REG_TRAIN_PAT_LO, 32'h5A5A_C3C3, "write in the first cycle after AHB reset");
             expect_reg(REG_ID, ID_VALUE, "ID after AHB reset");
-            expect_reg(REG_TX_SLIP, 32'h0, "TX_SLIP after AHB reset");
-            expect_reg(REG_RX_SLIP, 32'h0, "RX_SLIP after AHB reset");
-            expect_reg(REG_IO_CFG, 32'h0, "IO_CFG after AHB reset");
-            expect_reg(REG_TRAIN_PAT_HI, 32'h0, "TRAIN_PAT_HI after AHB reset");
-            expect_reg(REG_RX_DLY_LO, 32'h0, "RX_DLY_LO after AHB reset");
+            expect_reg(REG_TX_SLIP, {5'd0, trained.tx_slip}, "TX_SLIP after AHB reset");
+            expect_reg(REG_RX_SLIP, {5'd0, trained.rx_slip}, "RX_SLIP after AHB reset");
+            expect_reg(REG_IO_CFG, 32'h3, "IO_CFG after AHB reset");
+            expect_reg(REG_TRAIN_PAT_HI, trained.pattern[63:32], "TRAIN_PAT_HI after AHB reset");
+            expect_reg(REG_RX_DLY_LO, {2'd0, trained.rx_dly[29:0]}, "RX_DLY_LO after AHB reset");
             reg_read(REG_STATUS, value);
             if (!value[STATUS_ACTIVE]) begin
               fail("AHB reset: the write transfer no longer shows active");
@@ -2098,16 +2097,12 @@ module nio_tb;
       update("write capture armed");
       u_phy.rx_slip = true_slip;
       random_words(16, words);
-      command(OP_WRITE, 0, 1'b0, 64, 16);
-      wait_taken();
       phy_send(words, solid);
       begin
         word_t captured[$];
         for (int index = 0; index < 16; index++) begin
           captured.push_back(phy_code::dbi_decode(phy_code::gearbox(u_phy.wr_log[index], u_phy.wr_log[index + 1], settings.rx_slip)));
         end
-        expected[0].write_words(64, captured);
-        wait_page(0, "write with wrong slips");
         wait_status(STATUS_CAPTURE, 1'b1, 2000.0, "capture done");
         for (int index = 0; index < 8; index++) begin
           expect_reg(REG_WCAP + 12'(8 * index), captured[index][31:0], $sformatf("capture word %0d low", index));
@@ -2126,11 +2121,7 @@ module nio_tb;
         for (int index = 0; index < 8; index++) begin
           words[index] = ~captured[index];
         end
-        command(OP_WRITE, 0, 1'b0, 80, 16);
-        wait_taken();
         phy_send(words, solid);
-        expected[0].write_words(80, words);
-        wait_page(0, "write with a second capture");
         wait_status(STATUS_CAPTURE, 1'b1, 2000.0, "second capture done");
         for (int index = 0; index < 8; index++) begin
           expect_reg(REG_WCAP + 12'(8 * index), words[index][31:0], $sformatf("second capture word %0d low", index));
@@ -2622,7 +2613,7 @@ module nio_tb;
                           transfer(1'b1, REG_TRAIN_PAT_LO, 3'd2, word, 1'b0)}, what, rdata);
       expect_reg(REG_TRAIN_PAT_LO, word, {what, ": the write behind it"});
       expect_reg(REG_ERRORS, 32'h0, {what, ": ERRORS"});
-      expect_reg(REG_TX_SLIP, 32'h0, {what, ": TX_SLIP"});
+      expect_reg(REG_TX_SLIP, {5'd0, programmed.tx_slip}, {what, ": TX_SLIP"});
       expect_reg(REG_ID, ID_VALUE, {what, ": ID"});
     endtask
 
@@ -2845,6 +2836,11 @@ module nio_tb;
       "repair": bench.run_repair();
       "errors": bench.run_errors();
       "refused": bench.run_refused();
+      "ports": begin
+        bench.run_ports_ctrl();
+        bench.run_ports_slice();
+        bench.run_ports_regs();
+      end
       "ports_ctrl": bench.run_ports_ctrl();
       "ports_slice": bench.run_ports_slice();
       "ports_io": bench.run_ports_io();

@@ -68,6 +68,8 @@ module nio_io (
   logic        core_reset_n;
   logic        wstb_reset_n;
   logic        rden_reset_n;
+  logic        wstb_pin_reset_n;
+  logic        rden_pin_reset_n;
   // verilator lint_on SYNCASYNCNET
   logic        strobe_hold;
   logic        strobe_release;
@@ -112,7 +114,9 @@ module nio_io (
 
   // resets
   // MBIST holds both strobe domains in reset through their synchronizers.
-  // scan test takes the reset pins alone.
+  // The event toggles are reset by the pins alone, because the register file
+  // would read a toggle that an MBIST hold returns to zero as a new event.
+  // Scan test takes the reset pins alone.
   assign strobe_release = !strobe_hold || test_mode;
 
   nio_reset_sync u_core_reset_sync (
@@ -134,6 +138,20 @@ module nio_io (
     .rst_n_in  (rden_rst_n && strobe_release),
     .test_mode (test_mode),
     .rst_n_out (rden_reset_n)
+  );
+
+  nio_reset_sync u_wstb_pin_reset_sync (
+    .clk       (wstb_clk),
+    .rst_n_in  (wstb_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (wstb_pin_reset_n)
+  );
+
+  nio_reset_sync u_rden_pin_reset_sync (
+    .clk       (rden_clk),
+    .rst_n_in  (rden_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (rden_pin_reset_n)
   );
 
   // strobe clock pins of the fifo banks
@@ -163,6 +181,7 @@ module nio_io (
   nio_io_rx u_rx (
     .clk                (wstb_clk),
     .rst_n              (wstb_reset_n),
+    .event_rst_n        (wstb_pin_reset_n),
     .scan_en            (scan_en),
     .phy_wr_data        (phy_wr_data),
     .phy_wr_dbi         (phy_wr_dbi),
@@ -303,6 +322,7 @@ module nio_io (
   nio_io_tx u_tx (
     .clk               (rden_clk),
     .rst_n             (rden_reset_n),
+    .event_rst_n       (rden_pin_reset_n),
     .scan_en           (scan_en),
     .phy_rd_en         (phy_rd_en),
     .phy_rd_data       (phy_rd_data),

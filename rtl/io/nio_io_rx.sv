@@ -1,6 +1,7 @@
 module nio_io_rx (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        event_rst_n,
   input  logic        scan_en,
 
   input  logic [63:0] phy_wr_data,
@@ -46,6 +47,7 @@ module nio_io_rx (
   logic [26:0] rx_slip;
   logic        rx_dbi_en;
   logic        wcap_en;
+  logic [44:0] wr_dly;
 
   logic [3:0]  capture_count;
   logic        capture_word;
@@ -56,6 +58,7 @@ module nio_io_rx (
   logic [7:0]  read_gray_seen;
   logic        fifo_full;
   logic        accept;
+  logic        dropped;
   logic [7:0]  write_pointer;
   logic [7:0]  write_next;
 
@@ -114,7 +117,7 @@ module nio_io_rx (
       rx_slip <= '0;
       rx_dbi_en <= 1'b0;
       wcap_en <= 1'b0;
-      phy_wr_dly <= '0;
+      wr_dly <= '0;
     end else begin
       update_settled <= {update_settled[1:0], 1'b1};
       if (!update_settled[2] || shadow_load) begin
@@ -124,10 +127,13 @@ module nio_io_rx (
         rx_slip <= cfg_rx_slip;
         rx_dbi_en <= cfg_rx_dbi_en;
         wcap_en <= cfg_wcap_en;
-        phy_wr_dly <= cfg_rx_dly;
+        wr_dly <= cfg_rx_dly;
       end
     end
   end
+
+  // the reset gates the code, because its flops see no reset while the clock is stopped
+  assign phy_wr_dly = wr_dly & {45{rst_n}};
 
   // write training capture
   // the capture stays full until wcap_en is loaded low, so a repeated load of
@@ -183,7 +189,10 @@ module nio_io_rx (
   );
 
   assign fifo_full = write_gray == {~read_gray_seen[7:6], read_gray_seen[5:0]};
-  assign accept = rx_valid && !fifo_full && !flush_seen;
+  // words that arrive while the capture is armed are training words, and
+  // only the capture takes them
+  assign accept = rx_valid && !wcap_en && !fifo_full && !flush_seen;
+  assign dropped = rx_valid && !wcap_en && !accept && rst_n;
   assign write_next = write_pointer + 8'd1;
 
   always_ff @(posedge clk) begin
@@ -210,8 +219,8 @@ module nio_io_rx (
 
   nio_io_event u_overflow (
     .clk    (clk),
-    .rst_n  (rst_n),
-    .pulse  (rx_valid && !accept),
+    .rst_n  (event_rst_n),
+    .pulse  (dropped),
     .toggle (evt_wr_overflow)
   );
 

@@ -1,6 +1,7 @@
 module nio_io_tx (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        event_rst_n,
   input  logic        scan_en,
 
   input  logic        phy_rd_en,
@@ -39,6 +40,7 @@ module nio_io_tx (
   logic        tx_dbi_en;
   logic [1:0]  train_mode;
   logic [63:0] train_pattern;
+  logic [44:0] rd_dly;
 
   logic        flush_seen;
   logic [7:0]  write_gray_seen;
@@ -82,6 +84,7 @@ module nio_io_tx (
   logic [71:0] shifted;
   logic [71:0] gear_word;
   logic        gear_valid;
+  logic        rd_valid;
 
   // settings shadows
   // a load is due while the acknowledge differs from the request level. For
@@ -94,7 +97,7 @@ module nio_io_tx (
     .q     (update_level)
   );
 
-  assign path_idle = !phy_rd_en && !pop_valid && !encode_valid && !gear_valid && !phy_rd_valid;
+  assign path_idle = !phy_rd_en && !pop_valid && !encode_valid && !gear_valid && !rd_valid;
   assign shadow_load = update_settled[2] && update_level != cfg_update_ack_rd && path_idle;
 
   always_ff @(posedge clk) begin
@@ -105,7 +108,7 @@ module nio_io_tx (
       tx_dbi_en <= 1'b0;
       train_mode <= '0;
       train_pattern <= '0;
-      phy_rd_dly <= '0;
+      rd_dly <= '0;
     end else begin
       update_settled <= {update_settled[1:0], 1'b1};
       if (!update_settled[2] || shadow_load) begin
@@ -116,10 +119,13 @@ module nio_io_tx (
         tx_dbi_en <= cfg_tx_dbi_en;
         train_mode <= cfg_train_mode;
         train_pattern <= cfg_train_pattern;
-        phy_rd_dly <= cfg_tx_dly;
+        rd_dly <= cfg_tx_dly;
       end
     end
   end
+
+  // the reset gates the code, because its flops see no reset while the clock is stopped
+  assign phy_rd_dly = rd_dly & {45{rst_n}};
 
   // read fifo, read side
   nio_sync2 #(
@@ -232,8 +238,8 @@ module nio_io_tx (
 
   nio_io_event u_underrun (
     .clk    (clk),
-    .rst_n  (rst_n),
-    .pulse  (underrun),
+    .rst_n  (event_rst_n),
+    .pulse  (underrun && rst_n),
     .toggle (evt_rd_underrun)
   );
 
@@ -321,11 +327,14 @@ module nio_io_tx (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      phy_rd_valid <= 1'b0;
+      rd_valid <= 1'b0;
     end else begin
-      phy_rd_valid <= gear_valid;
+      rd_valid <= gear_valid;
     end
   end
+
+  // gated like the delay code
+  assign phy_rd_valid = rd_valid && rst_n;
 
   // read ready
   always_ff @(posedge clk) begin

@@ -209,8 +209,8 @@ module nio_skip_write (
   end
 
   always_ff @(posedge clk) begin
-    cache_bank <= {half, request_index[8]};
-    cache_row <= request_index[7:0];
+    cache_bank <= {half, request_index[0]};
+    cache_row <= request_index[8:1];
   end
 
   // delay line

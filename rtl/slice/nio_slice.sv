@@ -305,31 +305,64 @@ module nio_slice #(
     .read_data  (bank_rd_data)
   );
 
-  // bank requests: the host side and the page-buffer side always use
-  // different halves, and one of them only reads
-  logic [7:0]  pb_row;
-  logic [63:0] bank_wdata;
+  // bank requests
+  // Word w is in bank {w[9], w[0]} at row w[8:1]. A read credits each word as
+  // it is filled, so the host side reads a half that is still filling. A fill
+  // word that meets a host read in its bank is held for one cycle. Host reads
+  // and fill words both step one word at a time, so in that cycle the next of
+  // each is in the other bank of the half.
+  logic [1:0]  host_bank;
+  logic [1:0]  fill_bank;
   logic [3:0]  host_ce;
+  logic [3:0]  fill_ce;
+  logic [3:0]  held_ce;
+  logic [1:0]  held_parity;
+  logic [7:0]  held_row;
+  logic [63:0] held_data;
   logic [3:0]  pb_ce;
+  logic [7:0]  pb_row [4];
+  logic [63:0] bank_wdata [4];
   logic [3:0]  bank_ce;
   logic [3:0]  bank_we;
   logic [7:0]  bank_addr [4];
   logic [63:0] bank_rdata [4];
   logic [3:0]  bank_rd_valid;
 
-  assign pb_row = write_mode ? drain_row : fill_index[7:0];
-  assign bank_wdata = write_mode ? host_wr_data : fill_data;
+  assign host_bank = {host_index[9], host_index[0]};
+  assign fill_bank = {fill_index[9], fill_index[0]};
+  assign held_parity = held_ce[1:0] | held_ce[3:2];
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      host_ce[b] = (host_read || host_write) && host_index[9:8] == 2'(b);
+      host_ce[b] = (host_read || host_write) && host_bank == 2'(b);
+      fill_ce[b] = fill_valid && fill_bank == 2'(b);
       pb_ce[b] = write_mode ? (drain_rd && drain_bank == 2'(b))
-                            : (fill_valid && fill_index[9:8] == 2'(b));
+                            : ((fill_ce[b] && !host_ce[b]) || held_ce[b]);
+      pb_row[b] = write_mode ? drain_row : (held_parity[b % 2] ? held_row : fill_index[8:1]);
       bank_ce[b] = host_ce[b] || pb_ce[b];
       bank_we[b] = write_mode ? host_ce[b] : pb_ce[b];
-      bank_addr[b] = host_owns[b / 2] ? host_index[7:0] : pb_row;
+      bank_addr[b] = host_ce[b] ? host_index[8:1] : pb_row[b];
+      bank_wdata[b] = write_mode ? host_wr_data : (held_parity[b % 2] ? held_data : fill_data);
     end
   end
+
+  // held fill word
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      held_ce <= '0;
+    end else begin
+      held_ce <= fill_ce & host_ce;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    held_row <= fill_index[8:1];
+    held_data <= fill_data;
+  end
+
+  held_word_has_its_bank: assert property (
+    @(posedge core_clk) disable iff (!rst_n) (held_ce & (host_ce | fill_ce)) == '0
+  );
 
   nio_cache_bank u_bank0 (
     .clk         (core_clk),
@@ -338,7 +371,7 @@ module nio_slice #(
     .ce          (bank_ce[0]),
     .we          (bank_we[0]),
     .addr        (bank_addr[0]),
-    .wdata       (bank_wdata),
+    .wdata       (bank_wdata[0]),
     .mbist_owns  (mbist_owns),
     .mbist_ce    (mbist_we || mbist_re),
     .mbist_we    (mbist_we),
@@ -355,7 +388,7 @@ module nio_slice #(
     .ce          (bank_ce[1]),
     .we          (bank_we[1]),
     .addr        (bank_addr[1]),
-    .wdata       (bank_wdata),
+    .wdata       (bank_wdata[1]),
     .mbist_owns  (mbist_owns),
     .mbist_ce    (mbist_we || mbist_re),
     .mbist_we    (mbist_we),
@@ -372,7 +405,7 @@ module nio_slice #(
     .ce          (bank_ce[2]),
     .we          (bank_we[2]),
     .addr        (bank_addr[2]),
-    .wdata       (bank_wdata),
+    .wdata       (bank_wdata[2]),
     .mbist_owns  (mbist_owns),
     .mbist_ce    (mbist_we || mbist_re),
     .mbist_we    (mbist_we),
@@ -389,7 +422,7 @@ module nio_slice #(
     .ce          (bank_ce[3]),
     .we          (bank_we[3]),
     .addr        (bank_addr[3]),
-    .wdata       (bank_wdata),
+    .wdata       (bank_wdata[3]),
     .mbist_owns  (mbist_owns),
     .mbist_ce    (mbist_we || mbist_re),
     .mbist_we    (mbist_we),

@@ -133,14 +133,18 @@ module nio_slice_ctrl (
 
   // page-buffer side
   logic        fill_segment_end;
+  logic        fill_credit;
   logic        drain_credit;
   logic [2:0]  credit_segment;
   logic        end_empty;
   logic        end_partial;
   logic [10:0] end_last;
 
-  assign fill_segment_end = fill_valid && state == READ && !read_end && !abort
-                            && (fill_index[8:0] == 9'd511 || fill_index == last_index);
+  // A read word is credited in the cycle it is filled. The registers of the
+  // credit, the sequencer and the request put the host read of that word at
+  // least four cycles after its bank write, also when the write is held.
+  assign fill_credit = fill_valid && state == READ && !read_end && !abort;
+  assign fill_segment_end = fill_credit && (fill_index[8:0] == 9'd511 || fill_index == last_index);
 
   assign segment_go = (state == WRITE || state == COMMIT) && mapped && segment_ready
                       && !drain_busy && full[drain_segment[0]];
@@ -312,14 +316,14 @@ module nio_slice_ctrl (
   logic       credit_now;
   logic [9:0] credit_words;
 
-  assign credit_now = (fill_segment_end || second_credit || drain_credit || begin_write)
+  assign credit_now = (fill_credit || second_credit || drain_credit || begin_write)
                       && !write_end && !abort;
 
   always_comb begin
     if (begin_write) begin
       credit_words = (command_len > 12'd512) ? 10'd512 : command_len[9:0];
     end else if (state == READ) begin
-      credit_words = {1'b0, fill_index[8:0]} + 10'd1;
+      credit_words = 10'd1;
     end else if (second_credit) begin
       credit_words = segment_size(2'd1, last_index);
     end else begin

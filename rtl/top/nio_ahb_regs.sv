@@ -100,11 +100,20 @@ module nio_ahb_regs (
              mbist_done_synced, mbist_stable_synced})
   );
 
-  nio_sync2 #(.WIDTH(2)) u_io_status_sync (
+  // each strobe status is held by the view of its own domain's reset, which
+  // asserts with the pin while the strobe clock may be stopped
+  nio_sync2 u_rd_ready_sync (
     .clk   (clk),
-    .rst_n (rst_n),
-    .d     ({stat_rd_ready, cfg_wcap_done}),
-    .q     ({rd_ready_synced, wcap_done_synced})
+    .rst_n (rden_rst_n),
+    .d     (stat_rd_ready),
+    .q     (rd_ready_synced)
+  );
+
+  nio_sync2 u_wcap_done_sync (
+    .clk   (clk),
+    .rst_n (wstb_rst_n),
+    .d     (cfg_wcap_done),
+    .q     (wcap_done_synced)
   );
 
   nio_sync2 u_ack_wr_sync (
@@ -231,8 +240,15 @@ module nio_ahb_regs (
   assign write_enable = data_valid & data_write;
   assign errors_clear = (write_enable && data_index == REG_ERRORS) ? ahb_hwdata[4:0] : 5'd0;
 
+  // An AHB reset alone leaves the settings and the update handshake as they
+  // are, because a strobe side may still load them for an update in flight.
+  // They clear when both strobe domains are in reset too, as at power-up.
+  logic settings_reset;
+
+  assign settings_reset = !rst_n && !wstb_rst_n && !rden_rst_n;
+
   always_ff @(posedge clk) begin
-    if (!rst_n && !write_enable) begin
+    if (settings_reset && !write_enable) begin
       cfg_tx_slip <= 27'd0;
       cfg_rx_slip <= 27'd0;
       cfg_rx_dbi_en <= 1'b0;
@@ -242,32 +258,42 @@ module nio_ahb_regs (
       cfg_train_pattern <= 64'd0;
       cfg_rx_dly <= 45'd0;
       cfg_tx_dly <= 45'd0;
-      mbist_request <= 1'b0;
+    end else if (write_enable) begin
+      case (data_index)
+        REG_TX_SLIP: cfg_tx_slip <= ahb_hwdata[26:0];
+        REG_RX_SLIP: cfg_rx_slip <= ahb_hwdata[26:0];
+        REG_IO_CFG: begin
+          cfg_rx_dbi_en <= ahb_hwdata[0];
+          cfg_tx_dbi_en <= ahb_hwdata[1];
+          cfg_train_mode <= ahb_hwdata[3:2];
+          cfg_wcap_en <= ahb_hwdata[4];
+        end
+        REG_TRAIN_PAT_LO: cfg_train_pattern[31:0] <= ahb_hwdata;
+        REG_TRAIN_PAT_HI: cfg_train_pattern[63:32] <= ahb_hwdata;
+        REG_RX_DLY_LO: cfg_rx_dly[29:0] <= ahb_hwdata[29:0];
+        REG_RX_DLY_HI: cfg_rx_dly[44:30] <= ahb_hwdata[14:0];
+        REG_TX_DLY_LO: cfg_tx_dly[29:0] <= ahb_hwdata[29:0];
+        REG_TX_DLY_HI: cfg_tx_dly[44:30] <= ahb_hwdata[14:0];
+        default: ;
+      endcase
+    end
+  end
+
+  // an event in the same cycle as its clear leaves the bit set
+  always_ff @(posedge clk) begin
+    if (!rst_n && !write_enable) begin
       errors <= 5'd0;
     end else begin
-      if (write_enable) begin
-        case (data_index)
-          REG_TX_SLIP: cfg_tx_slip <= ahb_hwdata[26:0];
-          REG_RX_SLIP: cfg_rx_slip <= ahb_hwdata[26:0];
-          REG_IO_CFG: begin
-            cfg_rx_dbi_en <= ahb_hwdata[0];
-            cfg_tx_dbi_en <= ahb_hwdata[1];
-            cfg_train_mode <= ahb_hwdata[3:2];
-            cfg_wcap_en <= ahb_hwdata[4];
-          end
-          REG_TRAIN_PAT_LO: cfg_train_pattern[31:0] <= ahb_hwdata;
-          REG_TRAIN_PAT_HI: cfg_train_pattern[63:32] <= ahb_hwdata;
-          REG_RX_DLY_LO: cfg_rx_dly[29:0] <= ahb_hwdata[29:0];
-          REG_RX_DLY_HI: cfg_rx_dly[44:30] <= ahb_hwdata[14:0];
-          REG_TX_DLY_LO: cfg_tx_dly[29:0] <= ahb_hwdata[29:0];
-          REG_TX_DLY_HI: cfg_tx_dly[44:30] <= ahb_hwdata[14:0];
-          REG_MBIST_CTRL: mbist_request <= ahb_hwdata[0];
-          default: ;
-        endcase
-      end
-
-      // an event in the same cycle as its clear leaves the bit set
       errors <= (errors & ~errors_clear) | events;
+    end
+  end
+
+  // the run request, like the command request, follows the core reset
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      mbist_request <= 1'b0;
+    end else if (write_enable && data_index == REG_MBIST_CTRL) begin
+      mbist_request <= ahb_hwdata[0];
     end
   end
 
@@ -283,17 +309,21 @@ module nio_ahb_regs (
     end
   end
 
+  // An end, or a read or write with chain clear, hides read ready while it
+  // is in CMD, because the sequencer answers it only after the read flush.
+  logic cmd_stops;
+
   always_ff @(posedge clk) begin
     if (write_enable && data_index == REG_CMD) begin
       cmd_word <= ahb_hwdata[27:0];
+      cmd_stops <= (ahb_hwdata[1:0] == 2'd2) | (~ahb_hwdata[1] & ~ahb_hwdata[4] & (ahb_hwdata[27:16] != 12'd0));
     end
   end
 
   // shadow update
   // cfg_update is raised, then lowered once both sides have answered, so
-  // every request makes two loads of the same values. At rest all three
-  // toggles are low, which keeps an AHB reset alone from starting a load.
-  // A side held in reset has no shadow to load and counts as answered.
+  // every request makes two loads of the same values. A side held in reset
+  // has no shadow to load and counts as answered.
   logic update_write;
   logic update_again;
   logic update_busy;
@@ -308,7 +338,7 @@ module nio_ahb_regs (
   assign rd_side_loaded = ack_rd_synced | ~rden_rst_n;
 
   always_ff @(posedge clk) begin
-    if (!rst_n && !write_enable) begin
+    if (settings_reset && !write_enable) begin
       cfg_update <= 1'b0;
       update_again <= 1'b0;
     end else begin
@@ -339,7 +369,7 @@ module nio_ahb_regs (
   assign fail_valid = mbist_request ? mbist_done_synced : mbist_stable_synced;
   assign fail_shown = mbist_fail & {20{fail_valid}};
   assign status = {18'd0, wcap_done_synced, update_pending, map_error_synced, map_loaded_synced,
-                   rd_ready_synced, transfer_active_synced, cmd_full, ~core_rst_n};
+                   rd_ready_synced & ~(cmd_full & cmd_stops), transfer_active_synced, cmd_full, ~core_rst_n};
 
   always_comb begin
     case (data_index)

@@ -222,6 +222,7 @@ module nio_sequencer
   logic        command_stops;
   logic        command_waits;
   logic        command_transfer;
+  logic        command_write;
 
   nio_sync2 u_cmd_sync (
     .clk   (clk),
@@ -231,13 +232,14 @@ module nio_sequencer
   );
 
   logic        capture;
+  logic        ack_held;
   logic [1:0]  word_op;
   logic [11:0] word_len;
   logic        word_transfer;
   logic        word_nop;
   logic        word_stops;
 
-  assign capture = cmd_req_synced & ~cmd_ack & ~command_valid;
+  assign capture = cmd_req_synced & ~cmd_ack & ~command_valid & ~ack_held;
   assign word_op = cmd_word[1:0];
   assign word_len = cmd_word[27:16];
   assign word_transfer = ~word_op[1];
@@ -256,6 +258,7 @@ module nio_sequencer
       command_stops <= word_stops;
       command_waits <= ~word_nop & ~word_stops;
       command_transfer <= word_transfer & ~word_nop;
+      command_write <= (word_op == OP_WRITE) & ~word_nop;
     end
   end
 
@@ -291,17 +294,45 @@ module nio_sequencer
     end
   end
 
+  // A command that stops a live read is answered once the read flush is
+  // over, so read ready never shows the old read after CMD_FULL clears. A
+  // write is answered once it has gone to its slice, because its burst may
+  // follow at once and the write FIFO holds only 128 words.
+  logic flush_hold;
+  logic send_hold;
+  logic hold_slot;
+  logic flush_needed;
+  logic ack_release;
+
+  assign flush_needed = command_stops & (rd_live | flush_busy);
+  assign ack_held = flush_hold | send_hold;
+  assign ack_release = ack_held & (~flush_hold | ~flush_busy | rden_down)
+                     & (~send_hold | entry_sent[hold_slot] | ~entry_valid[hold_slot]);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       command_valid <= 1'b0;
       cmd_ack <= 1'b0;
+      flush_hold <= 1'b0;
+      send_hold <= 1'b0;
+      hold_slot <= 1'b0;
     end else begin
       if (capture) begin
         command_valid <= 1'b1;
       end else if (take) begin
         command_valid <= 1'b0;
       end
+
       if (take) begin
+        flush_hold <= flush_needed;
+        send_hold <= command_write;
+        hold_slot <= ~head;
+      end else if (ack_release) begin
+        flush_hold <= 1'b0;
+        send_hold <= 1'b0;
+      end
+
+      if ((take && !flush_needed && !command_write) || ack_release) begin
         cmd_ack <= 1'b1;
       end else if (!cmd_req_synced) begin
         cmd_ack <= 1'b0;
@@ -402,8 +433,10 @@ module nio_sequencer
   assign abort_hits_active = active_valid & ((rd_abort & active_is_read) | (wr_abort & active_is_write));
   assign abort_hits_queued = queued_valid & ((rd_abort & queued_is_read) | (wr_abort & queued_is_write));
 
-  // a stopped write settles, then drains the words counted by then
-  assign keep_draining = active_valid & active_is_write & active_sent;
+  // A stopped write settles, then drains the words counted by then. A write
+  // not yet sent goes to its slice before it drains, and one that has no
+  // word to drain leaves with no end.
+  assign keep_draining = active_valid & active_is_write;
   assign stop_take = take & command_stops;
   assign start_settle = stop_take & keep_draining & ~active_settling & ~active_draining;
   assign settle_done = normal_cycle & active_settling & settle_over;
@@ -430,7 +463,8 @@ module nio_sequencer
                     & ((abort_cycle & abort_hits_active) | (stop_take & ~keep_draining));
   assign end_queued = queued_valid & queued_sent & ~queued_is_repair
                     & ((abort_cycle & abort_hits_queued) | stop_take);
-  assign end_mark = ({4{end_active | drain_done | settle_empty}} & active_slice) | ({4{end_queued}} & queued_slice);
+  assign end_mark = ({4{end_active | drain_done | (settle_empty & active_sent)}} & active_slice)
+                  | ({4{end_queued}} & queued_slice);
 
   // repair loads enter the queue as well
   logic new_entry;

@@ -18,7 +18,9 @@ if {$sdc_mode eq "shift"} {
   # the layout flow sees every mode; the straps change only between tester
   # cycles, so they are bounded by the tester period and not the core period
   set_max_delay $test_period -ignore_clock_latency -from [get_ports {test_mode scan_en}]
-  # straps and reset pins reach outputs only through the scan bypass, which capture times
+  # straps and reset pins reach outputs through the scan bypass, which capture
+  # times, and the strobe resets also through u_io's gates of the PHY outputs,
+  # which func times
   set_false_path -from [get_ports {test_mode scan_en *_rst_n}] -to [all_outputs]
   # u_io's strobe pins carry the PHY strobe clocks in the layout, and the
   # clock-tree step balances the test legs of the selects by hand

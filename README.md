@@ -17,19 +17,19 @@ STAGE=6_final`, which the table's SLVT row uses too).
 ![nio_top routed: four slices along the north edge, u_io on the south edge (blue), the top's logic in the strip between them, port buffers along both edges](runs/nio_top_route.png)
 
 Release 1.2 adds the refused-access flag `ERRORS[4]`, answers OKAY to a
-refused access sampled before the synchronized AHB reset has released (the
-lone ERROR cycle of release 1.1, listed under [Releases](#releases)), and
-reads `0x4E494F03` in `ID`. It is made in metal on the top's final layout of
-release 1.1: 16 spare gates, 4 spare buffers and one spare scan flop of four
-spare islands are wired in, revision bit 0 moves to a tie-high net, and no
-cell is added, removed, moved or resized (`eco/refused/`, section "Release
-1.2" of [doc/plan.rst](doc/plan.rst)). The ECO is proved on the kept top
-database of run `release-1.1` (run `refused-proof-3`, see
-[The metal ECO of release 1.2](#the-metal-eco-of-release-12)): `signoff run --record`
-of its own configuration reads SIGNOFF PASS, `frozen` and `equiv` among its
-checks, and `make checks VARIANT=refused` passes. Release 1.2 is
-not yet signed off: its release run, one `make signoff` from a clean
-checkout, has not been made.
+refused access sampled before the synchronized AHB reset has released, reads
+`0x4E494F03` in `ID`, and repairs the port behaviour of release 1.1: `STATUS[3]`
+after an end or a retarget, writes that wait for a busy plane, chained reads
+across planes, settings and `MBIST_CTRL` over an AHB or core reset, the
+training burst in the write FIFO, error flags after MBIST, and strobe outputs
+in reset with the clock stopped (section "Release 1.2" of
+[doc/plan.rst](doc/plan.rst)). Its RTL changes all three levels, which are
+to be laid out again; at commit `e1b5345` the bench passes at every level
+(`signoff run --only design,bench`), but no layout of release 1.2 has been
+made, so **release 1.2 is not signed off** and every layout figure below is
+release 1.1's. The metal ECO that first made the flag alone on release 1.1's
+top (`eco/refused/`) stays in the tree outside the build and CI, and runs at
+commit `6919389`.
 
 Release 1.1 is commit `5c04220`. At every level it reads **SIGNOFF PASS** in
 `signoff run` and in `signoff run --release`, and every one of the
@@ -79,9 +79,9 @@ release-1.1".
 Power at the typical corner on the bench's workload: slice 31.0 mW, I/O partition 27.8 mW, die 156.9 mW (`signoff run`,
 `power`).
 
-## The metal ECO of release 1.2
+## The metal ECO, superseded
 
-Run `refused-proof-3`: `make refused-eco` with the scripts of commit `38ac0a5` on the
+The ECO runs at commit `6919389`; release 1.2 no longer uses it. Run `refused-proof-3`: `make refused-eco` with the scripts of commit `38ac0a5` on the
 kept layouts of run `release-1.1` (copied into build/), 2026-12-23, 21:42 to
 22:08 UTC (ECO script 19 min, the flow's report 7 min, GDS under 1 min). Its
 first `signoff run signoff/nio_top_refused.toml` (22:09 to 23:02 UTC) passed
@@ -114,7 +114,7 @@ Closed: the specification ([doc/plan.rst](doc/plan.rst)), the port and register
 manual ([doc/interface.rst](doc/interface.rst)), the integration notes
 ([doc/integration.rst](doc/integration.rst), with how a metal-only change
 uses the spares) and the design review table; the RTL of all three levels;
-the testbench and its reference model (nine runs, all passing at every
+the testbench and its reference model (twelve runs at the top, all passing at every
 level, line and branch coverage above 90%, mutants caught above the bar at
 every level); constraints for the `func`, `shift`, `capture` and `mbist`
 modes; scan insertion by the project's own script; spare-cell islands at
@@ -133,34 +133,43 @@ islands, flat timing in all 8 mode-corners, the four-state reset runs, bank
 latency, the proof of the top's two-cycle core reset bound, MBIST on the
 final netlists, scan shift through all 52 chains with the spare scan flops
 off them), each seen to fail on a bad input in `tests/cases` (`make
-check-cases`: 17 of 17 cases fail or pass as they must, on the layouts of `release-1.1`; with
-release 1.2's cases, 22 of 22 on the layouts of `refused-proof-3`); the top's PHY timing (`make
-phy-timing`); the hand-off views with the spare-cell lists (`make handoff` built 38 files and
-the manifest from the layouts of `release-1.1`, and `make handoff VARIANT=refused` 38 files and
-the manifest with the ECO'd top of `refused-proof-3`, its spare list marking the 21 used spares).
+check-cases`: 17 of 17 cases fail or pass as they must, on the layouts of `release-1.1`; the
+case `floorplan_die_slice_turned` and the new `spares_eco_short` on `nio_io` have not run yet,
+since they need layouts); the top's PHY timing (`make phy-timing`); the hand-off views with the
+spare-cell lists (`make handoff` built 38 files and the manifest from the layouts of
+`release-1.1`).
 
-Closed for release 1.2, on the proof run `refused-proof-3`: the change in
-the specification, the RTL and bench patches (`eco/refused/`, applied to a
-copy under build/), the patched bench (run `refused`, with each new check
-seen to fail on release 1.1's register file), the ECO script on the base
-top's final database with its routing of the changed nets, its own sign-off
-configuration, and every own check run on the ECO'd top in its own folder
-(`make checks VARIANT=refused`).
+Closed for release 1.2 in RTL: the refused-access flag and the port repairs
+in the specification, the manual and the integration notes, and the bench
+cases of runs `ports` and `ports_io`, each seen to fail on the RTL of commit
+`8a6ae37`.
 
 Open:
 
-- Release 1.2's release run: one `make signoff` from a clean checkout at one
-  commit, build/ empty, not stopped or resumed. Its path is about 5.75 hours,
-  so it must start at the beginning of a session; until it has passed,
-  release 1.2 is not signed off.
+- Release 1.2's layouts and release run: one `make signoff` from a clean
+  checkout at one commit, build/ empty, not stopped or resumed (release 1.1's
+  took 4 hours 47 minutes). Until it has passed, release 1.2 is not signed
+  off, and its timing, area, utilization, scan and IR figures are unknown.
+  The partitions' floorplan targets now fail `make checks` when missed, and
+  are first held on that run's layouts.
+- After a first read of 4 to 10 words, the next plane's first word of a
+  chained read can come up to 7 words late (an underrun), because its slice
+  takes about 100 core cycles to find its start column in the repair map;
+  the plan states the limit. The bench's workload run reads and writes at
+  100%.
+- An end or a retarget that meets an active write never sent to its slice
+  drains and commits it, but with a write leaving `CMD` only once its slice
+  has taken it, no legal input reaches that path, and no bench case does.
+- The delay codes and `phy_rd_valid` now pass an AND gate with their
+  domain's reset synchronizer; their port budgets are met in no layout yet.
+- In the bench's two-state simulation the power-up case of the strobe
+  outputs also passes on the old RTL; the stopped-clock reset case fails on
+  it.
 - The break-before-make check of the two FIFO clock switches runs in the
-  project's own simulation of the bench (`make sim-switch`, nine runs, and
+  project's own simulation of the bench (`make sim-switch`, every run, and
   `make bench-cases` on a make-before-break switch), not in the sign-off
   bench, because the sign-off bench may not reach inside the design. It does
   not catch top mutant 20, whose reason stands (runs/bench.rst).
-- The flag's `ahb_clk` leaf net (`clknet_leaf_11_ahb_clk`) is routed again by
-  the ECO, since it gains the flag's clock pin; every other clock net keeps
-  its wires.
 - Small margins: flat setup +8.3 ps at the page-buffer read-valid path into `u_slice2/u_pb_port.discard[2]`, flat hold +4.9 ps at the slices' `u_bank1.u_ram/addr_in[5]` (fast corner); alone, the slice's hold +5.1 ps at the same pin, the I/O partition's hold +5.1 ps at `u_rd_bank0.u_ram/wen_in` from `sp_rd_flush_req` (shift and capture), the top's hold +5.3 ps at `u_station0.xbar_rd_tag[0]` (scan input).
 - The flow's detailed router passes over the whole block in every ECO
   round, however few nets change: in `release-1.1` the I/O partition's rounds
@@ -188,10 +197,8 @@ Each release is rebuilt by checking out its commit and running `make
 signoff` in a clean checkout with build/ empty; `make handoff` then writes
 its views.
 
-Release 1.2 (the refused-access flag, made in metal on release 1.1's top
-layout) has no release commit yet: its release run has not been made. Its
-sign-off is `signoff run signoff/nio_top_refused.toml`, with the partitions'
-sign-offs of release 1.1 unchanged.
+Release 1.2 (the refused-access flag and the port repairs, laid out anew)
+has no release commit yet: its layouts and release run have not been made.
 
 Release 1.1 is commit `5c04220`, the layouts of run `release-1.1`. Its
 known erratum, mended by release 1.2: an access that is refused and sampled
@@ -233,14 +240,13 @@ installed.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the landing checks: lock, design, bench, mutants and coverage at every level, the patched bench of release 1.2 on the patched RTL, the clock switch check, the slice through global placement with its checks, early constraint checks at every level |
+| `bash .ci/run` | the landing checks: lock, design, bench, mutants and coverage at every level, the clock switch check, the slice through global placement with its checks, early constraint checks at every level |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` with `LEVEL=nio_slice`, `nio_io` or `nio_top` | a flow stage, results in `build/LEVEL/` |
 | `make abstracts` | partition LEF and Liberty views for the top, one corner per session |
 | `make pin-table LEVEL=...` | a partition's pin table from its finished layout, which its later placements keep |
-| `make signoff` | every level from a clean checkout to GDS and release 1.2's ECO, then `signoff run --record` and `signoff run --release` of the partitions (while the top is built) and of the ECO'd top, and `make checks VARIANT=refused` beside it; `make signoff-nio_top` signs off the base top |
-| `make refused-eco` | release 1.2's metal ECO on the base top's final database: the patched sources under build/refused, their synthesis, `eco/refused/eco.tcl`, the flow's report and GDS steps, in the top's variant `refused` |
-| `make checks` | the project's own checks on the final databases and netlists; `VARIANT=refused` takes the ECO'd top over the partitions' base layouts, in folders of its own |
-| `make sim-switch`, `make bench-cases` | the bench's nine runs with the clock switches' break-before-make check bound in, and that check on a make-before-break switch, which it must fail |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff run --record` and `signoff run --release` of the partitions (while the top is built) and of the top, and `make checks` beside it |
+| `make checks` | the project's own checks on the final databases and netlists; `VARIANT=...` takes a variant of the top over the partitions' base layouts, in folders of its own |
+| `make sim-switch`, `make bench-cases` | the bench's runs with the clock switches' break-before-make check bound in, and that check on a make-before-break switch, which it must fail |
 | `make check-cases` | each own check on its bad inputs, which it must fail |
 | `make check-spares-all` | the spare islands of every level against their counts, wiring and register distances (part of `make checks`) |
 | `make handoff` | the hand-off views of every level and the PHY view under `build/handoff/`, with a manifest |

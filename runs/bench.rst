@@ -326,6 +326,42 @@ and the strobe leg opens at the second ``wstb_clk`` edge at the earliest
 (more than 2.22 ns). Outside test mode the strobe domain is also still held in
 reset then. The two enables therefore never overlap at the signed-off periods.
 
+Draw of release 1.2's repaired RTL
+----------------------------------
+
+Run ``ci-r13``: ``.ci/run`` in a clean clone of commit ``e1b5345`` with an
+empty HOME, 2026-12-24 from 15:03 UTC, which runs ``signoff run --only
+lock,design,bench,mutants,coverage`` at each level with the default seed. The
+RTL changed at every level, so the draw and its numbers differ from the
+release 1.0 draw above; the survivors are matched to earlier ones by their
+change.
+
+=========== ================ ================= ==========================================
+Level       All              Control           Survivors
+=========== ================ ================= ==========================================
+nio_slice   30 of 30 (1 eq.) 19 of 20          102
+nio_io      27 of 30         20 of 20          11, 16, 26
+nio_top     27 of 30 (1 eq.) 16 of 20          0, 20, 24, 91, 97, 98, 101
+=========== ================ ================= ==========================================
+
+``nio_io`` 11 and 26 are the changes of ``nio_io`` 11 and 25 above, and
+``nio_top`` 0, 20, 24, 91, 98 and 101 those of the same numbers, so their
+reasons stand. Three survivors are new and have neither a better test nor a
+written reason yet:
+
+- ``nio_slice`` 102, ``nio_slice.sv:340``: ``!host_ce[b]`` stuck at 1 in
+  ``pb_ce``, so a fill word that meets a host read in its bank is also
+  written at the host's row in that cycle, besides its held write in the next.
+- ``nio_io`` 16, ``nio_io_tx.sv:225``: ``register_valid`` stuck at 1 in the
+  enable of the flop head's slot 1.
+- ``nio_top`` 97, ``nio_sequencer.sv:715``: ``quiet != QUIET_CYCLES`` stuck at
+  0, which ends the 16-cycle settle before a write end counts the words to
+  drain.
+
+Coverage in the same run: lines 99.7% (725 of 727) and branches 99.7% (321
+of 322) in ``nio_slice``, 98.1% (406 of 414) and 97.8% (175 of 179) in
+``nio_io``, 99.3% (1,480 of 1,490) and 99.2% (620 of 625) in ``nio_top``.
+
 Coverage
 --------
 

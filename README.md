@@ -180,10 +180,14 @@ Open:
   against 33:15 for the whole block. The whole-block route stays the
   default, so a metal-only change is not yet confined to the wires it
   touches.
-- Mutants: at the default seed slice 30 of 30, I/O 28 of 30 and top 27 of 30
-  are caught in `release-1.1`; the eight that stand (I/O 11 and 25, top 0,
-  20, 24, 91, 98 and 101) have written reasons in runs/bench.rst, one of them
-  (I/O 11) seen at `u_io`'s own ports only.
+- Mutants: on release 1.2's RTL (run `ci-r13`, the landing checks at commit
+  `e1b5345`) slice 30 of 30, I/O 27 of 30 and top 27 of 30 are caught at the
+  default seed, above the bar at every level. Of the eleven that stand, eight
+  are the changes with written reasons in runs/bench.rst (I/O 11 and 26, top
+  0, 20, 24, 91, 98 and 101; I/O 11 seen at `u_io`'s own ports only), and
+  three are new and have no better test or reason yet: slice 102 (the fill's
+  bank enable in a collision with a host read), I/O 16 (the flop head's slot
+  enable) and top 97 (the settle before a write end counts its words).
 - A second `make signoff` in the same folder writes the partitions' views
   again, and the flow then takes the top from synthesis: a release run
   starts from an empty build/.

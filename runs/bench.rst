@@ -346,17 +346,29 @@ nio_top     27 of 30 (1 eq.) 16 of 20          0, 20, 24, 91, 97, 98, 101
 
 ``nio_io`` 11 and 26 are the changes of ``nio_io`` 11 and 25 above, and
 ``nio_top`` 0, 20, 24, 91, 98 and 101 those of the same numbers, so their
-reasons stand. Three survivors are new and have neither a better test nor a
-written reason yet:
+reasons stand. Three survivors are new:
 
-- ``nio_slice`` 102, ``nio_slice.sv:340``: ``!host_ce[b]`` stuck at 1 in
-  ``pb_ce``, so a fill word that meets a host read in its bank is also
-  written at the host's row in that cycle, besides its held write in the next.
 - ``nio_io`` 16, ``nio_io_tx.sv:225``: ``register_valid`` stuck at 1 in the
-  enable of the flop head's slot 1.
+  enable of the flop head's slot 1. While the head is full with its write
+  position at slot 1, the slot then takes the last fetched word again over
+  the oldest unread one. The ``ports`` run's case "reads with pauses" (ctrl
+  case 5, twelve reads with pauses of up to 1 to 12 read-enable cycles)
+  fails on it (``read with pauses of up to 4 cycles: word 81 is
+  a36b377286887205, expected 4444760827c8861c``), applied by hand.
 - ``nio_top`` 97, ``nio_sequencer.sv:715``: ``quiet != QUIET_CYCLES`` stuck at
-  0, which ends the 16-cycle settle before a write end counts the words to
-  drain.
+  0, so ``sp_rd_done`` never rises again after the first read and a read of
+  fewer than four words never shows ``STATUS[3]``. The ``ports`` run's case
+  "short reads" (ctrl case 4, reads of 1 to 3 words each after a 64-word
+  read) fails on it (``read ready: STATUS[3] stayed 0 for 20000 ns``),
+  applied by hand.
+- ``nio_slice`` 102, ``nio_slice.sv:340``: ``!host_ce[b]`` stuck at 1 in
+  ``pb_ce``. In a cycle where a fill word meets a host read in its bank, the
+  bank then also writes the fill word at the host's row. The macro returns
+  the row's old word in a write cycle, so the host still reads its word, and
+  the held write puts the fill word at its own row in the next cycle. Only
+  the row that the host has just read is overwritten, and the host side reads
+  each word of a half once before the half is filled again, so no port can
+  show the mutant. It stands with this reason.
 
 Coverage in the same run: lines 99.7% (725 of 727) and branches 99.7% (321
 of 322) in ``nio_slice``, 98.1% (406 of 414) and 97.8% (175 of 179) in

@@ -255,6 +255,24 @@
       end
     endtask
 
+    // reads shorter than the flop head's four words, each after a longer read
+    task automatic ports_ctrl_short_reads();
+      for (int count = 1; count <= 3; count++) begin
+        read_check(0, 100, 64, "read before a short read");
+        read_check(count, 40 + count, count, $sformatf("read of %0d words after a longer one", count));
+      end
+    endtask
+
+    // reads with pauses of the read enable, which leave the flop head full at
+    // each of its write positions
+    task automatic ports_ctrl_paused_reads();
+      int correct;
+      for (int gap = 1; gap <= 12; gap++) begin
+        read_transfer(gap % 4, 64 * gap, 97 + gap, gap, $sformatf("read with pauses of up to %0d cycles", gap),
+                      correct);
+      end
+    endtask
+
     task automatic run_ports_ctrl();
       int only;
       int counts [4];
@@ -272,6 +290,12 @@
       end
       if (only == 0 || only == 3) begin
         ports_ctrl_busy_plane();
+      end
+      if (only == 0 || only == 4) begin
+        ports_ctrl_short_reads();
+      end
+      if (only == 0 || only == 5) begin
+        ports_ctrl_paused_reads();
       end
       wait_quiet(100, 20000.0, "ports_ctrl");
       expect_status(32'h0000_000E, 32'h0, "ports_ctrl");

@@ -182,12 +182,13 @@ Open:
   touches.
 - Mutants: on release 1.2's RTL (run `ci-r13`, the landing checks at commit
   `e1b5345`) slice 30 of 30, I/O 27 of 30 and top 27 of 30 are caught at the
-  default seed, above the bar at every level. Of the eleven that stand, eight
+  default seed, above the bar at every level. Of the eleven that stood, eight
   are the changes with written reasons in runs/bench.rst (I/O 11 and 26, top
   0, 20, 24, 91, 98 and 101; I/O 11 seen at `u_io`'s own ports only), and
-  three are new and have no better test or reason yet: slice 102 (the fill's
-  bank enable in a collision with a host read), I/O 16 (the flop head's slot
-  enable) and top 97 (the settle before a write end counts its words).
+  three are new: I/O 16 (the flop head's slot enable) and top 97 (the
+  settle before `sp_rd_done`) each fail a case added to the `ports` run since,
+  applied by hand, and slice 102 (the fill's bank enable in a collision with
+  a host read) stands with its reason.
 - A second `make signoff` in the same folder writes the partitions' views
   again, and the flow then takes the top from synthesis: a release run
   starts from an empty build/.

@@ -68,7 +68,7 @@
       "rtl/top/nio_ahb_regs.sv",
       "rtl/top/nio_crossbar.sv",
       "rtl/top/nio_mbist_manager.sv",
-    "rtl/top/nio_revision.sv",
+      "rtl/top/nio_revision.sv",
       "rtl/top/nio_sequencer.sv",
       "rtl/top/nio_spine_station.sv",
       "rtl/top/nio_test_clock_select.sv",
@@ -82,7 +82,9 @@
       "tb/nio_tb_ahb.sv",
       "tb/nio_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "plusargs": [
       "+test=workload",
@@ -93,7 +95,9 @@
       "+test=mbist_fault",
       "+test=training",
       "+test=repair",
-      "+test=errors"
+      "+test=errors",
+      "+test=ports",
+      "+test=ports_io"
     ],
     "instance": "dut.u_io"
   },

@@ -354,7 +354,11 @@ reasons stand. Three survivors are new:
   the oldest unread one. The ``ports`` run's case "reads with pauses" (ctrl
   case 5, twelve reads with pauses of up to 1 to 12 read-enable cycles)
   fails on it (``read with pauses of up to 4 cycles: word 81 is
-  a36b377286887205, expected 4444760827c8861c``), applied by hand.
+  a36b377286887205, expected 4444760827c8861c``), applied by hand. With the
+  ``ports`` and ``ports_io`` runs added to the I/O partition's design,
+  ``signoff run signoff/nio_io.toml --only lock,design,bench,mutants,coverage``
+  at commit ``f000132`` plus that change (2026-12-24, 15:38 UTC) caught 28 of
+  30, with 11 and 26 standing.
 - ``nio_top`` 97, ``nio_sequencer.sv:715``: ``quiet != QUIET_CYCLES`` stuck at
   0, so ``sp_rd_done`` never rises again after the first read and a read of
   fewer than four words never shows ``STATUS[3]``. The ``ports`` run's case

@@ -186,8 +186,9 @@ Open:
   are the changes with written reasons in runs/bench.rst (I/O 11 and 26, top
   0, 20, 24, 91, 98 and 101; I/O 11 seen at `u_io`'s own ports only), and
   three are new: I/O 16 (the flop head's slot enable) and top 97 (the
-  settle before `sp_rd_done`) each fail a case added to the `ports` run since,
-  applied by hand, and slice 102 (the fill's bank enable in a collision with
+  settle before `sp_rd_done`) each fail a case added to the `ports` run since
+  (I/O 16 also in the I/O partition's draw, which then catches 28 of 30),
+  and slice 102 (the fill's bank enable in a collision with
   a host read) stands with its reason.
 - A second `make signoff` in the same folder writes the partitions' views
   again, and the flow then takes the top from synthesis: a release run

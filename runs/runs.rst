@@ -617,6 +617,42 @@ and the DRC deck's markers.
      - not judged
      - not judged
      - not judged
+   * - ``ci-r13``
+     - all three
+     - ``.ci/run`` on a clean clone with an empty HOME at ``e1b5345`` (release 1.2's repaired RTL): 11 passed, 0 failed in 24 min (15:01 to 15:25 UTC, beside ``trial-r13``); mutants slice 30 of 30 and 19 of 20, I/O 27 of 30 and 20 of 20, top 27 of 30 and 16 of 20 (runs/bench.rst)
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+   * - ``ci-r14``
+     - all three
+     - ``.ci/run`` on a clean clone with an empty HOME at ``f000132``: 11 passed, 0 failed in 18 min (15:17 to 15:35 UTC); top mutants 27 of 30 and 17 of 20, mutant 97 caught by the short reads
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+   * - ``trial-r13``
+     - ``nio_slice``
+     - ``make layout-nio_slice`` in the working build at ``e1b5345`` from 15:03 UTC, not a release run: after the tree the flow's setup +21.9 ps and hold +10.0 ps (887 hold buffers); global route 15:38 with 0 overflow and setup +5.0 ps; detailed routing still running when the session's records were written
+     - 0 (+5.0, flow)
+     - 0
+     - not judged
+     - 0
+     - not routed
+     - not judged
+   * - ``trial-r13``
+     - ``nio_io``
+     - ``make layout-nio_io`` in the working build at ``e1b5345`` from 15:03 UTC, stopped after the clock tree at 15:24 to free cores for ``ci-r14``: the flow's setup +4.6 ps, hold -20.2 ps at ``u_wr_core.u_write_gray_sync.stage1[3]`` (a synchronizer's first stage; 21 hold buffers, RSZ-0064), which the ECO rounds judge under sign-off's modes
+     - 0 (+4.6, flow)
+     - 0
+     - flow: -20.2 ps
+     - not judged
+     - not routed
+     - not judged
 
 Records: `Placement of the three levels <placement.rst>`_, `Testbench and
 mutants <bench.rst>`_, `Scan, clock trees and routing of the partitions

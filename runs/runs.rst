@@ -653,6 +653,24 @@ and the DRC deck's markers.
      - not judged
      - not routed
      - not judged
+   * - ``release-1.2``
+     - all three
+     - the release run of release 1.2: ``make signoff`` in a clean clone at ``5426f3d``, build/ empty, the locked limits beside it so that ``lock`` applies, started 2026-12-24 16:25:03 UTC; slice final 17:42, ``signoff run --record`` SIGNOFF PASS (27), ``--release`` SIGNOFF PASS (28); I/O partition final 19:36 after five ECO rounds, ``--record`` SIGNOFF PASS (27), ``--release`` SIGNOFF PASS (28); top started 19:38, final 21:35, ``--record`` fails ``slack`` (hold -1.8 ps, shift and capture, FF, ``core_rst_n`` to ``u_slice0/core_rst_n``); ``make checks`` misses the I/O partition's utilization (58.6%) and the die's chain spread (13.0%); the top's sign-off and the rest of the checks were still running when the records were written (runs/closure.rst, "The release run release-1.2")
+     - 0 (slice +6.2, I/O +5.6; top not read)
+     - 0
+     - top: -1.8 ps (1 endpoint); slice +6.1, I/O +3.5
+     - 0
+     - 0 (partitions)
+     - slice 2,861.6, I/O 1,908.4 (cells)
+   * - ``outline-trial``
+     - ``nio_io``
+     - the I/O partition alone in the working build at ``5426f3d``, the outline 133.488 x 41.31 um given on the flow's command line, six threads, variant ``outline``, 21:12 to 21:22 UTC, not a release run: placement done; the clock-tree step stopped in its hold repair with RSZ-0060 (maximum buffer count) after 2,311 hold buffers, ``u_wr_core.u_write_gray_sync.stage1[0]`` at -44.4 ps through 1,300 iterations
+     - not judged
+     - not judged
+     - flow: -5.6 ps when it stopped
+     - not routed
+     - not routed
+     - not judged
 
 Records: `Placement of the three levels <placement.rst>`_, `Testbench and
 mutants <bench.rst>`_, `Scan, clock trees and routing of the partitions

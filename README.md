@@ -23,11 +23,20 @@ after an end or a retarget, writes that wait for a busy plane, chained reads
 across planes, settings and `MBIST_CTRL` over an AHB or core reset, the
 training burst in the write FIFO, error flags after MBIST, and strobe outputs
 in reset with the clock stopped (section "Release 1.2" of
-[doc/plan.rst](doc/plan.rst)). Its RTL changes all three levels, which are
-to be laid out again; at commit `e1b5345` the bench passes at every level
-(`signoff run --only design,bench`), but no layout of release 1.2 has been
-made, so **release 1.2 is not signed off** and every layout figure below is
-release 1.1's. The metal ECO that first made the flag alone on release 1.1's
+[doc/plan.rst](doc/plan.rst)). Its RTL changes all three levels, which were laid out again in run
+`release-1.2` (`make signoff` in a clean clone of commit `5426f3d`,
+2026-12-24, from 16:25 UTC): both partitions read **SIGNOFF PASS** in
+`signoff run --record` and `signoff run --release` (slice setup +6.2 ps and
+hold +6.1 ps, I/O partition +5.6 and +3.5 ps). Three targets miss on its
+layouts, each in signoff/pending with its cause and the mend to try: the
+I/O partition's utilization is 58.6% (band 54 to 58%), the die's scan
+chains spread by 13.0% (301 to 346 flops, at most 10%) since the slice's
+10 chains now hold 3,461 flops, and the top's `signoff run --record` fails
+`slack` by 1.8 ps of hold from `core_rst_n` to `u_slice0/core_rst_n` in
+shift and capture at the fast corner. So **release 1.2 is not signed off**,
+and every layout figure in the table below is release 1.1's
+(runs/closure.rst, section "The release run release-1.2").
+The metal ECO that first made the flag alone on release 1.1's
 top (`eco/refused/`) stays in the tree outside the build and CI, and runs at
 commit `6919389`.
 
@@ -146,12 +155,34 @@ cases of runs `ports` and `ports_io`, each seen to fail on the RTL of commit
 
 Open:
 
-- Release 1.2's layouts and release run: one `make signoff` from a clean
-  checkout at one commit, build/ empty, not stopped or resumed (release 1.1's
-  took 4 hours 47 minutes). Until it has passed, release 1.2 is not signed
-  off, and its timing, area, utilization, scan and IR figures are unknown.
-  The partitions' floorplan targets now fail `make checks` when missed, and
-  are first held on that run's layouts.
+- Release 1.2's sign-off. In run `release-1.2` both partitions pass
+  `signoff run` and its release bars, and three targets miss
+  (signoff/pending):
+  - The I/O partition's utilization is 58.6% against 54 to 58%, after
+    3,421 hold buffers (249 um2) took it from 50.7% after placement. After
+    the tree the repair found 1,353 endpoints short of hold, down to
+    -99.7 ps, the worst at the first stages of the synchronizers from the
+    strobe domains, whose hold the layout constraints keep as the test
+    modes do; the skew between the partition's core and strobe trees is
+    the likely cause, not yet measured. The mends to try are those trees
+    balanced, then an outline sized for 56% (133.488 x 41.31 um at this
+    run's area, which still fits under the slice row); the outline alone
+    stopped the tree step's hold repair at its buffer limit (RSZ-0060) in
+    a trial.
+  - The die's scan chains spread by 13.0% (301 to 346 flops) against 10%:
+    the slice's 10 chains hold 3,461 flops. An eleventh slice chain (about
+    315 flops each) is the mend to try; it changes the slice's and the
+    top's scan ports.
+  - The top misses hold by 1.8 ps from `core_rst_n` to `u_slice0/core_rst_n`
+    in shift and capture at the fast corner. Its ECO round under the test
+    modes loads both corners, where the I/O partition's loads the fast
+    corner alone; a last round of hold at single endpoints at the fast
+    corner is the mend to try.
+
+  Each needs a new layout (the I/O partition and the top, or all three
+  levels for the chains) and a new release run. The top's other sign-off
+  items and the rest of `make checks` were still running when these
+  records were written.
 - After a first read of 4 to 10 words, the next plane's first word of a
   chained read can come up to 7 words late (an underrun), because its slice
   takes about 100 core cycles to find its start column in the repair map;
@@ -161,7 +192,9 @@ Open:
   drains and commits it, but with a write leaving `CMD` only once its slice
   has taken it, no legal input reaches that path, and no bench case does.
 - The delay codes and `phy_rd_valid` now pass an AND gate with their
-  domain's reset synchronizer; their port budgets are met in no layout yet.
+  domain's reset synchronizer; the I/O partition's sign-off in run
+  `release-1.2` times them in `func` and passes, and the top's `slack`
+  check in that run misses only at the `core_rst_n` path named above.
 - In the bench's two-state simulation the power-up case of the strobe
   outputs also passes on the old RTL; the stopped-clock reset case fails on
   it.
@@ -204,7 +237,9 @@ signoff` in a clean checkout with build/ empty; `make handoff` then writes
 its views.
 
 Release 1.2 (the refused-access flag and the port repairs, laid out anew)
-has no release commit yet: its layouts and release run have not been made.
+has no release commit yet: its first release run, `release-1.2` at commit
+`5426f3d`, signed off both partitions and missed three targets (I/O
+utilization, the die's chain spread and 1.8 ps of hold at the top).
 
 Release 1.1 is commit `5c04220`, the layouts of run `release-1.1`. Its
 known erratum, mended by release 1.2: an access that is refused and sampled

@@ -142,9 +142,10 @@ islands, flat timing in all 8 mode-corners, the four-state reset runs, bank
 latency, the proof of the top's two-cycle core reset bound, MBIST on the
 final netlists, scan shift through all 52 chains with the spare scan flops
 off them), each seen to fail on a bad input in `tests/cases` (`make
-check-cases`: 17 of 17 cases fail or pass as they must, on the layouts of `release-1.1`; the
-case `floorplan_die_slice_turned` and the new `spares_eco_short` on `nio_io` have not run yet,
-since they need layouts); the top's PHY timing (`make phy-timing`); the hand-off views with the
+check-cases`: 17 of 17 cases fail or pass as they must, on the layouts of `release-1.1`; on
+those of `release-1.2` the static cases `floorplan_die_slice_turned` and the others fail or
+pass as they must, and `spares_eco_short` did so once its case script lifted the spare's
+dont_touch, run by hand after that change); the top's PHY timing (`make phy-timing`); the hand-off views with the
 spare-cell lists (`make handoff` built 38 files and the manifest from the layouts of
 `release-1.1`).
 

@@ -27,13 +27,17 @@ in reset with the clock stopped (section "Release 1.2" of
 `release-1.2` (`make signoff` in a clean clone of commit `5426f3d`,
 2026-12-24, from 16:25 UTC): both partitions read **SIGNOFF PASS** in
 `signoff run --record` and `signoff run --release` (slice setup +6.2 ps and
-hold +6.1 ps, I/O partition +5.6 and +3.5 ps). Three targets miss on its
-layouts, each in signoff/pending with its cause and the mend to try: the
-I/O partition's utilization is 58.6% (band 54 to 58%), the die's scan
-chains spread by 13.0% (301 to 346 flops, at most 10%) since the slice's
-10 chains now hold 3,461 flops, and the top's `signoff run --record` fails
-`slack` by 1.8 ps of hold from `core_rst_n` to `u_slice0/core_rst_n` in
-shift and capture at the fast corner. So **release 1.2 is not signed off**,
+hold +6.1 ps, I/O partition +5.6 and +3.5 ps). On its layouts five items
+miss, each in signoff/pending with its cause or the mend to try: the I/O
+partition's utilization is 58.6% (band 54 to 58%); the die's scan chains
+spread by 13.0% (301 to 346 flops, at most 10%) since the slice's 10 chains
+now hold 3,461 flops; flat timing misses setup by 3.4 ps at
+`pb1_rd_valid` to `u_slice1/u_pb_port.discard[0]` (func and mbist, slow);
+and the top's `signoff run --record` fails `slack` by 1.8 ps of hold from
+`core_rst_n` to `u_slice0/core_rst_n` in shift and capture at the fast
+corner, and `gatesim` in run `ports_io` from ones, whose power-up case with
+the strobe clocks stopped reads the delay codes as ones (cause not found).
+So **release 1.2 is not signed off**,
 and every layout figure in the table below is release 1.1's
 (runs/closure.rst, section "The release run release-1.2").
 The metal ECO that first made the flag alone on release 1.1's
@@ -180,10 +184,19 @@ Open:
     corner alone; a last round of hold at single endpoints at the fast
     corner is the mend to try.
 
+  - Flat timing misses setup by 3.4 ps (TNS -6.6 ps) from `pb1_rd_valid`
+    to `u_slice1/u_pb_port.discard[0]` in func and mbist at the slow
+    corner; the slice alone meets it by 6.2 ps behind three hold buffers
+    that its repair put on `pb_rd_valid`.
+  - The top's gate-level run `ports_io` fails from ones, on the synthesized
+    and the final netlist: in the power-up case with the strobe clocks
+    stopped, the delay codes read ones and `phy_rd_valid` 1. It passes from
+    zeros and on RTL; the cause is not found.
+
   Each needs a new layout (the I/O partition and the top, or all three
-  levels for the chains) and a new release run. The top's other sign-off
-  items and the rest of `make checks` were still running when these
-  records were written.
+  levels for the chains) and a new release run. The top's last sign-off
+  items and the reset, MBIST and scan runs of `make checks` were still
+  running when these records were written.
 - After a first read of 4 to 10 words, the next plane's first word of a
   chained read can come up to 7 words late (an underrun), because its slice
   takes about 100 core cycles to find its start column in the repair map;
@@ -195,7 +208,8 @@ Open:
 - The delay codes and `phy_rd_valid` now pass an AND gate with their
   domain's reset synchronizer; the I/O partition's sign-off in run
   `release-1.2` times them in `func` and passes, and the top's `slack`
-  check in that run misses only at the `core_rst_n` path named above.
+  check in that run misses only at the `core_rst_n` path named above; the
+  gate-level power-up case above is on these outputs.
 - In the bench's two-state simulation the power-up case of the strobe
   outputs also passes on the old RTL; the stopped-clock reset case fails on
   it.
@@ -239,8 +253,9 @@ its views.
 
 Release 1.2 (the refused-access flag and the port repairs, laid out anew)
 has no release commit yet: its first release run, `release-1.2` at commit
-`5426f3d`, signed off both partitions and missed three targets (I/O
-utilization, the die's chain spread and 1.8 ps of hold at the top).
+`5426f3d`, signed off both partitions and missed five items at the top
+and the die (I/O utilization, chain spread, flat setup, the top's hold and
+one gate-level run).
 
 Release 1.1 is commit `5c04220`, the layouts of run `release-1.1`. Its
 known erratum, mended by release 1.2: an access that is refused and sampled

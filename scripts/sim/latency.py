@@ -30,13 +30,17 @@ def build(args, work):
     manifest = os.path.join(work, "sources.txt")
     listed = "\n".join(os.path.abspath(path) for path in sources)
     same = os.path.isfile(manifest) and open(manifest).read() == listed
-    if same and newer(binary, sources):
+    included = [os.path.join(folder, name) for folder in design["bench"].get("inc", [])
+                for name in sorted(os.listdir(folder)) if name.endswith(".svh")]
+    if same and newer(binary, sources + included):
         return binary
     if os.path.exists(manifest):
         os.remove(manifest)
+    # the bench's include folders (its port cases are included in the host class)
+    includes = ["-I" + path for path in design["bench"].get("inc", [])]
     command = ["verilator", "--binary", "--timing", "-j", "4", "--build-jobs", "4", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "--timescale", "1ns/1ps", "--top-module", "nio_tb",
-               "-Mdir", os.path.join(work, "obj"), "-o", "nio_tb_latency"] + sources
+               "-Mdir", os.path.join(work, "obj"), "-o", "nio_tb_latency"] + includes + sources
     log = os.path.join(work, "build.log")
     code = run_logged(command, log, 1800)
     if code != 0 or not os.path.isfile(binary):

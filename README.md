@@ -195,8 +195,12 @@ Open:
 
   Each needs a new layout (the I/O partition and the top, or all three
   levels for the chains) and a new release run. The top's last sign-off
-  items and the reset, MBIST and scan runs of `make checks` were still
-  running when these records were written.
+  items (DRC among them) and its `--release` run were still running when
+  these records were written. Two checks of `make checks` failed on faults
+  of their own, since mended (the latency run's include folders, and the
+  scan map, written again from these layouts); both pass on these layouts
+  after the mends, and the reset skew run and MBIST on the final netlists,
+  which that failure skipped, have not run on them.
 - After a first read of 4 to 10 words, the next plane's first word of a
   chained read can come up to 7 words late (an underrun), because its slice
   takes about 100 core cycles to find its start column in the repair map;

@@ -70,6 +70,8 @@ module nio_io (
   logic        rden_reset_n;
   logic        wstb_pin_reset_n;
   logic        rden_pin_reset_n;
+  logic        wstb_release_n;
+  logic        rden_release_n;
   // verilator lint_on SYNCASYNCNET
   logic        strobe_hold;
   logic        strobe_release;
@@ -117,7 +119,25 @@ module nio_io (
   // The event toggles are reset by the pins alone, because the register file
   // would read a toggle that an MBIST hold returns to zero as a new event.
   // Scan test takes the reset pins alone.
+  // The hold gates each reset pin after a synchronizer of its own, so that
+  // the falling edge of a pin held low from power-up reaches the stages while
+  // the hold is set. A netlist simulation from random flop states needs that
+  // edge to clear a domain whose clock is stopped.
   assign strobe_release = !strobe_hold || test_mode;
+
+  nio_reset_sync u_wstb_hold_sync (
+    .clk       (wstb_clk),
+    .rst_n_in  (strobe_release),
+    .test_mode (test_mode),
+    .rst_n_out (wstb_release_n)
+  );
+
+  nio_reset_sync u_rden_hold_sync (
+    .clk       (rden_clk),
+    .rst_n_in  (strobe_release),
+    .test_mode (test_mode),
+    .rst_n_out (rden_release_n)
+  );
 
   nio_reset_sync u_core_reset_sync (
     .clk       (core_clk),
@@ -128,14 +148,14 @@ module nio_io (
 
   nio_reset_sync u_wstb_reset_sync (
     .clk       (wstb_clk),
-    .rst_n_in  (wstb_rst_n && strobe_release),
+    .rst_n_in  (wstb_rst_n && wstb_release_n),
     .test_mode (test_mode),
     .rst_n_out (wstb_reset_n)
   );
 
   nio_reset_sync u_rden_reset_sync (
     .clk       (rden_clk),
-    .rst_n_in  (rden_rst_n && strobe_release),
+    .rst_n_in  (rden_rst_n && rden_release_n),
     .test_mode (test_mode),
     .rst_n_out (rden_reset_n)
   );

@@ -280,10 +280,10 @@ widths come from package ``nio_pkg``.
 =============== ======================== =========================================
 Instance        Chains                   Top bits of ``scan_in`` and ``scan_out``
 =============== ======================== =========================================
-``u_slice<n>``  ``SLICE_SCAN_CHAINS``    ``[n*10 +: 10]``, from ``[9:0]`` for
-                (10)                     slice 0 to ``[39:30]`` for slice 3
-``u_io``        ``IO_SCAN_CHAINS`` (7)   ``[46:40]``
-top logic       ``TOP_SCAN_CHAINS`` (5)  ``[51:47]``
+``u_slice<n>``  ``SLICE_SCAN_CHAINS``    ``[n*11 +: 11]``, from ``[10:0]`` for
+                (11)                     slice 0 to ``[43:33]`` for slice 3
+``u_io``        ``IO_SCAN_CHAINS`` (7)   ``[50:44]``
+top logic       ``TOP_SCAN_CHAINS`` (5)  ``[55:51]``
 =============== ======================== =========================================
 
 In ``shift`` and ``capture`` all clock ports are driven from one 100 MHz

@@ -553,15 +553,17 @@ The chain count of each level is set from its flop count at trial synthesis
 (``REPAIR_ENTRIES`` at 96) so that all chains fall in one window. The plan's
 window of 315 to 345 flops cannot be met: the top's 1,495 flops give 299 a
 chain in five chains and 374 in four, which is over the limit. The window is
-therefore 299 to 331 flops, within 10% of each other.
+therefore 299 to 315 flops, within 10% of each other. The slice's flop count
+is that of its scan insertion at placement, where ten chains would hold 346
+flops.
 
 =============== ===================== ====== ============ ================
 Level           Constant              Value  Trial flops  Flops a chain
 =============== ===================== ====== ============ ================
-``nio_slice``   ``SLICE_SCAN_CHAINS`` 10     3,312        about 331
+``nio_slice``   ``SLICE_SCAN_CHAINS`` 11     3,459        about 315
 ``nio_io``      ``IO_SCAN_CHAINS``    7      2,127        about 304
 ``nio_top``     ``TOP_SCAN_CHAINS``   5      1,495        about 299
-die             ``DIE_SCAN_CHAINS``   52
+die             ``DIE_SCAN_CHAINS``   56
 =============== ===================== ====== ============ ================
 
 Scan insertion (``flow/scripts/scan.tcl``, after the first global placement)

@@ -19,10 +19,11 @@ export MAX_ROUTING_LAYER = M6
 export MACRO_PLACEMENT_TCL = $(NIO_ROOT)/flow/nio_slice/macros.tcl
 # Pins stand where the top's layout expects them: the table is written from
 # a finished layout of the partition (make pin-table), and the flow's own
-# pin placement then finds every pin fixed. Without a table the pins are
-# placed in the edge regions of pins.tcl.
+# pin placement then finds every pin fixed. Ports newer than the table are
+# placed after it by pin_footprint.tcl. Without a table the pins are placed
+# in the edge regions of pins.tcl.
 ifneq ($(wildcard $(NIO_ROOT)/flow/nio_slice/pin_table.tcl),)
-export FOOTPRINT_TCL = $(NIO_ROOT)/flow/nio_slice/pin_table.tcl
+export FOOTPRINT_TCL = $(NIO_ROOT)/flow/nio_slice/pin_footprint.tcl
 else
 export IO_CONSTRAINTS = $(NIO_ROOT)/flow/nio_slice/pins.tcl
 endif

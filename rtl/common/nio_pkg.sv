@@ -21,7 +21,7 @@ package nio_pkg;
   localparam int IO_WR_POP_LATENCY = 3;
 
   // scan chains per level, set from the flop counts of trial synthesis
-  localparam int SLICE_SCAN_CHAINS = 10;
+  localparam int SLICE_SCAN_CHAINS = 11;
   localparam int IO_SCAN_CHAINS = 7;
   localparam int TOP_SCAN_CHAINS = 5;
   localparam int DIE_SCAN_CHAINS = 4 * SLICE_SCAN_CHAINS + IO_SCAN_CHAINS + TOP_SCAN_CHAINS;

@@ -34,6 +34,14 @@ if {$sdc_mode eq "func"} {
 } elseif {$sdc_mode eq "mbist"} {
   # MBIST holds the strobe domains in reset and closes the strobe legs before the core legs open
   set_case_analysis 0 [get_pins -of_objects $strobe_legs -filter "lib_pin_name == ENA"]
+} elseif {$sdc_mode eq "flow" && ![info exists sdc_views]} {
+  # The layout flow would run both legs of each switch at once. A core leg
+  # opens only in MBIST, with both strobe domains held in reset, so the flow
+  # stops the core clock there and times the banks on their strobe legs, as
+  # func and the test modes do. The MBIST paths on the core legs are left to
+  # sign-off and the ECO's MBIST rounds.
+  set_sense -type clock -stop_propagation -clocks [get_clocks core_clk] \
+    [get_pins -of_objects $core_legs -filter "lib_pin_name == GCLK"]
 }
 
 # resets

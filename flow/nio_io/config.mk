@@ -28,6 +28,11 @@ endif
 export PDN_TCL = $(NIO_ROOT)/flow/scripts/pdn_partition.tcl
 
 export PLACE_DENSITY = 0.60
+# Branch buffers go to their loads' centroid: the tree builder left a branch
+# buffer of the core tree 50 um from its leaves, which reached the
+# synchronizers' first stages 120 ps after the other leaves at the fast
+# corner (release-1.2's clock tree).
+export CTS_CENTROID = 1
 
 # spare islands (columns, rows) and the farthest a register may lie from a
 # spare of each kind, in um

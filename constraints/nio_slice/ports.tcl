@@ -29,6 +29,12 @@ if {$sdc_mode in {shift capture}} {
     # leads this partition's registers (36 ps of hold at the fast corner in
     # the top's global route). The partition repairs that hold itself.
     set_input_delay {*}$outside -min -50.0 [get_ports -filter "direction == input" pb_*]
+    # At the slow corner the top's mean arrival lags these registers further
+    # than this partition's own mean does, and flat timing read 9.6 ps less
+    # setup than the partition's sign-off (pb1_rd_valid to
+    # u_slice1/u_pb_port.discard[0], run release-1.2), so the flow keeps 20 ps
+    # more setup at these inputs.
+    set_input_delay {*}$outside -max [expr {0.50 * $core_period + 20.0}] [get_ports -filter "direction == input" pb_*]
   }
 
   # spine

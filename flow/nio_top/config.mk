@@ -81,8 +81,13 @@ export POST_GLOBAL_ROUTE_TCL = $(NIO_ROOT)/flow/nio_top/grt_post.tcl
 # (ECO_GUARD_SLACK = 0): the trim moves hold on the paths into a slice after
 # the guard sessions, and those paths gain the trim's delay in setup. A
 # second round gives the page-buffer read-valid inputs' port buffers the
-# lowest threshold voltage, which keeps every wire (eco_vt.tcl).
-export ECO_ROUNDS = capture+shift vt
+# lowest threshold voltage, which keeps every wire (eco_vt.tcl). The first
+# round loads both corners, where the test modes' port budgets start at the
+# register nearest the mean arrival of either, and sign-off, one corner at a
+# time, read -1.8 ps of hold at the fast corner in shift and capture
+# (core_rst_n to u_slice0/core_rst_n, run release-1.2). The third round
+# mends such endpoints at the fast corner alone with a delay buffer each.
+export ECO_ROUNDS = capture+shift vt pins-capture+pins-shift:fast
 export ECO_PRE_REPAIR_TCL = $(NIO_ROOT)/flow/nio_top/eco_pre.tcl
 export ECO_GUARD_TCL = $(NIO_ROOT)/flow/nio_top/eco_slack.tcl
 export ECO_VT_TCL = $(NIO_ROOT)/flow/nio_top/eco_vt.tcl

@@ -145,6 +145,12 @@ proc hold_at_endpoints {margin guards} {
     }
     set db_pin [sta::sta_to_db_pin $pin]
     lassign [[$db_pin getInst] getLocation] x y
+    # a partition's pin lies far from its origin
+    if {[[[$db_pin getInst] getMaster] isBlock]} {
+      set box [$db_pin getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
     set count 0
     set used {}
     set over 0

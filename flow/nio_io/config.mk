@@ -89,7 +89,13 @@ FLOORPLAN_PINS = phy_*:bottom sp_*:top cfg_*:left stat_*:left evt_*:left mbist_*
 # On trial-2's round-3 layout it put a BUFx2 LVT at u_rd_bank1.u_ram/wen_in
 # and a BUFx2 SLVT at u_rd_bank0.u_ram/wen_in (hold +6.5 and +6.0 ps at the
 # fast corner, global-route trial, runs/closure.rst).
-export ECO_ROUNDS = flow capture+shift:fast setup-mbist pins-capture+pins-shift:fast setup-mbist
+# The layout SDC times the banks on their strobe legs alone, so no round
+# before the sixth sees MBIST's hold on the core legs, and sign-off read
+# -13.7 ps at the fast corner from u_march.write_en to
+# u_wr_bank0.u_ram/wen_in (trial-1.3). The sixth round mends such endpoints
+# as the fourth does, with a delay buffer each within the setup budget.
+export ECO_ROUNDS = flow capture+shift:fast setup-mbist pins-capture+pins-shift:fast setup-mbist \
+  pins-mbist:fast
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_CELLS = BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R
 export ECO_PINS_MARGIN = 5

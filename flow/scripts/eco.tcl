@@ -221,7 +221,9 @@ foreach mode $::env(ECO_MODES) {
     read_sdc [file join $constraints $pins_mode.sdc]
     set guards [guard_slacks]
     puts "eco: [dict size $guards] guarded endpoints, each with a delay budget"
-    if {[info exists ::env(ECO_CONSTRAINTS_TCL)] && $::env(ECO_CONSTRAINTS_TCL) ne ""} {
+    # the level's margins are for the top's skew in the test modes
+    if {$pins_mode in {capture shift} && [info exists ::env(ECO_CONSTRAINTS_TCL)]
+        && $::env(ECO_CONSTRAINTS_TCL) ne ""} {
       source $::env(ECO_CONSTRAINTS_TCL)
     }
     set_propagated_clock [all_clocks]

@@ -671,6 +671,33 @@ and the DRC deck's markers.
      - not routed
      - not routed
      - not judged
+   * - ``tree-trial``
+     - ``nio_io``
+     - the clock-tree step alone on ``release-1.2``'s placed partition, working build, variant ``cent``, eight threads, not a release run, three times: the tree as it was built, with ``CTS_CENTROID``, and with that and the layout SDC stopping the core clock at the bank clock switches' core legs (a fourth, with a generated clock on each core leg, left setup at -200.7 ps and was dropped)
+     - flow: +8.1 (last)
+     - 0
+     - after the tree 1,353, 1,241 and 778 endpoints (worst -99.7, -96.7 and -80.9 ps)
+     - not routed
+     - not routed
+     - hold repair +7.5%, not read, +4.6%
+   * - ``top-eco-trial``
+     - ``nio_top``
+     - ``release-1.2``'s routed top in that run's clone, its ECO rounds 1 and 2 kept, the new third round (``pins-capture+pins-shift:fast``) alone, three threads, 22:53 to 00:09 UTC: one delay buffer at ``u_slice0/core_rst_n`` and the block routed again; not signed off
+     - not read
+     - not read
+     - capture: -1.77 to +10.1 ps at ``u_slice0/core_rst_n``; worst +5.36 ps after the round (its own extraction)
+     - not read
+     - not read
+     - not judged
+   * - ``trial-1.3``
+     - all three
+     - the mends of ``release-1.2``'s misses (commits ``74a90d5`` to ``4d73587``) in the working build, not a release run: slice and I/O partition side by side from 22:45 and 22:52 UTC, slice final 00:42, I/O partition final 01:55 after five ECO rounds, each level's ``signoff run`` without ``--record``; slice: every check passes but ``record`` (the figures differ from release 1.1's record, as they must without ``--record``); I/O partition: ``slack`` fails on MBIST hold at the fast corner (-13.7 ps, ``u_march.write_en`` to ``u_wr_bank0.u_ram/wen_in``), the rest as below; the top was started at 01:56 (runs/closure.rst, "Mends of release-1.2's misses and trial trial-1.3")
+     - slice +47.3, I/O see closure.rst
+     - 0
+     - slice +5.2; I/O mbist FF -13.7 (2 endpoints)
+     - 0
+     - 0 (partitions)
+     - slice 2,843.7 (cells); I/O partition 56.5% utilization, 12,537 placed cells
 
 Records: `Placement of the three levels <placement.rst>`_, `Testbench and
 mutants <bench.rst>`_, `Scan, clock trees and routing of the partitions

@@ -698,6 +698,15 @@ and the DRC deck's markers.
      - 0
      - 0 (partitions)
      - slice 2,843.7 (cells); I/O partition 56.5% utilization, 12,537 placed cells
+   * - ``io-round6-trial``
+     - ``nio_io``
+     - ``trial-1.3``'s I/O partition after its fifth round, the new sixth round (``pins-mbist:fast``) alone, variant ``mb``, eight threads, 02:04 to 02:22 UTC, then the flow's last steps; ``signoff run --only slack,drc,routing,lvs,electrical`` on it passes all five
+     - +30.0
+     - 0
+     - +3.4 ps (three delay buffers at the write banks' ``wen_in``)
+     - 0
+     - 0
+     - 56.5% utilization
 
 Records: `Placement of the three levels <placement.rst>`_, `Testbench and
 mutants <bench.rst>`_, `Scan, clock trees and routing of the partitions

@@ -40,6 +40,14 @@ the strobe clocks stopped reads the delay codes as ones (cause not found).
 So **release 1.2 is not signed off**,
 and every layout figure in the table below is release 1.1's
 (runs/closure.rst, section "The release run release-1.2").
+Each of the five misses now has a mend in the committed RTL, constraints or
+flow (commits `74a90d5` to `4d73587` and later), and the levels were laid
+out again in trial `trial-1.3`, which is not a release run: the slice passes
+every sign-off check but `record` (setup +47.3 ps, eleven chains of 314 to
+315 flops), and the I/O partition's utilization is 56.5% with 1,928 hold
+buffers in place of 3,421 (runs/closure.rst, section "Mends of
+release-1.2's misses and trial trial-1.3"). The release of these mends needs
+one more `make signoff` from a clean checkout.
 The metal ECO that first made the flag alone on release 1.1's
 top (`eco/refused/`) stays in the tree outside the build and CI, and runs at
 commit `6919389`.
@@ -161,46 +169,44 @@ cases of runs `ports` and `ports_io`, each seen to fail on the RTL of commit
 Open:
 
 - Release 1.2's sign-off. In run `release-1.2` both partitions pass
-  `signoff run` and its release bars, and three targets miss
-  (signoff/pending):
-  - The I/O partition's utilization is 58.6% against 54 to 58%, after
-    3,421 hold buffers (249 um2) took it from 50.7% after placement. After
-    the tree the repair found 1,353 endpoints short of hold, down to
-    -99.7 ps, the worst at the first stages of the synchronizers from the
-    strobe domains, whose hold the layout constraints keep as the test
-    modes do; the skew between the partition's core and strobe trees is
-    the likely cause, not yet measured. The mends to try are those trees
-    balanced, then an outline sized for 56% (133.488 x 41.31 um at this
-    run's area, which still fits under the slice row); the outline alone
-    stopped the tree step's hold repair at its buffer limit (RSZ-0060) in
-    a trial.
-  - The die's scan chains spread by 13.0% (301 to 346 flops) against 10%:
-    the slice's 10 chains hold 3,461 flops. An eleventh slice chain (about
-    315 flops each) is the mend to try; it changes the slice's and the
-    top's scan ports.
-  - The top misses hold by 1.8 ps from `core_rst_n` to `u_slice0/core_rst_n`
-    in shift and capture at the fast corner. Its ECO round under the test
-    modes loads both corners, where the I/O partition's loads the fast
-    corner alone; a last round of hold at single endpoints at the fast
-    corner is the mend to try.
+  `signoff run` and its release bars, and five items miss
+  (signoff/pending). Each has a mend, shown so far only in trials, and the
+  release needs a new `make signoff` from a clean checkout:
+  - The I/O partition's utilization was 58.6% against 54 to 58%. Its clock
+    tree left a branch buffer 50 um from its leaves, and the layout
+    constraints ran both legs of each bank clock switch at once, so hold was
+    repaired between the legs. Branch buffers now go to their loads'
+    centroid, and the layout constraints time the banks on their strobe
+    legs. In trial `trial-1.3` the partition has 1,928 hold buffers and
+    56.5% utilization. Its sign-off there missed MBIST hold by 13.7 ps at
+    `u_wr_bank0.u_ram/wen_in`, since no ECO round read MBIST's hold on the
+    core legs. A sixth round now does that: on the trial's layout it put three delay
+    buffers at the write banks' `wen_in`, and `signoff run --only
+    slack,drc,routing,lvs,electrical` then passed (setup +30.0 ps, hold
+    +3.4 ps).
+  - The die's scan chains spread by 13.0% (301 to 346 flops) against 10%.
+    The slice now has eleven chains (314 to 315 flops in `trial-1.3`), so
+    the die's 56 chains should span about 301 to 315. The die check on
+    final layouts has not run yet.
+  - The top missed hold by 1.8 ps from `core_rst_n` to `u_slice0/core_rst_n`
+    in shift and capture at the fast corner. A third ECO round at the fast
+    corner alone put one delay buffer there on release-1.2's routed top
+    (+10.1 ps on its own extraction), not signed off.
+  - Flat timing missed setup by 3.4 ps from `pb1_rd_valid` to
+    `u_slice1/u_pb_port.discard[0]`. The slice's layout constraints now keep
+    20 ps more setup at its page-buffer inputs, and the slice's own setup
+    in `trial-1.3` is +47.3 ps. Flat timing has not run on the new layouts.
+  - The top's gate-level run `ports_io` failed from ones: the MBIST hold
+    gated each strobe reset pin, so a pin held low from power-up gave the
+    strobe domain's synchronizer no falling edge. The hold now has a
+    synchronizer of its own. The top's gatesim builds the partitions from
+    RTL, and the same build from ones fails with release 1.2's RTL and passes
+    with the mend. The top's sign-off has not run on it.
 
-  - Flat timing misses setup by 3.4 ps (TNS -6.6 ps) from `pb1_rd_valid`
-    to `u_slice1/u_pb_port.discard[0]` in func and mbist at the slow
-    corner; the slice alone meets it by 6.2 ps behind three hold buffers
-    that its repair put on `pb_rd_valid`.
-  - The top's gate-level run `ports_io` fails from ones, on the synthesized
-    and the final netlist: in the power-up case with the strobe clocks
-    stopped, the delay codes read ones and `phy_rd_valid` 1. It passes from
-    zeros and on RTL; the cause is not found.
-
-  Each needs a new layout (the I/O partition and the top, or all three
-  levels for the chains) and a new release run. The top's last sign-off
-  items (DRC among them) and its `--release` run were still running when
-  these records were written. Two checks of `make checks` failed on faults
-  of their own, since mended (the latency run's include folders, and the
-  scan map, written again from these layouts); both pass on these layouts
-  after the mends, and the reset skew run and MBIST on the final netlists,
-  which that failure skipped, have not run on them.
+  The top of `trial-1.3` was still being laid out when these records were
+  written. Two checks of `make checks` in run `release-1.2` failed on faults
+  of their own, since mended; the reset skew run and MBIST on the final
+  netlists have not run on release 1.2's layouts.
 - After a first read of 4 to 10 words, the next plane's first word of a
   chained read can come up to 7 words late (an underrun), because its slice
   takes about 100 core cycles to find its start column in the repair map;

@@ -581,12 +581,12 @@ so the chains invert at every stage.
 =============== ====== =============== ============== ================
 Level           Chains Flops a chain   Lockup latches Scan flops
 =============== ====== =============== ============== ================
-``nio_slice``   10     331 or 332      0              3,313
+``nio_slice``   11     314 or 315      0              3,459
 ``nio_io``      7      303 or 304      10             2,127
 ``nio_top``     5      300 or 301      5              1,502
 =============== ====== =============== ============== ================
 
-The die's 52 chains span 300 to 332 flops, a spread of 9.6%.
+The die's 56 chains span 300 to 315 flops, a spread of 4.8%.
 
 MBIST. Each partition holds one engine that runs March C- on all of its macros
 in parallel at the core clock, comparing after each macro's first read

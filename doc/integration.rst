@@ -289,7 +289,7 @@ top logic       ``TOP_SCAN_CHAINS`` (5)  ``[55:51]``
 In ``shift`` and ``capture`` all clock ports are driven from one 100 MHz
 tester clock and ``test_mode`` is high. The strobe clock pins of ``u_io`` then
 take the core clock from the top's tree through the test clock select, so
-the PHY's strobe clocks reach no register in test. The 56 chains hold 300 to
+the PHY's strobe clocks reach no register in test. The 56 chains hold 301 to
 315 flops each, so a load takes 315 shift cycles. The
 MBIST and scan map gives each chain's ports, clock domains, lockup latches
 and length.

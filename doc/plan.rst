@@ -583,10 +583,10 @@ Level           Chains Flops a chain   Lockup latches Scan flops
 =============== ====== =============== ============== ================
 ``nio_slice``   11     314 or 315      0              3,459
 ``nio_io``      7      303 or 304      10             2,127
-``nio_top``     5      300 or 301      5              1,502
+``nio_top``     5      301 or 302      5              1,508
 =============== ====== =============== ============== ================
 
-The die's 56 chains span 300 to 315 flops, a spread of 4.8%.
+The die's 56 chains span 301 to 315 flops, a spread of 4.4%.
 
 MBIST. Each partition holds one engine that runs March C- on all of its macros
 in parallel at the core clock, comparing after each macro's first read

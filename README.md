@@ -185,9 +185,10 @@ Open:
     slack,drc,routing,lvs,electrical` then passed (setup +30.0 ps, hold
     +3.4 ps).
   - The die's scan chains spread by 13.0% (301 to 346 flops) against 10%.
-    The slice now has eleven chains (314 to 315 flops in `trial-1.3`), so
-    the die's 56 chains should span about 301 to 315. The die check on
-    final layouts has not run yet.
+    The slice now has eleven chains. In `trial-1.3` the die's 56 chains
+    span 301 to 315 flops at placement, a spread of 4.4% (`make
+    check-floorplan-die STAGE=3_place`); the check on final layouts has not
+    run.
   - The top missed hold by 1.8 ps from `core_rst_n` to `u_slice0/core_rst_n`
     in shift and capture at the fast corner. A third ECO round at the fast
     corner alone put one delay buffer there on release-1.2's routed top

@@ -36,7 +36,8 @@ now hold 3,461 flops; flat timing misses setup by 3.4 ps at
 and the top's `signoff run --record` fails `slack` by 1.8 ps of hold from
 `core_rst_n` to `u_slice0/core_rst_n` in shift and capture at the fast
 corner, and `gatesim` in run `ports_io` from ones, whose power-up case with
-the strobe clocks stopped reads the delay codes as ones (cause not found).
+the strobe clocks stopped reads the delay codes as ones (its cause was
+found later and is given under Open).
 So **release 1.2 is not signed off**,
 and every layout figure in the table below is release 1.1's
 (runs/closure.rst, section "The release run release-1.2").

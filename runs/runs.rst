@@ -691,7 +691,7 @@ and the DRC deck's markers.
      - not judged
    * - ``trial-1.3``
      - all three
-     - the mends of ``release-1.2``'s misses (commits ``74a90d5`` to ``4d73587``) in the working build, not a release run: slice and I/O partition side by side from 22:45 and 22:52 UTC, slice final 00:42, I/O partition final 01:55 after five ECO rounds, each level's ``signoff run`` without ``--record``; slice: every check passes but ``record`` (the figures differ from release 1.1's record, as they must without ``--record``); I/O partition: ``slack`` fails on MBIST hold at the fast corner (-13.7 ps, ``u_march.write_en`` to ``u_wr_bank0.u_ram/wen_in``), the rest as below; the top was started at 01:56 (runs/closure.rst, "Mends of release-1.2's misses and trial trial-1.3")
+     - the mends of ``release-1.2``'s misses (commits ``74a90d5`` to ``4d73587``) in the working build, not a release run: slice and I/O partition side by side from 22:45 and 22:52 UTC, slice final 00:42, I/O partition final 01:55 after five ECO rounds, each level's ``signoff run`` without ``--record``; top final 03:40 (the I/O partition's five-round views): die chains 301 to 315 flops (4.4%), flat timing 5 of 8 (setup -22.3 ps in the top's sequencer, MBIST hold -13.1 ps at the I/O partition's ``wen_in``), top ``slack`` fails on that setup path alone; slice: every check passes but ``record`` (the figures differ from release 1.1's record, as they must without ``--record``); I/O partition: ``slack`` fails on MBIST hold at the fast corner (-13.7 ps, ``u_march.write_en`` to ``u_wr_bank0.u_ram/wen_in``), the rest as below; the top was started at 01:56 (runs/closure.rst, "Mends of release-1.2's misses and trial trial-1.3")
      - slice +47.3, I/O see closure.rst
      - 0
      - slice +5.2; I/O mbist FF -13.7 (2 endpoints)

@@ -186,18 +186,21 @@ Open:
     slack,drc,routing,lvs,electrical` then passed (setup +30.0 ps, hold
     +3.4 ps).
   - The die's scan chains spread by 13.0% (301 to 346 flops) against 10%.
-    The slice now has eleven chains. In `trial-1.3` the die's 56 chains
-    span 301 to 315 flops at placement, a spread of 4.4% (`make
-    check-floorplan-die STAGE=3_place`); the check on final layouts has not
-    run.
+    The slice now has eleven chains. On `trial-1.3`'s final layouts the
+    die's 56 chains span 301 to 315 flops, a spread of 4.4% (`make
+    check-floorplan-die STAGE=6_final`).
   - The top missed hold by 1.8 ps from `core_rst_n` to `u_slice0/core_rst_n`
     in shift and capture at the fast corner. A third ECO round at the fast
     corner alone put one delay buffer there on release-1.2's routed top
-    (+10.1 ps on its own extraction), not signed off.
+    (+10.1 ps on its own extraction). On `trial-1.3`'s top nothing fails
+    hold any more, and those pending rows are removed.
   - Flat timing missed setup by 3.4 ps from `pb1_rd_valid` to
     `u_slice1/u_pb_port.discard[0]`. The slice's layout constraints now keep
-    20 ps more setup at its page-buffer inputs, and the slice's own setup
-    in `trial-1.3` is +47.3 ps. Flat timing has not run on the new layouts.
+    20 ps more setup at its page-buffer inputs, and in `trial-1.3` flat
+    timing gives that path +30.5 ps. Flat timing there still misses MBIST
+    hold by 13.1 ps at the I/O partition's `wen_in`, which the sixth round
+    mends (the trial's top was built on the five-round views), and setup
+    by 22.3 ps inside the top (below).
   - The top's gate-level run `ports_io` failed from ones: the MBIST hold
     gated each strobe reset pin, so a pin held low from power-up gave the
     strobe domain's synchronizer no falling edge. The hold now has a
@@ -205,8 +208,14 @@ Open:
     RTL, and the same build from ones fails with release 1.2's RTL and passes
     with the mend. The top's sign-off has not run on it.
 
-  The top of `trial-1.3` was still being laid out when these records were
-  written. Two checks of `make checks` in run `release-1.2` failed on faults
+  - New in `trial-1.3`: the top misses setup by 22.3 ps in func and mbist
+    at the slow corner, `u_sequencer.flush_release` to
+    `u_sequencer.segment_nonzero[3]`, a path that release-1.2's top met. Its
+    repair is still to find (signoff/pending).
+
+  The top's sign-off in `trial-1.3` had passed every check up to `ir` but
+  `slack` when these records were written; `gatesim`, LVS and DRC had not
+  ended. Two checks of `make checks` in run `release-1.2` failed on faults
   of their own, since mended; the reset skew run and MBIST on the final
   netlists have not run on release 1.2's layouts.
 - After a first read of 4 to 10 words, the next plane's first word of a

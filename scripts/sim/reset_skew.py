@@ -29,16 +29,19 @@ def build(args, work):
     manifest = os.path.join(work, "sources.txt")
     listed = "\n".join(os.path.abspath(path) for path in sources)
     same = os.path.isfile(manifest) and open(manifest).read() == listed
-    if same and newer(binary, sources):
+    included = [os.path.join(folder, name) for folder in design["bench"].get("inc", [])
+                for name in sorted(os.listdir(folder)) if name.endswith(".svh")]
+    if same and newer(binary, sources + included):
         return binary
     if os.path.exists(manifest):
         os.remove(manifest)
 
-    # the signoff bench's options, on two threads
+    # the signoff bench's options, on two threads, with the bench's include folders
+    includes = ["-I" + path for path in design["bench"].get("inc", [])]
     command = ["verilator", "--binary", "--timing", "-j", "2", "--build-jobs", "2", "--timescale", "1ns/1ps",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD",
                "-Wno-ZERODLY", "-DFUNCTIONAL", "-DUNIT_DELAY=", "--x-initial", "unique", "--x-assign", "unique",
-               "--top-module", "nio_tb", "-Mdir", os.path.join(work, "obj"), "-o", "nio_tb_reset_skew"] + sources
+               "--top-module", "nio_tb", "-Mdir", os.path.join(work, "obj"), "-o", "nio_tb_reset_skew"] + includes + sources
     log = os.path.join(work, "build.log")
     code = run_logged(command, log, 1800)
     if code != 0 or not os.path.isfile(binary):

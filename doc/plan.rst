@@ -1010,8 +1010,9 @@ again from ``rtl/`` and no part of the release is made in metal.
      - ``ports_io``
    * - delay codes, ``phy_rd_valid``, ``STATUS[3]`` and ``STATUS[13]`` are
        zero while their domain is held in reset, with or without its clock
-     - outputs gated by the domain's reset synchronizer, status
-       synchronizers reset by the register file's view of the domain's reset
+     - outputs gated by the domain's reset synchronizer inside ``u_io`` and
+       by the strobe reset pin at the die's ports, status synchronizers reset
+       by the register file's view of the domain's reset
      - ``ports_io``
 
 The same flag was first made in metal on the top's final layout of release

@@ -632,6 +632,19 @@ module nio_top
     .clk_out        (io_rden_clk)
   );
 
+  // The strobe reset pins gate the delay codes and read valid at the die's
+  // ports as well. Inside u_io each strobe domain's reset synchronizer takes
+  // its pin behind the MBIST hold, and clears the domain's outputs while its
+  // clock is stopped; a netlist simulation from random flop states can start
+  // that hold's gate low, which leaves the synchronizer no edge to clear.
+  logic [44:0] io_wr_dly;
+  logic [44:0] io_rd_dly;
+  logic        io_phy_rd_valid;
+
+  assign phy_wr_dly = io_wr_dly & {45{wstb_rst_n}};
+  assign phy_rd_dly = io_rd_dly & {45{rden_rst_n}};
+  assign phy_rd_valid = io_phy_rd_valid && rden_rst_n;
+
   // the write FIFO is flushed only by a reset, which u_io does on its own
   nio_io u_io (
     .core_clk          (core_clk),
@@ -650,9 +663,9 @@ module nio_top
     .phy_rd_en         (phy_rd_en),
     .phy_rd_data       (phy_rd_data),
     .phy_rd_dbi        (phy_rd_dbi),
-    .phy_rd_valid      (phy_rd_valid),
-    .phy_wr_dly        (phy_wr_dly),
-    .phy_rd_dly        (phy_rd_dly),
+    .phy_rd_valid      (io_phy_rd_valid),
+    .phy_wr_dly        (io_wr_dly),
+    .phy_rd_dly        (io_rd_dly),
     .sp_rd_valid       (io_rd_valid),
     .sp_rd_data        (io_rd_data),
     .sp_rd_tag         (io_rd_tag),

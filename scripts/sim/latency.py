@@ -7,7 +7,7 @@ import sys
 import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from simlib import CheckFailed, newer, require_files, run_logged  # noqa: E402
+from simlib import CheckFailed, bench_includes, newer, require_files, run_logged  # noqa: E402
 
 BOUND = 7
 MIN_WORDS = 1000
@@ -30,14 +30,11 @@ def build(args, work):
     manifest = os.path.join(work, "sources.txt")
     listed = "\n".join(os.path.abspath(path) for path in sources)
     same = os.path.isfile(manifest) and open(manifest).read() == listed
-    included = [os.path.join(folder, name) for folder in design["bench"].get("inc", [])
-                for name in sorted(os.listdir(folder)) if name.endswith(".svh")]
+    includes, included = bench_includes(design)
     if same and newer(binary, sources + included):
         return binary
     if os.path.exists(manifest):
         os.remove(manifest)
-    # the bench's include folders (its port cases are included in the host class)
-    includes = ["-I" + path for path in design["bench"].get("inc", [])]
     command = ["verilator", "--binary", "--timing", "-j", "4", "--build-jobs", "4", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "--timescale", "1ns/1ps", "--top-module", "nio_tb",
                "-Mdir", os.path.join(work, "obj"), "-o", "nio_tb_latency"] + includes + sources

@@ -7,7 +7,7 @@ import sys
 import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from simlib import CheckFailed, newer, physical_stubs, require_files, run_logged  # noqa: E402
+from simlib import CheckFailed, bench_includes, newer, physical_stubs, require_files, run_logged  # noqa: E402
 
 # the bench's mbist_fault run forces these bits, one macro at a time
 FAULT_RESULTS = {"00200": "u_slice2.u_bank1 bit 5", "40000": "u_io.u_rd_bank0 bit 44"}
@@ -30,7 +30,8 @@ def build(args, work):
     manifest = os.path.join(work, "sources.txt")
     listed = "\n".join(os.path.abspath(path) for path in sources)
     same = os.path.isfile(manifest) and open(manifest).read() == listed
-    if same and newer(binary, sources):
+    includes, included = bench_includes(design)
+    if same and newer(binary, sources + included):
         return binary, 0.0
     if os.path.exists(manifest):
         os.remove(manifest)
@@ -38,7 +39,7 @@ def build(args, work):
     start = time.time()
     command = ["verilator", "--binary", "--timing", "-j", "4", "--build-jobs", "4", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "--timescale", "1ns/1ps", "--top-module", "nio_tb",
-               "-Mdir", os.path.join(work, "obj"), "-o", "nio_tb_gate"] + sources
+               "-Mdir", os.path.join(work, "obj"), "-o", "nio_tb_gate"] + includes + sources
     log = os.path.join(work, "build.log")
     code = run_logged(command, log, args.build_timeout)
     if code is None:

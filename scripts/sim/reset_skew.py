@@ -7,7 +7,7 @@ import sys
 import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from simlib import CheckFailed, newer, require_files, run_logged  # noqa: E402
+from simlib import CheckFailed, bench_includes, newer, require_files, run_logged  # noqa: E402
 
 # the core reset release bound of the top's constraints, in core cycles
 BOUND = 2
@@ -29,15 +29,13 @@ def build(args, work):
     manifest = os.path.join(work, "sources.txt")
     listed = "\n".join(os.path.abspath(path) for path in sources)
     same = os.path.isfile(manifest) and open(manifest).read() == listed
-    included = [os.path.join(folder, name) for folder in design["bench"].get("inc", [])
-                for name in sorted(os.listdir(folder)) if name.endswith(".svh")]
+    includes, included = bench_includes(design)
     if same and newer(binary, sources + included):
         return binary
     if os.path.exists(manifest):
         os.remove(manifest)
 
     # the signoff bench's options, on two threads, with the bench's include folders
-    includes = ["-I" + path for path in design["bench"].get("inc", [])]
     command = ["verilator", "--binary", "--timing", "-j", "2", "--build-jobs", "2", "--timescale", "1ns/1ps",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD",
                "-Wno-ZERODLY", "-DFUNCTIONAL", "-DUNIT_DELAY=", "--x-initial", "unique", "--x-assign", "unique",

@@ -70,3 +70,12 @@ def newer(target, sources):
         return False
     stamp = os.path.getmtime(target)
     return all(os.path.getmtime(source) < stamp for source in sources)
+
+
+def bench_includes(design):
+    """The bench's include folders of a design file, as Verilator flags, and the files in them
+    (the port cases are included in the bench's host class)."""
+    folders = design["bench"].get("inc", [])
+    files = [os.path.join(folder, name) for folder in folders
+             for name in sorted(os.listdir(folder)) if name.endswith(".svh")]
+    return ["-I" + folder for folder in folders], files

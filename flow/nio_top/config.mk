@@ -87,6 +87,10 @@ export POST_GLOBAL_ROUTE_TCL = $(NIO_ROOT)/flow/nio_top/grt_post.tcl
 # time, read -1.8 ps of hold at the fast corner in shift and capture
 # (core_rst_n to u_slice0/core_rst_n, run release-1.2). The third round
 # mends such endpoints at the fast corner alone with a delay buffer each.
+# The second round also takes the cells of the top's own paths that miss
+# setup on the routed wires, or come within ECO_VT_SETUP_MARGIN (ps) of it,
+# to SLVT (eco_vt.tcl), and the third round then repairs the hold that costs.
+export ECO_VT_SETUP_MARGIN = 10
 export ECO_ROUNDS = capture+shift vt pins-capture+pins-shift:fast
 export ECO_PRE_REPAIR_TCL = $(NIO_ROOT)/flow/nio_top/eco_pre.tcl
 export ECO_GUARD_TCL = $(NIO_ROOT)/flow/nio_top/eco_slack.tcl

@@ -167,3 +167,56 @@ set line [format "%-10s %10.1f %10.1f" spread \
 puts $report $line
 close $report
 puts "eco vt: slice clock pins, $line"
+
+# Setup misses of the top's own logic on the routed wires
+# The flow's repair meets setup on estimated parasitics, and the routed wires
+# can leave a path short: trial-1.3 read -22.3 ps at the slow corner in func
+# and mbist from u_sequencer.flush_release to u_sequencer.segment_nonzero[3],
+# a path that release-1.2's placement met. After the trims, each standard
+# cell on a func path whose slack at the slow corner is below
+# ECO_VT_SETUP_MARGIN takes SLVT, the worst paths first, and timing is read
+# again after each pass. Cells of the clock tree are left alone, so the
+# slices' pins keep the arrivals chosen above; the partitions are views. The
+# hold that the faster cells cost is repaired by the round after this one.
+set margin $::env(ECO_VT_SETUP_MARGIN)
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+set setup_swaps 0
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set paths [find_timing_paths -path_delay max -slack_max $margin -group_path_count 200 \
+    -endpoint_path_count 1 -sort_by_slack]
+  if {[llength $paths] == 0} {
+    break
+  }
+  set before $::vt_swapped
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      if {[[$inst getMaster] getType] ne "CORE" || [drives_clock $inst]} {
+        continue
+      }
+      if {[regexp {_ASAP7_75t_(L|R)$} [[$inst getMaster] getName]]} {
+        vt_swap $inst SL
+      }
+    }
+  }
+  set worst [worst_slack -max]
+  puts [format "eco vt: setup pass %d, %d paths below %.1f ps, %d cells to SLVT, worst slack %.1f ps" \
+    $pass [llength $paths] $margin [expr {$::vt_swapped - $before}] $worst]
+  incr setup_swaps [expr {$::vt_swapped - $before}]
+  if {$::vt_swapped == $before} {
+    break
+  }
+}
+puts "eco vt: $setup_swaps cells to SLVT for setup"

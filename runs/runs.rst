@@ -707,6 +707,15 @@ and the DRC deck's markers.
      - 0
      - 0
      - 56.5% utilization
+   * - ``vt-trial``
+     - ``nio_top``
+     - ``trial-1.3``'s top after its first ECO round, the ``vt`` round with its new setup pass alone (variant ``vtt``); no other step
+     - -22.3 to +79.6 (func, on the round's extraction)
+     - not read
+     - not read
+     - not read
+     - not read
+     - 12 cells to SLVT
 
 Records: `Placement of the three levels <placement.rst>`_, `Testbench and
 mutants <bench.rst>`_, `Scan, clock trees and routing of the partitions

@@ -65,6 +65,11 @@ export GPL_ROUTABILITY_DRIVEN = 0
 
 # set just ahead of global routing, since the placer reads them too
 export PRE_GLOBAL_ROUTE_TCL = $(NIO_ROOT)/flow/nio_top/route_layers.tcl
+# The router's 30 rounds against overflow, the flow's default, took 20 in
+# trial-1.3 and left two gcells of M4 one track over in the top's strip
+# (x = 228 um, y = 53 to 59 um) in the next run; it stops as soon as
+# none is left.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
 
 # No repair after global routing. What setup misses are left after the tree
 # are the bounds on the reset, strap and scan ports, which cannot be met

@@ -135,7 +135,9 @@ Commands. Before each write to ``CMD`` the controller checks that
 ``STATUS[1]`` (``CMD_FULL``) is clear, because a write to a full queue gets
 the AHB ERROR response and is lost. A read or write with chain clear replaces
 the active and queued transfers. With chain set it follows the active transfer
-on another plane without a gap. A chained write to the plane of the active
+on another plane, without a gap when the host's read enable of the first word
+after the crossing comes at least 142 ns after the ``CMD`` write of the chained
+read has completed (228 ns for a chained read of fewer than 13 words). A chained write to the plane of the active
 transfer keeps ``CMD_FULL`` set until that transfer has completed by its
 count, so it is written only when the active transfer will run to its full
 count.
@@ -145,6 +147,9 @@ Reads.
 1. Write ``CMD`` with op 0, the plane, the start word and the word count.
 2. Wait for ``STATUS[3]`` (read ready) before the host is allowed to start
    read enable. The read latency of 3 cycles holds only from that point.
+   After a short read with a chained read on another plane behind it, also
+   wait until 142 ns (228 ns for fewer than 13 words) have passed since the
+   chained ``CMD`` write completed.
 3. After the host has stopped read enable, end the read with op 2 or start
    the next read. Words prefetched beyond the host's last word are dropped.
 

@@ -491,7 +491,10 @@ read or write with a word count of zero is taken and ignored. A read of
 ``CMD`` returns zero. A read or write with chain clear ends the active and queued
 transfers at once (a retarget) and starts the new one. With chain set it
 waits behind the active transfer, and its prefetch starts as soon as its
-slice is idle, so a burst that crosses planes has no gap. A chained write to
+slice is idle. A burst that crosses planes onto an idle slice has no gap when
+the read enable of the first word after the crossing comes at least 142 ns
+after the ``CMD`` write of the chained read has completed, or 228 ns for a
+chained read of fewer than 13 words. A chained write to
 the plane of the active transfer holds ``CMD_FULL`` until that transfer has
 run to its full count and been committed, so no end can be written in the
 meantime. End stops every

@@ -174,10 +174,13 @@ a separate enable.
 
 Training. The read-training generator replaces the outgoing words by a fixed
 64-bit pattern or by an LFSR sequence started from it. The write-training
-capture keeps the first eight words of the next burst after receive gearbox
-and DBI decode, for read-back over AHB. Training finds the per-lane deskew
-that the PHY's delay codes then apply (NAND Interfaces: ONFI, Toggle, and the
-Speed Problem, section "What read and write training actually do").
+capture takes words after receive gearbox and DBI decode and keeps the first
+eight after the update that armed it, over as many bursts as it takes, for
+read-back over AHB. Every word that arrives while the capture is armed goes to
+the capture alone and never enters the write FIFO. Training finds the
+per-lane deskew that the PHY's delay codes then apply (NAND Interfaces: ONFI,
+Toggle, and the Speed Problem, section "What read and write training actually
+do").
 
 FIFOs. Each direction has two 64x64 banks used as one FIFO of 128 words, with
 even words in bank 0 and odd words in bank 1. Each bank port then works at
@@ -218,11 +221,20 @@ the active transfer and one waiting command. A command with
 chain clear ends the active and queued transfers and starts at once (a
 retarget). A command with
 chain set waits behind the active transfer, and its prefetch starts as soon as
-its slice is idle. A burst that crosses planes therefore has no gap when the
-read before the crossing has at least 11 words or fewer than 4. After a read
-of 4 to 10 words the next plane's first word can come up to 7 words late,
-because that slice takes about 100 core cycles to find its start column in
-the repair map.
+its slice is idle. A burst that crosses planes onto an idle slice therefore
+has no gap when the host's read enable of the first word after the crossing
+comes at least T = 142 ns after the ``CMD`` write of the chained read has
+completed. T is 144 core cycles and 6 read-clock cycles (141.3 ns), each
+synchronizer counted at its worst phase. Of the core cycles, 2 pass the
+command synchronizer, 99 find the start column in the 96 map entries, 5 cover
+a page-buffer read of 4 cycles, 12 cover a first word that bad columns spread
+over 13 physical words, and 26 are the registers of the command, fill,
+credit, request and read paths. On the read clock, 2 cycles pass the pointer
+synchronizer and 4 take the word through the FIFO read and the flop head to
+the enable edge. A chained read of fewer words than the 13 physical words
+that its first word can span has one page-buffer read out at a time, and
+each further physical word then costs up to 9 core cycles in place of 1, so
+T for such a read is 228 ns.
 
 Transfer tags. Each read transfer gets a 2-bit tag, which travels with each
 request and word on the spine. ``u_io`` drops words whose tag is not the live
@@ -991,7 +1003,8 @@ again from ``rtl/`` and no part of the release is made in metal.
    * - no write word is lost whatever the state of its plane
      - a write leaves ``CMD`` only once its slice has taken it
      - ``ports``, ctrl case 3
-   * - a chained read across planes starts without underrun
+   * - a chained read across planes starts without underrun once T has
+       passed since its ``CMD`` write (section "Sequencer")
      - the slice credits each read word as it is filled, and words of a half
        alternate between its two banks
      - ``ports``, slice cases

@@ -396,3 +396,32 @@ nio_top     99.3% (1,454 of 1,464)   99.2% (608 of 613)
 Not run with this bench: gate-level simulation. The decoder fault of the
 ``fakeram_256x64`` model is therefore untried on the netlists, where the
 macro instance may be renamed.
+
+Mutants in run ``release-1.2b``
+-------------------------------
+
+``signoff run --record`` at each level in run ``release-1.2b`` (2026-12-25,
+runs/closure.rst) drew its mutants on the RTL of that run, with the default
+seed. Its survivors, matched to earlier ones by their change:
+
+- ``nio_slice``: 102, whose reason stands (above).
+- ``nio_io``: 11 and 26, whose reasons stand, and 12, which is new:
+  ``nio_io.sv:126``, ``test_mode`` stuck at 0 in ``!strobe_hold ||
+  test_mode``. Without the term, scan test would let the MBIST hold flop,
+  which shifts scan data like any other flop, hold the strobe domains in
+  reset through the hold's synchronizers, which pass their input straight
+  through in test mode. Outside scan test ``strobe_hold`` is 0 whenever
+  ``test_mode`` is 1: the core reset clears it, and MBIST does not run in
+  test mode. The sign-off bench runs no scan capture and may not load a
+  flop from inside, so no bench case can show the mutant. It stands with
+  this reason; the scan shift of ``make sim-scan`` runs on the final
+  netlists, not on mutants.
+- ``nio_top``: 0, 20, 91, 98 and 101, the changes of those numbers above,
+  and 25, which is the change of 24 above (``u_regs.u_ack_rd_sync.stage1``
+  never reset) under a new number, since the top's RTL gained the port
+  gates of the strobe reset pins. Their reasons stand. The new gates add
+  mutation points of their own; no survivor of this run lies in them. In
+  two-state RTL simulation a stuck-at-1 on a pin term of those gates cannot
+  show at the ports, because ``u_io`` already holds the same outputs at zero
+  while the pin is low; the top's gate-level run ``ports_io`` from random
+  flop states is the case that needs them.

@@ -709,13 +709,22 @@ and the DRC deck's markers.
      - 56.5% utilization
    * - ``vt-trial``
      - ``nio_top``
-     - ``trial-1.3``'s top after its first ECO round, the ``vt`` round with its new setup pass alone (variant ``vtt``); no other step
+     - ``trial-1.3``'s top after its first ECO round, the ``vt`` round with its new setup pass alone (variant ``vtt``), which took 12 cells to SLVT; no other step
      - -22.3 to +79.6 (func, on the round's extraction)
      - not read
      - not read
      - not read
      - not read
-     - 12 cells to SLVT
+     - not read
+   * - ``release-1.2b``
+     - all three
+     - release 1.2 signed off in the working build, 2026-12-25: the partitions' layouts of ``trial-1.3`` and ``io-round6-trial`` kept (same content), the top laid out anew from 05:19 (global route again from 06:22 with up to 100 overflow rounds), final 08:09; ``signoff run --record`` and ``--release`` of the partitions at ``f8672fb`` and of the top at ``7ac008d``, all SIGNOFF PASS; ``make checks`` and ``make phy-timing`` pass (runs/closure.rst, "The release run release-1.2b")
+     - slice +47.3, I/O +30.0, top +70.3; flat +28.4
+     - 0
+     - 0 (hold: slice +5.2, I/O +3.4, top +5.5, flat +0.7)
+     - 0
+     - 0
+     - die 82,367; 97,570 placed cells
 
 Records: `Placement of the three levels <placement.rst>`_, `Testbench and
 mutants <bench.rst>`_, `Scan, clock trees and routing of the partitions

@@ -2,51 +2,51 @@ name,figure,value
 nio_io,bench_read_latency_cycles,3
 nio_io,bench_read_throughput_pct,100
 nio_io,bench_write_throughput_pct,100
-nio_io,cell_area_um2,1833.32
+nio_io,cell_area_um2,1806.24
 nio_io,core_area_um2,4904.71
 nio_io,die_area_um2,5264.55
-nio_io,excepted_endpoints,2888
+nio_io,excepted_endpoints,2908
 nio_io,exceptions,18
-nio_io,hold_slack_ns,0.005138
+nio_io,hold_slack_ns,0.003368
 nio_io,max_delays_ns,7.111
 nio_io,period_ns,0.8888
-nio_io,power_mw,27.8049
-nio_io,setup_slack_ns,0.008098
-nio_io,synth_cells,9456
-nio_io,timed_endpoints,20386
-nio_io,wire_length_um,87248.3
+nio_io,power_mw,27.7785
+nio_io,setup_slack_ns,0.030011
+nio_io,synth_cells,9483
+nio_io,timed_endpoints,20428
+nio_io,wire_length_um,85574.7
 nio_slice,bench_read_latency_cycles,3
 nio_slice,bench_read_throughput_pct,100
 nio_slice,bench_write_throughput_pct,100
-nio_slice,cell_area_um2,2738.36
+nio_slice,cell_area_um2,2843.68
 nio_slice,core_area_um2,10176.4
 nio_slice,die_area_um2,10644.6
 nio_slice,excepted_endpoints,12
 nio_slice,exceptions,8
-nio_slice,hold_slack_ns,0.005056
+nio_slice,hold_slack_ns,0.005164
 nio_slice,max_delays_ns,0.8888
 nio_slice,period_ns,0.8888
-nio_slice,power_mw,30.9829
-nio_slice,setup_slack_ns,0.022978
-nio_slice,synth_cells,16720
-nio_slice,timed_endpoints,28430
-nio_slice,wire_length_um,126203
+nio_slice,power_mw,31.6152
+nio_slice,setup_slack_ns,0.047276
+nio_slice,synth_cells,17514
+nio_slice,timed_endpoints,29602
+nio_slice,wire_length_um,134652
 nio_top,bench_read_latency_cycles,3
 nio_top,bench_read_throughput_pct,100
 nio_top,bench_write_throughput_pct,100
-nio_top,cell_area_um2,1378.54
+nio_top,cell_area_um2,1422.8
 nio_top,core_area_um2,80741
 nio_top,die_area_um2,82366.5
-nio_top,excepted_endpoints,1586
+nio_top,excepted_endpoints,1970
 nio_top,exceptions,18
-nio_top,hold_slack_ns,0.005322
+nio_top,hold_slack_ns,0.00546
 nio_top,max_delays_ns,18.8886
 nio_top,period_ns,0.8888
-nio_top,power_mw,156.852
-nio_top,setup_slack_ns,0.059834
-nio_top,synth_cells,5594
-nio_top,timed_endpoints,18944
-nio_top,wire_length_um,210089
+nio_top,power_mw,159.58
+nio_top,setup_slack_ns,0.070312
+nio_top,synth_cells,5754
+nio_top,timed_endpoints,19016
+nio_top,wire_length_um,218520
 nio_top_refused,bench_read_latency_cycles,3
 nio_top_refused,bench_read_throughput_pct,100
 nio_top_refused,bench_write_throughput_pct,100

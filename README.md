@@ -167,10 +167,10 @@ Open:
 - Release 1.2 has not been rebuilt from an empty build/ in one `make
   signoff`. Its partitions' layouts were made in trial `trial-1.3` and run
   `io-round6-trial` from the same content, and were kept. At the lengths of
-  those runs a rebuild takes about 6.5 hours, longer than a working
-  session: the I/O partition routes in about an hour and then takes six ECO
-  rounds of 17 to 34 minutes, each routing the whole block again, and the
-  top takes about 1 hour 50 minutes before its sign-off. Ways to shorten it
+  those runs a rebuild takes about 6.5 hours. The I/O partition routes in
+  about an hour and then takes six ECO rounds of 17 to 34 minutes, each
+  routing the whole block again, and the top takes about 1 hour 50 minutes
+  before its sign-off. Ways to shorten it
   are still to be weighed: the top started on the I/O partition's routed
   views before its ECO, and sizing rounds that keep the wires.
 - A chained read across planes has no gap only when the host's read enable

@@ -6,6 +6,9 @@ FLOW_HOME ?= /opt/orfs/flow
 # clean run, kept four cores busy for three hours while eleven stood idle in
 # run trial-2), and the top on eight
 override NUM_CORES = $(if $(filter nio_slice,$(LEVEL)),4,8)
+# The top's ECO rounds run once the partitions' layouts are done, beside
+# their sign-off, and route on twelve.
+override ECO_CORES = $(if $(filter nio_top,$(LEVEL)),12,$(NUM_CORES))
 export TMPDIR = /tmp
 
 # DFFHQx4 has no scan twin. The platform assigns DONT_USE_CELLS outright, so
@@ -51,9 +54,13 @@ clean:
 	rm -rf build/$(LEVEL)
 
 # Partition views for the top: the LEF and one Liberty file for each corner,
-# each written in a session of its own. ABSTRACT_SOURCE=3_place lets the top
-# start from placed partitions.
+# each written in a session of its own (flow/scripts/abstract.tcl), then put
+# in place whole, the LEF only where its content changed: the top's flow
+# steps follow the LEF's date, and the Liberty files are read by the top's
+# steps that run meanwhile. views.done records when they were last written.
+# ABSTRACT_SOURCE=3_place lets the top start from placed partitions.
 ABSTRACT_SOURCE ?= 6_final
+ABSTRACT_LOG ?= abstract
 ABSTRACT = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
   ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) VIEW_SDC_FILE=$(CURDIR)/constraints/$(LEVEL)/views.sdc
 
@@ -67,30 +74,70 @@ pin-table:
 
 .PHONY: abstract abstracts
 abstract:
-	$(ABSTRACT) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow
-	$(ABSTRACT) CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast
-	$(ABSTRACT) CORNERS=typical RUN_LOG_NAME_STEM=abstract_typical
+	$(ABSTRACT) CORNERS=slow RUN_LOG_NAME_STEM=$(ABSTRACT_LOG)_slow
+	$(ABSTRACT) CORNERS=fast RUN_LOG_NAME_STEM=$(ABSTRACT_LOG)_fast
+	$(ABSTRACT) CORNERS=typical RUN_LOG_NAME_STEM=$(ABSTRACT_LOG)_typical
+	@set -e; cd $(RESULTS); \
+	for view in $(LEVEL)_slow.lib $(LEVEL)_fast.lib $(LEVEL)_typical.lib; do mv $$view.new $$view; done; \
+	if cmp -s $(LEVEL).lef.new $(LEVEL).lef; then rm $(LEVEL).lef.new; \
+	else mv $(LEVEL).lef.new $(LEVEL).lef; echo "abstract: $(LEVEL) has a new LEF"; fi; \
+	touch views.done
+
+# Early views, of a partition's routed layout before its timing ECO, on
+# parasitics extracted from it: the top is placed, its tree built and routed
+# on them while the partitions' ECO rounds run, and takes the final views
+# before its own ECO. The ECO rounds leave the partition's LEF as it was (the
+# I/O partition's routed layouts before and after the ECO of run trial-1.3
+# gave the same LEF), and where one did change, the top's flow would run
+# again from its synthesis. Written once after each new global route.
+.PHONY: early-views
+early-views:
+	@if [ -f $(RESULTS)/views.done ] && [ $(RESULTS)/views.done -nt $(RESULTS)/5_1_grt.odb ]; then \
+	  echo "early-views: $(LEVEL) has views newer than its global route"; \
+	else \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl ECO_INPUT=5_2_route.odb \
+	    ECO_SPEF=5_2_route.spef RUN_LOG_NAME_STEM=early_extract && \
+	  $(MAKE) abstract ABSTRACT_SOURCE=5_2_route ABSTRACT_LOG=early_abstract; fi
 
 abstracts:
 	$(MAKE) abstract LEVEL=nio_slice
 	$(MAKE) abstract LEVEL=nio_io
 
-# every level from a clean checkout to GDS. The partitions are routed side
-# by side, and the top starts once both partitions' views are written.
+# Every level from a clean checkout to GDS. The partitions are routed side by
+# side. The top is placed and routed on their early views while their ECO
+# rounds run, and takes their final views for its own ECO rounds: the I/O
+# partition's six rounds, about two hours, then no longer stand before the
+# top's two hours of flow.
 .PHONY: layouts abstract-nio_slice abstract-nio_io
 layouts:
-	$(MAKE) -j2 layout-nio_top
+	$(MAKE) -j3 layout-nio_top
 
 abstract-nio_slice abstract-nio_io: abstract-%: layout-%
 	$(MAKE) abstract LEVEL=$*
 
-# each level routed, then its timing ECO, then the flow's last steps
-.PHONY: layout-nio_slice layout-nio_io layout-nio_top
-layout-nio_top: abstract-nio_slice abstract-nio_io
-layout-nio_slice layout-nio_io layout-nio_top: layout-%:
+# each partition routed, its early views written, then its timing ECO and the
+# flow's last steps
+.PHONY: route-nio_slice route-nio_io early-views-nio_slice early-views-nio_io
+.PHONY: layout-nio_slice layout-nio_io route-nio_top layout-nio_top
+route-nio_slice route-nio_io: route-%:
 	$(MAKE) route LEVEL=$*
+
+early-views-nio_slice early-views-nio_io: early-views-%: route-%
+	$(MAKE) early-views LEVEL=$*
+
+layout-nio_slice layout-nio_io: layout-%: early-views-%
 	$(MAKE) eco LEVEL=$*
 	$(MAKE) finish LEVEL=$*
+
+route-nio_top: early-views-nio_slice early-views-nio_io
+	$(MAKE) route LEVEL=nio_top
+
+# the top's ECO on the partitions' final views; its flow runs again only
+# where a partition's LEF changed
+layout-nio_top: route-nio_top abstract-nio_slice abstract-nio_io
+	$(MAKE) route LEVEL=nio_top
+	$(MAKE) eco LEVEL=nio_top
+	$(MAKE) finish LEVEL=nio_top
 
 # Timing ECO on the routed layout, in rounds (ECO_ROUNDS of the level's
 # config, each a list of sign-off modes joined by '+', or "flow" for the
@@ -128,22 +175,22 @@ eco:
 	  if [ -f $(RESULTS)/$$output ]; then echo "eco: $(LEVEL) round $$round done"; input=$$output; continue; fi; \
 	  echo "eco: $(LEVEL) round $$round under $$modes from $$input $$corners"; \
 	  if [ "$$modes" = vt ]; then \
-	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl ECO_INPUT=$$input \
+	    $(ORFS) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl ECO_INPUT=$$input \
 	      RUN_LOG_NAME_STEM=5_2_eco_extract_$$round; \
-	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt.tcl ECO_INPUT=$$input \
+	    $(ORFS) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt.tcl ECO_INPUT=$$input \
 	      RUN_LOG_NAME_STEM=5_2_eco_$$round; \
 	    cp $(RESULTS)/5_2_route.odb $(RESULTS)/$$output.part; mv $(RESULTS)/$$output.part $(RESULTS)/$$output; \
 	    input=$$output; continue; fi; \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl ECO_INPUT=$$input \
+	  $(ORFS) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl ECO_INPUT=$$input \
 	    RUN_LOG_NAME_STEM=5_2_eco_extract_$$round; \
 	  case $$modes in flow|setup-*) ;; *) \
 	    for guard in $(ECO_GUARD_MODES); do \
-	      $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_guard.tcl ECO_INPUT=$$input \
+	      $(ORFS) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_guard.tcl ECO_INPUT=$$input \
 	        ECO_GUARD_MODE=$$guard RUN_LOG_NAME_STEM=5_2_eco_guard_$${round}_$$guard; \
 	    done;; esac; \
 	  clear=$(CURDIR)/$(RESULTS)/5_2_eco_$$round.clear; rm -f $$clear; cleared=0; stem=5_2_eco_$$round; \
 	  for attempt in 1 2 3; do \
-	    if $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl ECO_INPUT=$$input $$corners \
+	    if $(ORFS) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl ECO_INPUT=$$input $$corners \
 	      ECO_MODES="$$(echo $$modes | tr + ' ')" ECO_GUARD_MODES="$(ECO_GUARD_MODES)" \
 	      ECO_CLEAR_FILE=$$clear RUN_LOG_NAME_STEM=$$stem; then break; fi; \
 	    listed=$$(cat $$clear 2>/dev/null | wc -l); \

@@ -47,7 +47,8 @@ handoff: handoff-inputs
 handoff-files: $(HANDOFF_FILES)
 
 # Every input must be there, and a partition's abstract must be younger than
-# its layout, or the views would describe another database.
+# its layout (views.done, written by make abstract), or the views would
+# describe another database.
 handoff-inputs:
 	@missing=0; \
 	for results in $(HANDOFF_SLICE) $(HANDOFF_IO) $(HANDOFF_TOP); do \
@@ -59,8 +60,8 @@ handoff-inputs:
 	  level=$${entry%%:*}; results=$${entry#*:}; \
 	  for file in $$level.lef $${level}_slow.lib $${level}_fast.lib; do \
 	    if [ ! -s $$results/$$file ]; then echo "handoff: missing $$results/$$file"; missing=1; \
-	    elif [ $$results/6_final.odb -nt $$results/$$file ]; then \
-	      echo "handoff: $$results/$$file is older than 6_final.odb, run make abstract LEVEL=$$level"; missing=1; fi; \
+	    elif [ ! -f $$results/views.done ] || [ $$results/6_final.odb -nt $$results/views.done ]; then \
+	      echo "handoff: $$level's views are older than 6_final.odb, run make abstract LEVEL=$$level"; missing=1; fi; \
 	  done; \
 	done; \
 	for file in $(HANDOFF_MAP) $(PHY_VIEW)/nio_phy.v $(PHY_VIEW)/nio_phy_late.lib $(PHY_VIEW)/nio_phy_early.lib \

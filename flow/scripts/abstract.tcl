@@ -20,9 +20,12 @@ if {[string index $stage 0] >= 4} {
 }
 set_clock_latency -source 0 [all_clocks]
 
+# Written under a .new name: the Makefile's abstract target puts each view in
+# place whole, while the top may be reading them, and the LEF only where its
+# content changed, since the top's flow steps follow the LEF's date.
 set corner [lindex $::env(CORNERS) 0]
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner \
-  $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+  $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib.new
 if {$corner == "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef.new
 }

@@ -272,11 +272,58 @@ foreach mode $::env(ECO_MODES) {
   report_worst_slack -min
 }
 
-# only new and resized cells move in legalization
+# Two masters share a footprint when their outlines and every pin's shapes
+# are equal, as the threshold-voltage flavours of one cell are: a cell swapped
+# so at the same place keeps its wires and its neighbours' (a whole-block
+# route of the I/O partition for one such swap took 21 minutes, round 5 of
+# run trial-1.3).
+proc eco_pin_shapes {master} {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL"} {
+          set layer [$box getTechVia]
+        }
+        lappend shapes [list [$mterm getName] [$layer getName] \
+                          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return [lsort $shapes]
+}
+proc eco_same_footprint {old_name master} {
+  set new_name [$master getName]
+  if {$old_name eq $new_name} {
+    return 1
+  }
+  set key "$old_name $new_name"
+  if {![info exists ::eco_footprints($key)]} {
+    set old [[ord::get_db] findMaster $old_name]
+    set ::eco_footprints($key) [expr {$old ne "NULL"
+      && [$old getWidth] == [$master getWidth] && [$old getHeight] == [$master getHeight]
+      && [eco_pin_shapes $old] eq [eco_pin_shapes $master]}]
+  }
+  return $::eco_footprints($key)
+}
+# a cell that is new, or moved, or resized to another footprint
+proc eco_cell_changed {before inst} {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    return 1
+  }
+  lassign [dict get $before $name] location master
+  return [expr {$location ne [$inst getLocation]
+                || ![eco_same_footprint $master [$inst getMaster]]}]
+}
+
+# only new cells and cells resized to another footprint move in legalization
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
+  if {[dict exists $before $name]
+      && [eco_same_footprint [lindex [dict get $before $name] 1] [$inst getMaster]]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -289,10 +336,13 @@ foreach inst $locked {
 
 # nets on a new, moved or resized cell lose their wires
 set touched {}
+set swapped {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] &&
-      [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+  if {![eco_cell_changed $before $inst]} {
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
+      lappend swapped $inst
+    }
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -307,10 +357,9 @@ foreach inst [$block getInsts] {
 # and stopped (DRT-1231 at u_station0.xbar_rd_data[48]/SE, top, run top-j);
 # with these nets routed again, run top-k routed without it
 set changed_boxes {}
+puts "eco: [llength $swapped] cells swapped to a master of the same footprint, with their wires kept"
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] ||
-      [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+  if {[eco_cell_changed $before $inst]} {
     set box [$inst getBBox]
     lappend changed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
@@ -359,7 +408,34 @@ foreach net [dict values $touched] {
   }
 }
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets to route again"
+# The timing repair and the incremental global route take the wires off every
+# net of a resized cell, a swap within one footprint too (four nets of one
+# OR3x1 swapped to SLVT in round 5 of run trial-1.3's I/O partition): the
+# untouched nets of swapped cells get their wires back from the input layout.
+source [file join [file dirname [info script]] eco_route.tcl]
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+set kept 0
+if {[llength $swapped] > 0} {
+  set input_db [odb::dbDatabase_create]
+  odb::read_db $input_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
+  set input_block [[$input_db getChip] getBlock]
+  foreach inst $swapped {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [dict exists $touched [$net getName]]
+          || [$net getWire] ne "NULL"} {
+        continue
+      }
+      set input_net [$input_block findNet [$net getName]]
+      if {$input_net ne "NULL" && [$input_net getWire] ne "NULL"} {
+        eco_wire_write $block $net [eco_wire_steps [$input_net getWire]]
+        incr kept
+      }
+    }
+  }
+  odb::dbDatabase_destroy $input_db
+}
+puts "eco: $kept nets of swapped cells given their input wires back"
 
 # a trial (ECO_TRIAL=1) stops here, to judge the edits at global route, and
 # writes nothing
@@ -388,7 +464,6 @@ append_env_var droute_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 # touched nets with every other wire held (flow/scripts/eco_route.tcl), which
 # changes no other wire but still left one end-of-line spacing miss in round 1
 # of the I/O partition, and took longer than the whole block (runs/eco_routing.rst).
-source [file join [file dirname [info script]] eco_route.tcl]
 set whole_block [expr {![info exists ::env(ECO_ROUTE_HELD_WIRES)] || $::env(ECO_ROUTE_HELD_WIRES) != 1}]
 
 # A round that changes no net keeps its wires when the last route of its

@@ -6,9 +6,11 @@ FLOW_HOME ?= /opt/orfs/flow
 # clean run, kept four cores busy for three hours while eleven stood idle in
 # run trial-2), and the top on eight
 override NUM_CORES = $(if $(filter nio_slice,$(LEVEL)),4,8)
-# The top's ECO rounds run once the partitions' layouts are done, beside
-# their sign-off, and route on twelve.
-override ECO_CORES = $(if $(filter nio_top,$(LEVEL)),12,$(NUM_CORES))
+# The top's ECO rounds on the partitions' final views run once the
+# partitions' layouts are done, beside their sign-off, and route on twelve;
+# its first rounds, on their early views (make eco ECO_EARLY=1), run beside
+# the I/O partition's rounds, on eight.
+override ECO_CORES = $(if $(and $(filter nio_top,$(LEVEL)),$(if $(ECO_EARLY),,1)),12,$(NUM_CORES))
 export TMPDIR = /tmp
 
 # DFFHQx4 has no scan twin. The platform assigns DONT_USE_CELLS outright, so
@@ -104,10 +106,10 @@ abstracts:
 	$(MAKE) abstract LEVEL=nio_io
 
 # Every level from a clean checkout to GDS. The partitions are routed side by
-# side. The top is placed and routed on their early views while their ECO
-# rounds run, and takes their final views for its own ECO rounds: the I/O
-# partition's six rounds, about two hours, then no longer stand before the
-# top's two hours of flow.
+# side. The top is placed and routed, and taken through its first ECO round,
+# on their early views while their ECO rounds run, and takes their final
+# views for its last rounds: the I/O partition's six rounds, about two and a
+# half hours, then no longer stand before the top's two hours of flow.
 .PHONY: layouts abstract-nio_slice abstract-nio_io
 layouts:
 	$(MAKE) -j3 layout-nio_top
@@ -131,9 +133,10 @@ layout-nio_slice layout-nio_io: layout-%: early-views-%
 
 route-nio_top: early-views-nio_slice early-views-nio_io
 	$(MAKE) route LEVEL=nio_top
+	$(MAKE) eco LEVEL=nio_top ECO_EARLY=1
 
-# the top's ECO on the partitions' final views; its flow runs again only
-# where a partition's LEF changed
+# the top's last ECO rounds on the partitions' final views; its flow runs
+# again only where a partition's LEF changed
 layout-nio_top: route-nio_top abstract-nio_slice abstract-nio_io
 	$(MAKE) route LEVEL=nio_top
 	$(MAKE) eco LEVEL=nio_top
@@ -160,6 +163,10 @@ layout-nio_top: route-nio_top abstract-nio_slice abstract-nio_io
 # 5_2_eco_N.clear and runs again with that cell's nets cleared, at most three
 # times (flow/scripts/eco_route.tcl).
 ECO_ROUNDS = $(shell MAKEFLAGS= $(ORFS) -s print-ECO_ROUNDS | sed -n 's/^ECO_ROUNDS: //p')
+# ECO_EARLY=1 runs only the level's first ECO_EARLY_ROUNDS rounds (none where
+# its config sets none), those that run on the partitions' early views
+ECO_EARLY_ROUNDS = $(shell MAKEFLAGS= $(ORFS) -s print-ECO_EARLY_ROUNDS | sed -n 's/^ECO_EARLY_ROUNDS: //p')
+ECO_UNTIL = $(if $(ECO_EARLY),$(or $(ECO_EARLY_ROUNDS),0))
 ECO_GUARD_MODES = func mbist
 .PHONY: eco
 eco:
@@ -171,6 +178,7 @@ eco:
 	cd $(CURDIR); input=5_2_route_pre_eco.odb; round=0; \
 	for spec in $(ECO_ROUNDS); do \
 	  round=$$((round + 1)); output=5_2_route_eco_$$round.odb; \
+	  if [ -n "$(ECO_UNTIL)" ] && [ $$round -gt $(ECO_UNTIL) ]; then echo "eco: $(LEVEL) stops before round $$round"; break; fi; \
 	  modes=$${spec%%:*}; corners=; case $$spec in *:*) corners="CORNERS=$${spec#*:}";; esac; \
 	  if [ -f $(RESULTS)/$$output ]; then echo "eco: $(LEVEL) round $$round done"; input=$$output; continue; fi; \
 	  echo "eco: $(LEVEL) round $$round under $$modes from $$input $$corners"; \

@@ -97,6 +97,10 @@ export POST_GLOBAL_ROUTE_TCL = $(NIO_ROOT)/flow/nio_top/grt_post.tcl
 # to SLVT (eco_vt.tcl), and the third round then repairs the hold that costs.
 export ECO_VT_SETUP_MARGIN = 10
 export ECO_ROUNDS = capture+shift vt pins-capture+pins-shift:fast
+# The first round runs on the partitions' early views, beside their own ECO
+# rounds, and the vt and pins rounds on their final views, which they mend
+# the top to (route-nio_top and layout-nio_top in the Makefile).
+export ECO_EARLY_ROUNDS = 1
 export ECO_PRE_REPAIR_TCL = $(NIO_ROOT)/flow/nio_top/eco_pre.tcl
 export ECO_GUARD_TCL = $(NIO_ROOT)/flow/nio_top/eco_slack.tcl
 export ECO_VT_TCL = $(NIO_ROOT)/flow/nio_top/eco_vt.tcl

@@ -725,6 +725,24 @@ and the DRC deck's markers.
      - 0
      - 0
      - die 82,367; 97,570 placed cells
+   * - ``vt-keep-trial``
+     - ``nio_io``
+     - trial-1.3's round-4 layout, round 5 (``setup-mbist``) again with commit ``cbe4c98``'s ``eco.tcl`` (variant ``thr``): one ``OR3x1`` to SLVT, its four nets given their input wires back, no net routed, 66 s; the output's DEF equals the input's but for that master (runs/closure.rst, "A rebuild within a working session")
+     - +8.26 to +33.80 (mbist, on the round's extraction)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - ``release-1.2c``
+     - all three
+     - ``make signoff`` in a clean clone of ``cbe4c98`` with build/ empty, 2026-12-25 from 10:35: partitions signed off (``--record`` and ``--release``, SIGNOFF PASS), the top on the early views routed at 13:32, its ECO rounds on the final views 14:19 to 15:20, final 15:27; ``make checks`` passed; the top's sign-off still running when the session landed (runs/closure.rst, "The release run release-1.2c")
+     - slice +47.3, I/O +29.5; flat +31.4
+     - 0
+     - 0 (hold: slice +5.2, I/O +3.7, flat +5.0)
+     - 0 (top, 32 of 100 rounds)
+     - partitions 0; top not judged
+     - die 97,576 placed cells
 
 Records: `Placement of the three levels <placement.rst>`_, `Testbench and
 mutants <bench.rst>`_, `Scan, clock trees and routing of the partitions

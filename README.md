@@ -38,7 +38,7 @@ for those levels (the partitions' inputs have not changed since; the flow's
 make reads dates, so the kept results were given one date after the
 checkout's); the top was laid out anew in this run, and every level was
 signed off in it (runs/closure.rst, section "The release run
-release-1.2b"). A rebuild of release 1.2 from an empty build/ is still to
+release-1.2b"). A rebuild of release 1.2 from an empty build/ has yet to
 run (see Open). The metal ECO that first made the flag alone on release
 1.1's top (`eco/refused/`) stays in the tree outside the build and CI, and
 runs at commit `6919389`.
@@ -164,15 +164,19 @@ its two top misses".
 
 Open:
 
-- Release 1.2 has not been rebuilt from an empty build/ in one `make
-  signoff`. Its partitions' layouts were made in trial `trial-1.3` and run
-  `io-round6-trial` from the same content, and were kept. At the lengths of
-  those runs a rebuild takes about 6.5 hours. The I/O partition routes in
-  about an hour and then takes six ECO rounds of 17 to 34 minutes, each
-  routing the whole block again, and the top takes about 1 hour 50 minutes
-  before its sign-off. Ways to shorten it
-  are still to be weighed: the top started on the I/O partition's routed
-  views before its ECO, and sizing rounds that keep the wires.
+- Release 1.2 has not yet been rebuilt from an empty build/ in one `make
+  signoff` that ran to its end. Run `release-1.2c`, such a run at commit
+  `cbe4c98` (from 10:35 UTC on 2026-12-25), signed off both partitions with
+  `--record` and `--release` (the slice's layout and figures equal to
+  `release-1.2b`'s; the I/O partition at setup +29.5 ps and hold +3.7 ps,
+  with the same netlist), laid the top out to GDS, and passed every check
+  of `make checks` (flat timing +31.4 ps setup, +5.0 ps hold). At its pace,
+  about six hours, the top's sign-off was still running when the session
+  that started it had to land, so the run signs off nothing. The top's
+  first ECO round now runs on the partitions' early views (commit
+  `30bb46e`), which takes about 35 minutes off the top's path; that change
+  has not yet run in a layout (runs/closure.rst, sections "A rebuild within
+  a working session" and "The release run release-1.2c").
 - A chained read across planes has no gap only when the host's read enable
   of the first word after the crossing comes at least T = 142 ns after the
   chained read's `CMD` write (228 ns for a chained read of fewer than 13
@@ -215,8 +219,10 @@ Open:
   default, so a metal-only change is not yet confined to the wires it
   touches.
 - Mutants: in run `release-1.2b`'s sign-off (default seed) the survivors are slice 102, I/O 11, 12 and 26, and top 0, 20, 25, 91, 98 and 101, each with its reason in runs/bench.rst (section "Mutants in run release-1.2b"). I/O 12 is new: without the `test_mode` term of the strobe hold's release, a scanned hold flop could hold the strobe domains in reset during scan test, which no bench case can reach; top 25 is top 24's change under a new number.
-- A second `make signoff` in the same folder writes the partitions' views
-  again, and the flow then takes the top from synthesis.
+- A second `make signoff` in the same folder has not been run since `make
+  abstract` began to keep a LEF whose content is unchanged; in run
+  `release-1.2c` the partitions' final views left both LEFs as the early
+  views had written them, and the top's flow was not started again.
 - `make signoff` run in a folder outside the project's own finds no locked
   limits to compare and reads `lock` as not applicable; the release runs
   were made in a checkout beside the project, where `lock` passes.
@@ -284,9 +290,10 @@ installed.
 |---|---|
 | `bash .ci/run` | the landing checks: lock, design, bench, mutants and coverage at every level, the clock switch check, the slice through global placement with its checks, early constraint checks at every level |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` with `LEVEL=nio_slice`, `nio_io` or `nio_top` | a flow stage, results in `build/LEVEL/` |
-| `make abstracts` | partition LEF and Liberty views for the top, one corner per session |
+| `make abstracts` | partition LEF and Liberty views for the top, one corner per session; a LEF is put in place only where its content changed |
+| `make early-views LEVEL=...` | a partition's views from its routed layout before its ECO rounds, on which the top is placed, routed and taken through its first ECO round (part of `make layouts`) |
 | `make pin-table LEVEL=...` | a partition's pin table from its finished layout, which its later placements keep |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run --record` and `signoff run --release` of the partitions (while the top is built) and of the top, and `make checks` beside it |
+| `make signoff` | every level from a clean checkout to GDS (the top on the partitions' early views up to its first ECO round, then on their final views), then `signoff run --record` and `signoff run --release` of the partitions (while the top is built) and of the top, and `make checks` beside it |
 | `make checks` | the project's own checks on the final databases and netlists; `VARIANT=...` takes a variant of the top over the partitions' base layouts, in folders of its own |
 | `make sim-switch`, `make bench-cases` | the bench's runs with the clock switches' break-before-make check bound in, and that check on a make-before-break switch, which it must fail |
 | `make check-cases` | each own check on its bad inputs, which it must fail |
@@ -295,7 +302,7 @@ installed.
 | `make map`, `make phy-lef` | the MBIST and scan map and the PHY abstract, written again from the final databases |
 | `make phy-timing` | the top timed against the PHY view in `func` at the slow and fast corners |
 | `make picture LEVEL=... STAGE=6_final` | layout picture beside the level's reports |
-| `make eco LEVEL=...` | the timing ECO on a routed layout, in the level's `ECO_ROUNDS`: each round extracts parasitics in a session of its own, lists the endpoints near setup in `func` and `mbist`, repairs hold under its modes' constraints (with the level's own edits first, at the top), or setup by sizing, or hold at single endpoints, then routes the touched nets, or swaps threshold voltages and keeps every wire (`vt`); part of `make layouts`, between `route` and `finish`; a round whose output is kept is skipped (`ECO_FORCE=1` runs them all again), a round that changes no net keeps its wires, and a round whose router meets a pin without access point runs again in a fresh session with that cell's nets cleared |
+| `make eco LEVEL=...` | the timing ECO on a routed layout, in the level's `ECO_ROUNDS`: each round extracts parasitics in a session of its own, lists the endpoints near setup in `func` and `mbist`, repairs hold under its modes' constraints (with the level's own edits first, at the top), or setup by sizing, or hold at single endpoints, then routes the touched nets, or swaps threshold voltages and keeps every wire (`vt`); part of `make layouts`, between `route` and `finish`; a round whose output is kept is skipped (`ECO_FORCE=1` runs them all again), a round that changes no net keeps its wires, a cell swapped to a master of the same footprint keeps its wires and its neighbours', `ECO_EARLY=1` runs only the rounds that the level's `ECO_EARLY_ROUNDS` names, and a round whose router meets a pin without access point runs again in a fresh session with that cell's nets cleared |
 | `python3 scripts/signoff_csv.py` | runs/signoff.csv from each level's last `signoff run` |
 
 A trial run goes under another `VARIANT` beside the main one.

@@ -39,7 +39,7 @@ make reads dates, so the kept results were given one date after the
 checkout's); the top was laid out anew in this run, and every level was
 signed off in it (runs/closure.rst, section "The release run
 release-1.2b"). A rebuild of release 1.2 from an empty build/ has yet to
-run (see Open). The metal ECO that first made the flag alone on release
+run to its end (see Open). The metal ECO that first made the flag alone on release
 1.1's top (`eco/refused/`) stays in the tree outside the build and CI, and
 runs at commit `6919389`.
 

@@ -736,12 +736,12 @@ and the DRC deck's markers.
      - not read
    * - ``release-1.2c``
      - all three
-     - ``make signoff`` in a clean clone of ``cbe4c98`` with build/ empty, 2026-12-25 from 10:35: partitions signed off (``--record`` and ``--release``, SIGNOFF PASS), the top on the early views routed at 13:32, its ECO rounds on the final views 14:19 to 15:20, final 15:27; ``make checks`` passed; the top's sign-off still running when the session landed (runs/closure.rst, "The release run release-1.2c")
-     - slice +47.3, I/O +29.5; flat +31.4
+     - ``make signoff`` in a clean clone of ``cbe4c98`` with build/ empty, 2026-12-25 from 10:35: partitions signed off (``--record`` and ``--release``, SIGNOFF PASS), the top on the early views routed at 13:32, its ECO rounds on the final views 14:19 to 15:20, final 15:27; ``make checks`` passed; the top's ``--record`` SIGNOFF PASS (setup +18.7, hold +5.0), its ``--release`` still running when the session landed (runs/closure.rst, "The release run release-1.2c")
+     - slice +47.3, I/O +29.5, top +18.7; flat +31.4
      - 0
-     - 0 (hold: slice +5.2, I/O +3.7, flat +5.0)
+     - 0 (hold: slice +5.2, I/O +3.7, top +5.0, flat +5.0)
      - 0 (top, 32 of 100 rounds)
-     - partitions 0; top not judged
+     - 0
      - die 97,576 placed cells
 
 Records: `Placement of the three levels <placement.rst>`_, `Testbench and

@@ -170,9 +170,11 @@ Open:
   `--record` and `--release` (the slice's layout and figures equal to
   `release-1.2b`'s; the I/O partition at setup +29.5 ps and hold +3.7 ps,
   with the same netlist), laid the top out to GDS, and passed every check
-  of `make checks` (flat timing +31.4 ps setup, +5.0 ps hold). At its pace,
-  about six hours, the top's sign-off was still running when the session
-  that started it had to land, so the run signs off nothing. The top's
+  of `make checks` (flat timing +31.4 ps setup, +5.0 ps hold); the top's
+  `signoff run --record` printed SIGNOFF PASS (setup +18.7 ps, hold
+  +5.0 ps). At its pace, about six hours, the top's `--release` run was
+  still running when the session that started it had to land, so the run
+  signs off nothing. The top's
   first ECO round now runs on the partitions' early views (commit
   `30bb46e`), which takes about 35 minutes off the top's path; that change
   has not yet run in a layout (runs/closure.rst, sections "A rebuild within

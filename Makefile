@@ -131,9 +131,12 @@ layout-nio_slice layout-nio_io: layout-%: early-views-%
 	$(MAKE) eco LEVEL=$*
 	$(MAKE) finish LEVEL=$*
 
+# at lower priority: in run release-1.2c it finished 46 minutes before the
+# I/O partition's final views, and slowed the I/O partition's ECO rounds, the
+# longest path of the run, while it shared the cores with them
 route-nio_top: early-views-nio_slice early-views-nio_io
-	$(MAKE) route LEVEL=nio_top
-	$(MAKE) eco LEVEL=nio_top ECO_EARLY=1
+	nice -n 10 $(MAKE) route LEVEL=nio_top
+	nice -n 10 $(MAKE) eco LEVEL=nio_top ECO_EARLY=1
 
 # the top's last ECO rounds on the partitions' final views; its flow runs
 # again only where a partition's LEF changed

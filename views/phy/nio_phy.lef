@@ -591,7 +591,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 91.344 19.500 91.368 20.000 ;
+        RECT 94.896 19.916 94.920 20.000 ;
     END
   END phy_rd_dly[0]
   PIN phy_rd_dly[1]
@@ -599,7 +599,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 89.808 19.500 89.832 20.000 ;
+        RECT 89.856 19.916 89.880 20.000 ;
     END
   END phy_rd_dly[1]
   PIN phy_rd_dly[2]
@@ -607,7 +607,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 90.864 19.500 90.888 20.000 ;
+        RECT 91.536 19.916 91.560 20.000 ;
     END
   END phy_rd_dly[2]
   PIN phy_rd_dly[3]
@@ -615,7 +615,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 89.520 19.500 89.544 20.000 ;
+        RECT 89.136 19.916 89.160 20.000 ;
     END
   END phy_rd_dly[3]
   PIN phy_rd_dly[4]
@@ -623,7 +623,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 90.384 19.500 90.408 20.000 ;
+        RECT 90.576 19.916 90.600 20.000 ;
     END
   END phy_rd_dly[4]
   PIN phy_rd_dly[5]
@@ -631,7 +631,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 90.096 19.500 90.120 20.000 ;
+        RECT 90.096 19.916 90.120 20.000 ;
     END
   END phy_rd_dly[5]
   PIN phy_rd_dly[6]
@@ -639,7 +639,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 90.672 19.500 90.696 20.000 ;
+        RECT 94.416 19.916 94.440 20.000 ;
     END
   END phy_rd_dly[6]
   PIN phy_rd_dly[7]
@@ -647,7 +647,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 89.328 19.500 89.352 20.000 ;
+        RECT 88.896 19.916 88.920 20.000 ;
     END
   END phy_rd_dly[7]
   PIN phy_rd_dly[8]
@@ -655,7 +655,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 87.696 19.500 87.720 20.000 ;
+        RECT 87.696 19.916 87.720 20.000 ;
     END
   END phy_rd_dly[8]
   PIN phy_rd_dly[9]
@@ -663,7 +663,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 87.312 19.500 87.336 20.000 ;
+        RECT 87.216 19.916 87.240 20.000 ;
     END
   END phy_rd_dly[9]
   PIN phy_rd_dly[10]
@@ -671,7 +671,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 87.216 19.500 87.240 20.000 ;
+        RECT 86.016 19.916 86.040 20.000 ;
     END
   END phy_rd_dly[10]
   PIN phy_rd_dly[11]
@@ -679,7 +679,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 90.768 19.500 90.792 20.000 ;
+        RECT 94.656 19.916 94.680 20.000 ;
     END
   END phy_rd_dly[11]
   PIN phy_rd_dly[12]
@@ -687,7 +687,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 90.480 19.500 90.504 20.000 ;
+        RECT 90.816 19.916 90.840 20.000 ;
     END
   END phy_rd_dly[12]
   PIN phy_rd_dly[13]
@@ -695,7 +695,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 89.232 19.500 89.256 20.000 ;
+        RECT 88.656 19.916 88.680 20.000 ;
     END
   END phy_rd_dly[13]
   PIN phy_rd_dly[14]
@@ -703,7 +703,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 88.464 19.500 88.488 20.000 ;
+        RECT 87.456 19.916 87.480 20.000 ;
     END
   END phy_rd_dly[14]
   PIN phy_rd_dly[15]
@@ -711,7 +711,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 87.024 19.500 87.048 20.000 ;
+        RECT 86.496 19.916 86.520 20.000 ;
     END
   END phy_rd_dly[15]
   PIN phy_rd_dly[16]
@@ -719,7 +719,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 86.448 19.500 86.472 20.000 ;
+        RECT 86.256 19.916 86.280 20.000 ;
     END
   END phy_rd_dly[16]
   PIN phy_rd_dly[17]
@@ -727,7 +727,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 84.432 19.500 84.456 20.000 ;
+        RECT 84.816 19.916 84.840 20.000 ;
     END
   END phy_rd_dly[17]
   PIN phy_rd_dly[18]
@@ -735,7 +735,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 84.240 19.500 84.264 20.000 ;
+        RECT 84.336 19.916 84.360 20.000 ;
     END
   END phy_rd_dly[18]
   PIN phy_rd_dly[19]
@@ -743,7 +743,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 85.392 19.500 85.416 20.000 ;
+        RECT 85.536 19.916 85.560 20.000 ;
     END
   END phy_rd_dly[19]
   PIN phy_rd_dly[20]
@@ -751,7 +751,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 84.624 19.500 84.648 20.000 ;
+        RECT 85.056 19.916 85.080 20.000 ;
     END
   END phy_rd_dly[20]
   PIN phy_rd_dly[21]
@@ -759,7 +759,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 85.968 19.500 85.992 20.000 ;
+        RECT 85.776 19.916 85.800 20.000 ;
     END
   END phy_rd_dly[21]
   PIN phy_rd_dly[22]
@@ -767,7 +767,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 84.336 19.500 84.360 20.000 ;
+        RECT 84.576 19.916 84.600 20.000 ;
     END
   END phy_rd_dly[22]
   PIN phy_rd_dly[23]
@@ -775,7 +775,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 87.408 19.500 87.432 20.000 ;
+        RECT 86.736 19.916 86.760 20.000 ;
     END
   END phy_rd_dly[23]
   PIN phy_rd_dly[24]
@@ -783,7 +783,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 87.600 19.500 87.624 20.000 ;
+        RECT 88.176 19.916 88.200 20.000 ;
     END
   END phy_rd_dly[24]
   PIN phy_rd_dly[25]
@@ -791,7 +791,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 88.560 19.500 88.584 20.000 ;
+        RECT 88.416 19.916 88.440 20.000 ;
     END
   END phy_rd_dly[25]
   PIN phy_rd_dly[26]
@@ -799,7 +799,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 92.112 19.500 92.136 20.000 ;
+        RECT 94.176 19.916 94.200 20.000 ;
     END
   END phy_rd_dly[26]
   PIN phy_rd_dly[27]
@@ -807,7 +807,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 89.616 19.500 89.640 20.000 ;
+        RECT 89.616 19.916 89.640 20.000 ;
     END
   END phy_rd_dly[27]
   PIN phy_rd_dly[28]
@@ -815,7 +815,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 90.576 19.500 90.600 20.000 ;
+        RECT 92.016 19.916 92.040 20.000 ;
     END
   END phy_rd_dly[28]
   PIN phy_rd_dly[29]
@@ -823,7 +823,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 91.248 19.500 91.272 20.000 ;
+        RECT 91.776 19.916 91.800 20.000 ;
     END
   END phy_rd_dly[29]
   PIN phy_rd_dly[30]
@@ -831,7 +831,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 89.424 19.500 89.448 20.000 ;
+        RECT 89.376 19.916 89.400 20.000 ;
     END
   END phy_rd_dly[30]
   PIN phy_rd_dly[31]
@@ -839,7 +839,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 92.016 19.500 92.040 20.000 ;
+        RECT 92.256 19.916 92.280 20.000 ;
     END
   END phy_rd_dly[31]
   PIN phy_rd_dly[32]
@@ -847,7 +847,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 90.192 19.500 90.216 20.000 ;
+        RECT 91.296 19.916 91.320 20.000 ;
     END
   END phy_rd_dly[32]
   PIN phy_rd_dly[33]
@@ -855,7 +855,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 89.136 19.500 89.160 20.000 ;
+        RECT 87.936 19.916 87.960 20.000 ;
     END
   END phy_rd_dly[33]
   PIN phy_rd_dly[34]
@@ -863,7 +863,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 91.440 19.500 91.464 20.000 ;
+        RECT 92.736 19.916 92.760 20.000 ;
     END
   END phy_rd_dly[34]
   PIN phy_rd_dly[35]
@@ -871,7 +871,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 92.592 19.500 92.616 20.000 ;
+        RECT 93.936 19.916 93.960 20.000 ;
     END
   END phy_rd_dly[35]
   PIN phy_rd_dly[36]
@@ -879,7 +879,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 92.784 19.500 92.808 20.000 ;
+        RECT 93.696 19.916 93.720 20.000 ;
     END
   END phy_rd_dly[36]
   PIN phy_rd_dly[37]
@@ -887,7 +887,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 92.304 19.500 92.328 20.000 ;
+        RECT 93.216 19.916 93.240 20.000 ;
     END
   END phy_rd_dly[37]
   PIN phy_rd_dly[38]
@@ -895,7 +895,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 94.032 19.500 94.056 20.000 ;
+        RECT 98.976 19.916 99.000 20.000 ;
     END
   END phy_rd_dly[38]
   PIN phy_rd_dly[39]
@@ -903,7 +903,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 92.880 19.500 92.904 20.000 ;
+        RECT 93.456 19.916 93.480 20.000 ;
     END
   END phy_rd_dly[39]
   PIN phy_rd_dly[40]
@@ -911,7 +911,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 94.800 19.500 94.824 20.000 ;
+        RECT 98.256 19.916 98.280 20.000 ;
     END
   END phy_rd_dly[40]
   PIN phy_rd_dly[41]
@@ -919,7 +919,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 94.704 19.500 94.728 20.000 ;
+        RECT 98.736 19.916 98.760 20.000 ;
     END
   END phy_rd_dly[41]
   PIN phy_rd_dly[42]
@@ -927,7 +927,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 93.840 19.500 93.864 20.000 ;
+        RECT 98.496 19.916 98.520 20.000 ;
     END
   END phy_rd_dly[42]
   PIN phy_rd_dly[43]
@@ -935,7 +935,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 92.400 19.500 92.424 20.000 ;
+        RECT 92.976 19.916 93.000 20.000 ;
     END
   END phy_rd_dly[43]
   PIN phy_rd_dly[44]
@@ -943,7 +943,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 89.712 19.500 89.736 20.000 ;
+        RECT 86.976 19.916 87.000 20.000 ;
     END
   END phy_rd_dly[44]
   PIN phy_rd_en
@@ -959,7 +959,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 90.000 19.500 90.024 20.000 ;
+        RECT 90.336 19.916 90.360 20.000 ;
     END
   END phy_rd_valid
   PIN phy_wr_data[0]
@@ -1543,7 +1543,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 41.232 19.500 41.256 20.000 ;
+        RECT 41.856 19.916 41.880 20.000 ;
     END
   END phy_wr_dly[0]
   PIN phy_wr_dly[1]
@@ -1551,7 +1551,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 40.944 19.500 40.968 20.000 ;
+        RECT 40.896 19.916 40.920 20.000 ;
     END
   END phy_wr_dly[1]
   PIN phy_wr_dly[2]
@@ -1559,7 +1559,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 43.440 19.500 43.464 20.000 ;
+        RECT 43.296 19.916 43.320 20.000 ;
     END
   END phy_wr_dly[2]
   PIN phy_wr_dly[3]
@@ -1567,7 +1567,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 43.344 19.500 43.368 20.000 ;
+        RECT 43.536 19.916 43.560 20.000 ;
     END
   END phy_wr_dly[3]
   PIN phy_wr_dly[4]
@@ -1575,7 +1575,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 42.864 19.500 42.888 20.000 ;
+        RECT 42.336 19.916 42.360 20.000 ;
     END
   END phy_wr_dly[4]
   PIN phy_wr_dly[5]
@@ -1583,7 +1583,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 39.120 19.500 39.144 20.000 ;
+        RECT 38.976 19.916 39.000 20.000 ;
     END
   END phy_wr_dly[5]
   PIN phy_wr_dly[6]
@@ -1591,7 +1591,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 40.752 19.500 40.776 20.000 ;
+        RECT 40.416 19.916 40.440 20.000 ;
     END
   END phy_wr_dly[6]
   PIN phy_wr_dly[7]
@@ -1599,7 +1599,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 42.960 19.500 42.984 20.000 ;
+        RECT 42.816 19.916 42.840 20.000 ;
     END
   END phy_wr_dly[7]
   PIN phy_wr_dly[8]
@@ -1607,7 +1607,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 41.424 19.500 41.448 20.000 ;
+        RECT 41.376 19.916 41.400 20.000 ;
     END
   END phy_wr_dly[8]
   PIN phy_wr_dly[9]
@@ -1615,7 +1615,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 39.504 19.500 39.528 20.000 ;
+        RECT 39.936 19.916 39.960 20.000 ;
     END
   END phy_wr_dly[9]
   PIN phy_wr_dly[10]
@@ -1623,7 +1623,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 40.176 19.500 40.200 20.000 ;
+        RECT 40.176 19.916 40.200 20.000 ;
     END
   END phy_wr_dly[10]
   PIN phy_wr_dly[11]
@@ -1631,7 +1631,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 39.312 19.500 39.336 20.000 ;
+        RECT 39.456 19.916 39.480 20.000 ;
     END
   END phy_wr_dly[11]
   PIN phy_wr_dly[12]
@@ -1639,7 +1639,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 38.256 19.500 38.280 20.000 ;
+        RECT 38.736 19.916 38.760 20.000 ;
     END
   END phy_wr_dly[12]
   PIN phy_wr_dly[13]
@@ -1647,7 +1647,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 37.296 19.500 37.320 20.000 ;
+        RECT 38.016 19.916 38.040 20.000 ;
     END
   END phy_wr_dly[13]
   PIN phy_wr_dly[14]
@@ -1655,7 +1655,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 34.704 19.500 34.728 20.000 ;
+        RECT 34.656 19.916 34.680 20.000 ;
     END
   END phy_wr_dly[14]
   PIN phy_wr_dly[15]
@@ -1663,7 +1663,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 37.200 19.500 37.224 20.000 ;
+        RECT 36.816 19.916 36.840 20.000 ;
     END
   END phy_wr_dly[15]
   PIN phy_wr_dly[16]
@@ -1671,7 +1671,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 37.584 19.500 37.608 20.000 ;
+        RECT 37.056 19.916 37.080 20.000 ;
     END
   END phy_wr_dly[16]
   PIN phy_wr_dly[17]
@@ -1679,7 +1679,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 35.088 19.500 35.112 20.000 ;
+        RECT 35.136 19.916 35.160 20.000 ;
     END
   END phy_wr_dly[17]
   PIN phy_wr_dly[18]
@@ -1687,7 +1687,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 36.144 19.500 36.168 20.000 ;
+        RECT 36.096 19.916 36.120 20.000 ;
     END
   END phy_wr_dly[18]
   PIN phy_wr_dly[19]
@@ -1695,7 +1695,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 32.880 19.500 32.904 20.000 ;
+        RECT 33.216 19.916 33.240 20.000 ;
     END
   END phy_wr_dly[19]
   PIN phy_wr_dly[20]
@@ -1703,7 +1703,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 31.248 19.500 31.272 20.000 ;
+        RECT 32.016 19.916 32.040 20.000 ;
     END
   END phy_wr_dly[20]
   PIN phy_wr_dly[21]
@@ -1711,7 +1711,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 30.192 19.500 30.216 20.000 ;
+        RECT 31.056 19.916 31.080 20.000 ;
     END
   END phy_wr_dly[21]
   PIN phy_wr_dly[22]
@@ -1719,7 +1719,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 30.576 19.500 30.600 20.000 ;
+        RECT 31.296 19.916 31.320 20.000 ;
     END
   END phy_wr_dly[22]
   PIN phy_wr_dly[23]
@@ -1727,7 +1727,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 31.152 19.500 31.176 20.000 ;
+        RECT 31.776 19.916 31.800 20.000 ;
     END
   END phy_wr_dly[23]
   PIN phy_wr_dly[24]
@@ -1735,7 +1735,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 26.640 19.500 26.664 20.000 ;
+        RECT 26.496 19.916 26.520 20.000 ;
     END
   END phy_wr_dly[24]
   PIN phy_wr_dly[25]
@@ -1743,7 +1743,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 27.312 19.500 27.336 20.000 ;
+        RECT 27.216 19.916 27.240 20.000 ;
     END
   END phy_wr_dly[25]
   PIN phy_wr_dly[26]
@@ -1751,7 +1751,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 27.984 19.500 28.008 20.000 ;
+        RECT 27.456 19.916 27.480 20.000 ;
     END
   END phy_wr_dly[26]
   PIN phy_wr_dly[27]
@@ -1759,7 +1759,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 29.040 19.500 29.064 20.000 ;
+        RECT 30.336 19.916 30.360 20.000 ;
     END
   END phy_wr_dly[27]
   PIN phy_wr_dly[28]
@@ -1767,7 +1767,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 29.520 19.500 29.544 20.000 ;
+        RECT 30.096 19.916 30.120 20.000 ;
     END
   END phy_wr_dly[28]
   PIN phy_wr_dly[29]
@@ -1775,7 +1775,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 27.888 19.500 27.912 20.000 ;
+        RECT 28.416 19.916 28.440 20.000 ;
     END
   END phy_wr_dly[29]
   PIN phy_wr_dly[30]
@@ -1783,7 +1783,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 24.432 19.500 24.456 20.000 ;
+        RECT 24.816 19.916 24.840 20.000 ;
     END
   END phy_wr_dly[30]
   PIN phy_wr_dly[31]
@@ -1791,7 +1791,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 24.528 19.500 24.552 20.000 ;
+        RECT 25.056 19.916 25.080 20.000 ;
     END
   END phy_wr_dly[31]
   PIN phy_wr_dly[32]
@@ -1799,7 +1799,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 25.872 19.500 25.896 20.000 ;
+        RECT 26.016 19.916 26.040 20.000 ;
     END
   END phy_wr_dly[32]
   PIN phy_wr_dly[33]
@@ -1807,7 +1807,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 24.912 19.500 24.936 20.000 ;
+        RECT 25.296 19.916 25.320 20.000 ;
     END
   END phy_wr_dly[33]
   PIN phy_wr_dly[34]
@@ -1815,7 +1815,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 25.296 19.500 25.320 20.000 ;
+        RECT 25.776 19.916 25.800 20.000 ;
     END
   END phy_wr_dly[34]
   PIN phy_wr_dly[35]
@@ -1823,7 +1823,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 26.736 19.500 26.760 20.000 ;
+        RECT 26.736 19.916 26.760 20.000 ;
     END
   END phy_wr_dly[35]
   PIN phy_wr_dly[36]
@@ -1831,7 +1831,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 26.832 19.500 26.856 20.000 ;
+        RECT 26.976 19.916 27.000 20.000 ;
     END
   END phy_wr_dly[36]
   PIN phy_wr_dly[37]
@@ -1839,7 +1839,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 24.816 19.500 24.840 20.000 ;
+        RECT 25.536 19.916 25.560 20.000 ;
     END
   END phy_wr_dly[37]
   PIN phy_wr_dly[38]
@@ -1847,7 +1847,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 25.968 19.500 25.992 20.000 ;
+        RECT 26.256 19.916 26.280 20.000 ;
     END
   END phy_wr_dly[38]
   PIN phy_wr_dly[39]
@@ -1855,7 +1855,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 28.560 19.500 28.584 20.000 ;
+        RECT 29.376 19.916 29.400 20.000 ;
     END
   END phy_wr_dly[39]
   PIN phy_wr_dly[40]
@@ -1863,7 +1863,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 28.080 19.500 28.104 20.000 ;
+        RECT 27.936 19.916 27.960 20.000 ;
     END
   END phy_wr_dly[40]
   PIN phy_wr_dly[41]
@@ -1871,7 +1871,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 28.848 19.500 28.872 20.000 ;
+        RECT 28.896 19.916 28.920 20.000 ;
     END
   END phy_wr_dly[41]
   PIN phy_wr_dly[42]
@@ -1879,7 +1879,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 29.424 19.500 29.448 20.000 ;
+        RECT 29.856 19.916 29.880 20.000 ;
     END
   END phy_wr_dly[42]
   PIN phy_wr_dly[43]
@@ -1887,7 +1887,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 29.616 19.500 29.640 20.000 ;
+        RECT 29.616 19.916 29.640 20.000 ;
     END
   END phy_wr_dly[43]
   PIN phy_wr_dly[44]
@@ -1895,7 +1895,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 44.976 19.500 45.000 20.000 ;
+        RECT 44.496 19.916 44.520 20.000 ;
     END
   END phy_wr_dly[44]
   PIN phy_wr_valid
@@ -1911,7 +1911,7 @@ MACRO nio_phy
     USE CLOCK ;
     PORT
       LAYER M5 ;
-        RECT 63.696 19.916 63.720 20.000 ;
+        RECT 63.936 19.916 63.960 20.000 ;
     END
   END rden_clk
   PIN rden_rst_n
@@ -1927,7 +1927,7 @@ MACRO nio_phy
     USE CLOCK ;
     PORT
       LAYER M5 ;
-        RECT 23.136 19.916 23.160 20.000 ;
+        RECT 22.656 19.916 22.680 20.000 ;
     END
   END wstb_clk
   PIN wstb_rst_n
@@ -1935,7 +1935,7 @@ MACRO nio_phy
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 2.496 19.916 2.520 20.000 ;
+        RECT 6.336 19.916 6.360 20.000 ;
     END
   END wstb_rst_n
   OBS

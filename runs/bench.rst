@@ -425,3 +425,13 @@ seed. Its survivors, matched to earlier ones by their change:
   show at the ports, because ``u_io`` already holds the same outputs at zero
   while the pin is low; the top's gate-level run ``ports_io`` from random
   flop states is the case that needs them.
+
+Mutants in run ``release-1.2d``
+-------------------------------
+
+``signoff run --record`` at each level in run ``release-1.2d`` (2026-12-25,
+runs/closure.rst) drew its mutants on the same RTL with the default seed.
+Its survivors are slice 102; I/O 11, 12 and 26; and top 0, 20, 25, 91, 98
+and 101: the numbers of run ``release-1.2b`` above, and the same numbers
+and changes, line for line in the sign-off's mutant lists, as in run
+``release-1.2c``. Their reasons above stand.

@@ -743,6 +743,24 @@ and the DRC deck's markers.
      - 0 (top, 32 of 100 rounds)
      - 0
      - die 97,576 placed cells
+   * - ``handoff-1.2c``
+     - all three
+     - ``make handoff`` on ``release-1.2c``'s layouts in a clean clone of ``2432190``, 16:34 to 16:44: failed at the PHY abstract, whose committed pins differed from the top's (94 of 241 pins); after ``make phy-lef``, ``make handoff`` again, 16:44 to 16:48: 38 files and the manifest; ``make check-cases`` on the same layouts, 17:01 to 17:19: 23 of 23 cases fail or pass as they must
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - ``release-1.2d``
+     - all three
+     - ``make signoff`` in a clean clone of ``2432190`` with build/ empty, 2026-12-25, 16:33 to 21:05: partitions signed off (``--record`` and ``--release``), the top on the early views routed at 18:55 and through its first ECO round by 19:39, its last rounds on the final views, final 20:09; ``make checks`` passed; the top's ``--record`` and ``--release`` SIGNOFF PASS; then ``make phy-lef``, ``make handoff`` (38 files and the manifest) and ``make phy-timing`` in the same checkout, and ``make check-cases`` in a second clone linked to its layouts (23 of 23 cases as they must) (runs/closure.rst, "The release run release-1.2d")
+     - slice +47.3, I/O +29.5, top +18.7; flat +31.4
+     - 0
+     - 0 (hold: slice +5.2, I/O +3.7, top +5.1, flat +5.1)
+     - 0 (top, 32 of 100 rounds)
+     - 0
+     - die 82,367; 97,576 placed cells
 
 Records: `Placement of the three levels <placement.rst>`_, `Testbench and
 mutants <bench.rst>`_, `Scan, clock trees and routing of the partitions

@@ -8,13 +8,16 @@ placed four times, each with four 256x64 cache banks and the bad-column skip
 unit), the I/O partition (`nio_io`, gearboxes, DBI, training and two two-clock
 FIFOs of two 64x64 banks each) and the top (`nio_top`, sequencer, crossbar,
 spine stations, AHB-Lite register file, MBIST manager and the test clock
-select), with 20 macros. In the layouts of release 1.2 it has 97,570 placed
+select), with 20 macros. In the layouts of release 1.2 it has 97,576 placed
 cells: the standard cells of the final layouts of all levels with each slice
 counted four times, taps, fill and decap cells left out, and the spare
 islands' cells counted in (the count of `make check-floorplan-die
 STAGE=6_final`, which the table's SLVT row uses too).
 
-![nio_top routed: four slices along the north edge, u_io on the south edge (blue), the top's logic in the strip between them, port buffers along both edges](runs/nio_top_route_release_1_2.png)
+![nio_top routed: four slices along the north edge, u_io on the south edge (blue), the top's logic in the strip between them, port buffers along both edges](runs/nio_top_route_release_1_2c.png)
+
+The picture is the top of run `release-1.2d`; it equals that of run
+`release-1.2c` byte for byte, whose name the file keeps.
 
 Release 1.2 adds the refused-access flag `ERRORS[4]`, answers OKAY to a
 refused access sampled before the synchronized AHB reset has released, reads
@@ -25,23 +28,18 @@ training burst in the write FIFO, error flags after MBIST, and strobe outputs
 in reset with the clock stopped (section "Release 1.2" of
 [doc/plan.rst](doc/plan.rst)).
 
-**Release 1.2 is signed off** on the layouts of run `release-1.2b`, and
-every figure of the table below comes from that run, at commit `7ac008d`.
-At every level `signoff run --record` and `signoff run --release` print
-**SIGNOFF PASS**, signoff/pending is empty, and every one of the project's
-own checks passes on those layouts (`make checks`, flat timing of the die
-included). Run `release-1.2b` is not one uninterrupted `make signoff` from
-an empty build/: the slice's layout and the I/O partition's layout up to its
-fifth ECO round are those of trial `trial-1.3`, its sixth round that of run
-`io-round6-trial`, all made from files whose content equals this commit's
-for those levels (the partitions' inputs have not changed since; the flow's
-make reads dates, so the kept results were given one date after the
-checkout's); the top was laid out anew in this run, and every level was
-signed off in it (runs/closure.rst, section "The release run
-release-1.2b"). A rebuild of release 1.2 from an empty build/ has yet to
-run to its end (see Open). The metal ECO that first made the flag alone on release
-1.1's top (`eco/refused/`) stays in the tree outside the build and CI, and
-runs at commit `6919389`.
+**Release 1.2 is signed off** on the layouts of run `release-1.2d`, one
+uninterrupted `make signoff` in a clean checkout of commit `2432190` with
+build/ empty (2026-12-25, 16:33 to 21:05 UTC), and every figure of the
+table below comes from that run. At every level `signoff run --record` and
+`signoff run --release` print **SIGNOFF PASS**, signoff/pending is empty,
+and every one of the project's own checks passes on those layouts (`make
+checks`, flat timing of the die included). The hand-off views come from
+the same layouts: `make handoff` built 38 files and the manifest from them,
+once `make phy-lef` had written the PHY abstract again from the run's top.
+The metal ECO that first made the flag alone on release 1.1's top
+(`eco/refused/`) stays in the tree outside the build and CI, and runs at
+commit `6919389`.
 
 Release 1.1 is commit `5c04220`, the layouts of one uninterrupted `make
 signoff` from a clean checkout of that commit with build/ empty (run
@@ -56,33 +54,34 @@ repairs.
 
 ## Targets and measured results
 
-Run `release-1.2b`, 2026-12-25: the top laid out from 05:19 to 08:09 UTC
-(its global route again from 06:22 after the router's overflow rounds were
-raised), on the partitions' layouts named above; `signoff run --record`
-and `--release` of the partitions from 05:19 (commit `f8672fb`) and of the
-top from 08:36 (commit `7ac008d`), which wrote
-[runs/signoff.csv](runs/signoff.csv); `make checks` and `make phy-timing`
-on the same layouts. The run is described in
+Run `release-1.2d`, 2026-12-25, 16:33 to 21:05 UTC, at commit `2432190`:
+the partitions routed side by side and taken through their ECO rounds, the
+top placed, routed and taken through its first ECO round on their early
+views, and through its last rounds on their final views, final at
+20:09; `signoff run --record` and `--release` of each level, which
+wrote [runs/signoff.csv](runs/signoff.csv), and `make checks`, all inside
+that `make signoff`; `make phy-timing` and `make handoff` on the same
+layouts after it. The run is described in
 [runs/closure.rst](runs/closure.rst), section "The release run
-release-1.2b".
+release-1.2d".
 
 | Target | Required | Measured | Where from |
 |---|---|---|---|
-| core clock | 1.125 GHz (888.8 ps) at SS, 0.63 V, 100 C | slice: setup +47.3 ps, hold +5.2 ps; I/O: setup +30.0 ps, hold +3.4 ps; top: setup +70.3 ps, hold +5.5 ps; met in every mode and corner at every level | `signoff run` |
-| flat timing of the die | the top's constraints on the netlists and parasitics of all levels | setup +28.4 ps, hold +0.7 ps, all 8 mode-corners pass | `make flat-sta` (in `make checks`) |
+| core clock | 1.125 GHz (888.8 ps) at SS, 0.63 V, 100 C | slice: setup +47.3 ps, hold +5.2 ps; I/O: setup +29.5 ps, hold +3.7 ps; top: setup +18.7 ps, hold +5.1 ps; met in every mode and corner at every level | `signoff run` |
+| flat timing of the die | the top's constraints on the netlists and parasitics of all levels | setup +31.4 ps, hold +5.1 ps, all 8 mode-corners pass | `make flat-sta` (in `make checks`) |
 | strobe clocks | 450 MHz | setup met at both strobe clocks | `signoff run` (I/O and top) |
 | sustained read and write | one word per strobe cycle, no bubble across planes | 100% read, 100% write | bench run `workload` |
 | first read word | at most 5 read-clock cycles after the first read enable | 3 cycles | bench run `workload` |
 | bank read to FIFO write port | at most 7 core cycles | 5 cycles to the port (6 to the macro write), over 7,141 words | `make sim-latency` (RTL) |
-| SLVT share | at most 25% of cells | slice 8.2%, I/O 7.5%, top 4.4%, die 7.7% of the 97,570 placed cells | `make check-floorplan-die STAGE=6_final` |
+| SLVT share | at most 25% of cells | slice 8.2%, I/O 7.5%, top 4.6%, die 7.8% of the 97,576 placed cells | `make check-floorplan-die STAGE=6_final` |
 | utilization | 56% in both partitions | slice 55.9%, I/O 56.5% (band 54 to 58%) | `make check-floorplan-die STAGE=6_final` |
 | die area | at most 82,400 um2 | 82,367 um2 (586.656 x 140.4 um) | `signoff run` (`goals`) |
 | channels | at most 10 um | 0 um between slices and between banks | `make check-floorplan-die` |
-| spare cells | 11 kinds in every island, each register within the plan's distance of a spare of each kind | 18 islands in the slice, 10 in the I/O partition, 20 at the top, each with the 11 kinds, inputs tied; no register farther than 23.35 um (slice) or 26.24 um (I/O) from the nearest spare of each kind, against 30 um, and 54.70 um at the top against 60 um | `make check-spares-all` |
+| spare cells | 11 kinds in every island, each register within the plan's distance of a spare of each kind | 18 islands in the slice, 10 in the I/O partition, 20 at the top, each with the 11 kinds, inputs tied; no register farther than 23.35 um (slice) or 26.24 um (I/O) from the nearest spare of each kind, against 30 um, and 54.67 um at the top against 60 um | `make check-spares-all` |
 | MBIST | all 20 macros pass March C- at the core clock | 20 pass, and a stuck bit or a write-decoder fault fails only its macro; on the final netlists 20 of 20 pass, and each forced bit fails only its macro | bench runs `mbist`, `mbist_fault` on RTL and gate level (`gatesim` at each level); `make sim-mbist-gate` on the final netlists of all levels |
 | static IR drop | 1% in each partition, 2% in the top | slice 0.36%, I/O 0.59%, top 1.69% (VDD) and 1.61% (VSS) on the 15 x 4 bump array | `signoff run` |
 | scan chains | at most 350 flops, within 10% | 56 chains of 301 to 315 flops (4.4% spread); all 56 shift through the final netlists with the lengths and contents that the map gives | `make check-floorplan-die`; `make sim-scan LEVEL=nio_top` shifts all 56 chains through the final netlists, read from the MBIST and scan map |
-| PHY contract | the 35% budget both ways | slow: +591.3 ps setup and +99.1 ps hold into the die, +520.3 and +448.9 ps into the PHY; fast: +968.8, +17.8, +908.7, +258.0 ps | `make phy-timing` |
+| PHY contract | the 35% budget both ways | slow: +556.5 ps setup and +99.1 ps hold into the die, +522.6 and +448.0 ps into the PHY; fast: +952.6, +19.5, +909.9, +257.3 ps | `make phy-timing` |
 | DRC, LVS | clean | clean at every level (0 markers in the judged rules; at the top the deck ran on 177 of the die's 885 windows); LVS traces the GDS's metal and vias to the cells' pins | `signoff run` |
 
 Power at the typical corner on the bench's workload: slice 31.6 mW, I/O
@@ -142,18 +141,18 @@ islands, flat timing in all 8 mode-corners, the four-state reset runs, bank
 latency, the proof of the top's two-cycle core reset bound, MBIST on the
 final netlists, scan shift through all 56 chains with the spare scan flops
 off them), each seen to fail on a bad input in `tests/cases` (`make
-check-cases`: 17 of 17 cases fail or pass as they must, on the layouts of `release-1.1`; on
-those of `release-1.2` the static cases `floorplan_die_slice_turned` and the others fail or
-pass as they must, and `spares_eco_short` did so once its case script lifted the spare's
-dont_touch, run by hand after that change); the top's PHY timing (`make phy-timing`); the hand-off views with the
-spare-cell lists (`make handoff` built 38 files and the manifest from the layouts of
-`release-1.1`).
+check-cases`: 23 of 23 cases fail or pass as they must, on the layouts of
+run `release-1.2d`); the top's PHY timing (`make phy-timing`); the hand-off
+views with the spare-cell lists (`make handoff` built 38 files and the
+manifest from the layouts of run `release-1.2d`, after `make phy-lef` had
+written the PHY abstract again from that run's top).
 
 Closed for release 1.2: the refused-access flag and the port repairs in the
 specification, the manual and the integration notes, the bench cases of
 runs `ports` and `ports_io`, each seen to fail on the RTL of commit
-`8a6ae37`, and the layouts of all three levels, signed off with every own
-check passing in run `release-1.2b`. The five misses of run `release-1.2`
+`8a6ae37`, and the layouts of all three levels, rebuilt from an empty
+build/ in one `make signoff` and signed off with every own check passing
+in run `release-1.2d`. The five misses of run `release-1.2`
 (the I/O partition's utilization, the die's chain spread, flat setup at the
 page-buffer inputs, the top's hold at `u_slice0/core_rst_n`, and the top's
 gate-level run `ports_io`) and the two of trial `trial-1.3` (the top's setup
@@ -164,21 +163,6 @@ its two top misses".
 
 Open:
 
-- Release 1.2 has not yet been rebuilt from an empty build/ in one `make
-  signoff` that ran to its end. Run `release-1.2c`, such a run at commit
-  `cbe4c98` (from 10:35 UTC on 2026-12-25), signed off both partitions with
-  `--record` and `--release` (the slice's layout and figures equal to
-  `release-1.2b`'s; the I/O partition at setup +29.5 ps and hold +3.7 ps,
-  with the same netlist), laid the top out to GDS, and passed every check
-  of `make checks` (flat timing +31.4 ps setup, +5.0 ps hold); the top's
-  `signoff run --record` printed SIGNOFF PASS (setup +18.7 ps, hold
-  +5.0 ps). At its pace, about six hours, the top's `--release` run was
-  still running when the session that started it had to land, so the run
-  signs off nothing. The top's
-  first ECO round now runs on the partitions' early views (commit
-  `30bb46e`), which takes about 35 minutes off the top's path; that change
-  has not yet run in a layout (runs/closure.rst, sections "A rebuild within
-  a working session" and "The release run release-1.2c").
 - A chained read across planes has no gap only when the host's read enable
   of the first word after the crossing comes at least T = 142 ns after the
   chained read's `CMD` write (228 ns for a chained read of fewer than 13
@@ -207,10 +191,9 @@ Open:
   `make bench-cases` on a make-before-break switch), not in the sign-off
   bench, because the sign-off bench may not reach inside the design. It does
   not catch top mutant 20, whose reason stands (runs/bench.rst).
-- Small margins in run `release-1.2b`: flat hold +0.7 ps at
-  `u_regs.u_ack_wr_sync.stage1` from `wstb_rst_n` in shift and capture at the
-  fast corner (the top alone reads +5.5 ps); the I/O partition's hold
-  +3.4 ps in shift and capture at the fast corner; the slice's hold +5.2 ps.
+- Small margins in run `release-1.2d`: the I/O partition's hold +3.7 ps in
+  shift and capture at the fast corner; the top's hold and the flat hold
+  +5.1 ps; the slice's hold +5.2 ps.
 - The flow's detailed router passes over the whole block in every ECO
   round, however few nets change: in `release-1.1` the I/O partition's rounds
   that routed again took 13 to 20 minutes a session for 6 to 1,012 changed nets, and its first two rounds met a pin without access point (DRT-1231) and ran again in a fresh session with that cell's nets cleared (runs/eco_routing.rst). Routing only the changed nets with
@@ -220,11 +203,12 @@ Open:
   against 33:15 for the whole block. The whole-block route stays the
   default, so a metal-only change is not yet confined to the wires it
   touches.
-- Mutants: in run `release-1.2b`'s sign-off (default seed) the survivors are slice 102, I/O 11, 12 and 26, and top 0, 20, 25, 91, 98 and 101, each with its reason in runs/bench.rst (section "Mutants in run release-1.2b"). I/O 12 is new: without the `test_mode` term of the strobe hold's release, a scanned hold flop could hold the strobe domains in reset during scan test, which no bench case can reach; top 25 is top 24's change under a new number.
+- Mutants: in run `release-1.2d`'s sign-off (default seed) the survivors are slice 102, I/O 11, 12 and 26, and top 0, 20, 25, 91, 98 and 101, the same as in run `release-1.2b`, each with its reason in runs/bench.rst (section "Mutants in run release-1.2b"). I/O 12: without the `test_mode` term of the strobe hold's release, a scanned hold flop could hold the strobe domains in reset during scan test, which no bench case can reach; top 25 is the change of an earlier top 24 under a new number.
 - A second `make signoff` in the same folder has not been run since `make
-  abstract` began to keep a LEF whose content is unchanged; in run
-  `release-1.2c` the partitions' final views left both LEFs as the early
-  views had written them, and the top's flow was not started again.
+  abstract` began to keep a LEF whose content is unchanged; in runs
+  `release-1.2c` and `release-1.2d` the partitions' final views left both
+  LEFs as the early views had written them, and the top's flow was not
+  started again.
 - `make signoff` run in a folder outside the project's own finds no locked
   limits to compare and reads `lock` as not applicable; the release runs
   were made in a checkout beside the project, where `lock` passes.
@@ -236,13 +220,14 @@ signoff` in a clean checkout with build/ empty; `make handoff` then writes
 its views.
 
 Release 1.2 (the refused-access flag and the port repairs) is signed off on
-the layouts of run `release-1.2b`, with the figures of commit `7ac008d`;
-its first release run, `release-1.2` at commit `5426f3d`, missed five items,
-each mended since. Run `release-1.2b` kept the partitions' layouts of trial
-`trial-1.3` and run `io-round6-trial` (made from the same content) and laid
-out the top anew, so release 1.2 has not yet been rebuilt from an empty
-build/ (see Open). `signoff run --release` at each level in that run
-printed:
+the layouts of run `release-1.2d`, one `make signoff` in a clean checkout of
+commit `2432190` with build/ empty, with the figures of this README; `make
+handoff` built its views from those layouts (38 files and the manifest).
+Its first release run, `release-1.2` at commit `5426f3d`, missed five items, each
+mended since; run `release-1.2b` signed it off first, on kept partition
+layouts of the same content, and run `release-1.2c` was stopped with its
+session before the top's `--release` had ended. `signoff run --release` at
+each level in run `release-1.2d` printed:
 
 ```
 SIGNOFF PASS nio_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults

@@ -225,8 +225,8 @@ commit `2432190` with build/ empty, with the figures of this README; `make
 handoff` built its views from those layouts (38 files and the manifest).
 Its first release run, `release-1.2` at commit `5426f3d`, missed five items, each
 mended since; run `release-1.2b` signed it off first, on kept partition
-layouts of the same content, and run `release-1.2c` was stopped with its
-session before the top's `--release` had ended. `signoff run --release` at
+layouts of the same content, and run `release-1.2c` was stopped before
+the top's `--release` had ended. `signoff run --release` at
 each level in run `release-1.2d` printed:
 
 ```
